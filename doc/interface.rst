@@ -1,0 +1,146 @@
+sdeq interface
+==============
+
+This page lists what you see at the ports and registers of ``sdeq``. The
+processing itself, the timing of configuration changes in symbols and the
+behaviour of each reset are in :doc:`spec`.
+
+Ports
+-----
+
+=====================  ====  =====  ======  ========================================================
+Port                   Dir   Width  Clock   Description
+=====================  ====  =====  ======  ========================================================
+``clk``                in    1              core clock, 900 MHz
+``rst_n``              in    1      async   core reset, active low
+``s_axis_a_tdata``     in    32     clk     branch A beat, format in :doc:`spec` (Sample format)
+``s_axis_a_tvalid``    in    1      clk     branch A beat valid
+``s_axis_a_tready``    out   1      clk     high when the core accepts beats (no backpressure)
+``s_axis_b_tdata``     in    32     clk     branch B beat
+``s_axis_b_tvalid``    in    1      clk     branch B beat valid
+``s_axis_b_tready``    out   1      clk     equal to ``s_axis_a_tready``
+``m_axis_tdata``       out   32     clk     output beat, format in :doc:`spec` (Output)
+``m_axis_tvalid``      out   1      clk     output beat valid, one cycle per beat
+``pclk``               in    1              APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``            in    1      async   APB reset, active low
+``apb_paddr``          in    12     pclk    byte address; bits 1:0 are ignored
+``apb_psel``           in    1      pclk
+``apb_penable``        in    1      pclk
+``apb_pwrite``         in    1      pclk
+``apb_pwdata``         in    32     pclk
+``apb_prdata``         out   32     pclk    from a flip-flop
+``apb_pready``         out   1      pclk    from a flip-flop
+``apb_pslverr``        out   1      pclk    from a flip-flop
+``test_mode``          in    1      static  0 in operation; 1 bypasses the reset synchronizers
+``scan_en``            in    1      shift   0 in operation; 1 shifts every chain
+``scan_in``            in    8      shift   chain inputs: chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+``scan_out``           out   8      shift   chain outputs
+=====================  ====  =====  ======  ========================================================
+
+AXI4-Stream inputs
+~~~~~~~~~~~~~~~~~~
+
+A beat is taken in each cycle in which ``tvalid`` and ``tready`` are both high.
+``tready`` is low while the core is in reset and until the configuration that
+the core requests when its reset ends has landed (about 10 ``pclk`` cycles),
+and high otherwise. While ``tready`` is high the core never stalls a source.
+Which beats form a symbol, and what happens when the enabled branches disagree,
+is in :doc:`spec` (Acceptance).
+
+AXI4-Stream output
+~~~~~~~~~~~~~~~~~~
+
+The output has no ``tready``: the demapper must take every beat. One beat
+leaves for every accepted symbol from symbol 521 on, and ``m_axis_tvalid`` is
+high for exactly one cycle with it. ``m_axis_tdata`` holds its value between
+beats. Both are low during a core reset.
+
+APB
+---
+
+The slave follows APB3. Transfers to the registers of the APB side complete in
+the first access cycle (no wait states). A read of a core register inserts wait
+states until the value has crossed from the core, which takes between 6 and 20
+``pclk`` cycles at the nominal clock ratio. Every write completes without wait
+states.
+
+``apb_pslverr`` is raised, with ``apb_prdata`` zero, for:
+
+* any access to an address that is not in the map below;
+* a write to a read-only register (the write has no effect);
+* a read of a core register while the core is in reset, or when a core reset
+  comes before the value has arrived. The APB side learns that a core reset
+  has ended 2 to 4 ``pclk`` cycles after ``rst_n`` rises, so a core read that
+  starts in the first cycle after ``rst_n`` rises always ends with
+  ``apb_pslverr``, and one that starts 5 or more cycles after it is served.
+
+While ``presetn`` is low and until the APB side's synchronized reset has ended
+(4 ``pclk`` cycles after ``presetn`` rises), ``apb_pready`` stays low, so a
+transfer started in that time waits and then completes normally.
+
+Register map
+------------
+
+Fields not listed read as zero and ignore writes. *core* in the access column
+marks a read-only value that is fetched from the core at each read.
+
+=======  ============  ======  ============  ============================================================
+Offset   Name          Access  Reset         Fields
+=======  ============  ======  ============  ============================================================
+0x000    ``CTRL``      RW      0x0000000F    0 ``EN_A``, 1 ``EN_B``, 2 ``ADAPT_FF``, 3 ``ADAPT_FB``
+0x004    ``STEP``      RW      0x00000606    3:0 ``MU_FF``, 11:8 ``MU_FB`` (step 2^-mu, see :doc:`spec`)
+0x008    ``DESKEW``    RW      0x00000000    5:0 ``DELAY_A``, 13:8 ``DELAY_B`` (symbols, 0 to 63)
+0x00C    ``TAP_EN``    RW      see below     6:0 ``FF_EN`` (bit j enables feedforward tap j in both
+                                             branches), 14:8 ``FB_EN`` (bit 8 enables feedback tap 1)
+0x010    ``LOCK``      RW      0x04000200    14:0 ``LOCK_ON`` (512), 30:16 ``LOCK_OFF`` (1024)
+0x014    ``COEF_SEL``  RW      0x00000000    2:0 ``TAP``, 4:3 ``GROUP``; selects the coefficient
+                                             that ``COEF`` returns
+0x018    ``PARAM``     RO      constant      3:0 ``FF_TAPS``, 7:4 reference tap index (2)
+0x01C    ``CLEAR``     WO      reads 0       0 ``MISMATCH``: writing 1 clears the status bit
+0x020    ``STATUS``    core    0x00000000    0 ``MISMATCH`` (sticky), 1 ``LOCK``, 2 ``READY``
+0x024    ``APPLIED``   core    0x00000000    31:0 index of the first symbol under the configuration
+                                             in force
+0x028    ``SYMBOLS``   core    0x00000000    31:0 symbols accepted since the core reset, modulo 2^32
+0x02C    ``COEF``      core    see below     11:0 real part, 27:16 imaginary part of the selected
+                                             coefficient (12-bit two's complement, 10 fraction bits)
+0x030    ``ERROR_AVG`` core    0x00007FE0    14:0 the lock average ``V``
+=======  ============  ======  ============  ============================================================
+
+``TAP_EN`` resets with one ``FF_EN`` bit set for each of the ``FF_TAPS`` taps and
+all seven ``FB_EN`` bits set (0x00007F1F with 5 taps). ``FF_EN`` bits at and
+above ``FF_TAPS`` read as zero and ignore writes.
+
+``COEF_SEL.GROUP`` is 0 for branch A's feedforward taps, 1 for branch B's and 2
+for the feedback taps (``TAP`` 0 to 6 for feedback taps 1 to 7). A group of 3,
+or a tap that does not exist, reads as zero.
+
+``CTRL``, ``STEP``, ``DESKEW``, ``TAP_EN`` and ``LOCK`` form the configuration.
+``COEF_SEL`` stays on the APB side and travels with each ``COEF`` read.
+
+Where requests meet
+-------------------
+
+=====================================================  =====================================================================
+Case                                                   Outcome
+=====================================================  =====================================================================
+APB write to the configuration while a transfer is     The register changes at once. The transfer in flight carries the
+in flight                                              contents it started with, and one more transfer then carries the
+                                                       latest contents. Values written faster than transfers complete
+                                                       may never reach the core, but the last one always does.
+Configuration landing against a symbol                 The configuration applies from the next symbol accepted after the
+                                                       cycle in which it landed; that symbol's index goes to ``APPLIED``.
+Two configuration transfers and one symbol gap         Only the last one to land before the symbol counts.
+APB read of a core register against a step            The core samples the value in one cycle, so both halves of
+                                                       ``COEF`` and every bit of a register come from the same step.
+Core read against a configuration transfer             The two handshakes are independent; their order is free.
+``COEF_SEL`` write followed by a ``COEF`` read         The read returns the coefficient selected by the completed write.
+``CLEAR`` against a new mismatch in the same cycle     The new mismatch wins; ``MISMATCH`` stays set.
+Core reset against a configuration transfer            Both halves are cleared; the core requests the configuration again
+                                                       when its reset ends.
+Core reset against a core read                         The read ends with ``apb_pslverr``.
+APB reset against a transfer in flight                 Both halves are cleared; the default configuration is sent when
+                                                       the APB reset ends. A core read in flight is dropped with the APB
+                                                       transfer.
+SRAM read against write                                Never on one address in one cycle (:doc:`spec`, Deskew and
+                                                       Traceback).
+=====================================================  =====================================================================
