@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each row gives the failing case that was shown, its severity, the
+fix now in :doc:`spec` (or the reason for none), and the test or run that
+covers it. Rows DR-1 to DR-12 are from the first review and SR-1 to SR-3 from
+the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The look-ahead step formed a tentative decision and then a second
+       feedback sum, slice and metric in one cycle: about 1.9 ns at SS against
+       1.111 ns, and the history could take a decision from a newer
+       coefficient version than its metric.
+     - high
+     - Two look-ahead levels. Taps 3 to 7 are subtracted per survivor one step
+       ahead, and the 64 tentative decisions are registered with the 64 branch
+       metrics that they were formed from.
+     - RSSE synthesized and timed alone at SS (worst paths in ``runs/``); the
+       full block's placed timing; every output beat bit-exact against the
+       model.
+   * - DR-2
+     - With A = B, the partial-load ratio (A + S) / (2A + S) is at most 60% only
+       if S is at most A/2; an RSSE near a third of the cells gives 63 to 67%.
+     - high
+     - A lean RSSE (shared multiples, shared per-dimension errors, no spare
+       registers), and a table of cells, flops and power per unit at the first
+       synthesis with the workload's activity, before layout.
+     - Per-unit power table in ``runs/``; the power-ratio script on the final
+       netlist with the bench's full, idle and partial runs.
+   * - DR-3
+     - Branch B disabled with a tap at 0.75: a core reset gives B's gated
+       registers no clock edge, so the tap keeps 0.75 and model and design
+       differ when B is enabled again. The same holds for a reset in an idle
+       gap and for an APB reset while the bus is quiet.
+     - high
+     - Every clock gate of a domain is held open while its synchronized reset
+       is asserted; the minimum reset length is 4 cycles of each clock.
+     - Bench runs ``core_reset`` (reset in an idle gap with branch B disabled)
+       and ``apb_reset`` (reset while quiet); gate-level runs from random
+       starts.
+   * - DR-4
+     - With one read and one write per symbol, one delay setting reads the
+       address written in the same cycle, and after a core reset the first
+       reads return words from before it.
+     - high
+     - Delay 0 comes from a bypass register, delays 1 to 63 read earlier words,
+       and a fill count makes unwritten words read as zero.
+     - Bench run ``deskew`` (delays 0 and 63, and right after a core reset),
+       with an SRAM model that returns X on a same-cycle read.
+   * - DR-5
+     - A disabled tap isolated by its clock gate alone keeps multiplying a held
+       coefficient, so its product stays in every output.
+     - high
+     - A disabled tap is set to zero at its register input and then gated.
+     - Bench run ``taps`` (feedforward and feedback taps disabled with non-zero
+       coefficients in mid-stream).
+   * - DR-6
+     - A reference tap on the mid-symbol sample starts on a closed eye (about
+       77% wrong slices per axis), so decision-directed adaptation never
+       starts.
+     - high
+     - The earlier sample of a beat is the symbol instant, and the reference tap
+       is the even tap nearest the centre (tap 2 for 4 to 7 taps).
+     - Model test of acquisition at every ``FF_TAPS`` from 4 to 7; the bench's
+       ``workload`` run.
+   * - DR-7
+     - The paper's feedback update adds the step times error times decision
+       although the feedback is subtracted, so a tap moves away from a single
+       echo until it saturates.
+     - high
+     - The feedback update subtracts that term.
+     - Model test with a single echo on feedback tap 2 converging to it; bench
+       runs on channels with post-cursor echoes.
+   * - DR-8
+     - A core reset alone clears the core's half of the configuration handshake,
+       so the core can run on reset values while the registers say otherwise;
+       sampling held data at reset exit can tear a field.
+     - medium
+     - The core requests the configuration when its reset ends, ``tready`` stays
+       low until it lands, either reset clears both halves of every handshake,
+       and a core read in flight ends with ``apb_pslverr``.
+     - Bench run ``core_reset`` (non-default configuration, a read in flight, an
+       access in the first cycle after the reset).
+   * - DR-9
+     - The compare sees metric plus branch metric, whose spread can reach twice
+       the largest branch metric, so 12-bit modulo compare can keep the worse
+       path.
+     - medium
+     - Branch metrics saturate at 1023, so compared candidates differ by at
+       most 2046.
+     - Proof in :doc:`spec`; the model asserts the spread in every step of
+       every case; bench run ``limits`` (severe channel at start-up, noise
+       bursts).
+   * - DR-10
+     - A configuration write reaches the core 2 or 3 edges after its toggle,
+       so the first symbol with it moves between runs.
+     - medium
+     - A configuration applies from the next accepted symbol after it lands,
+       whose index ``APPLIED`` records; tests change the configuration only in
+       gaps longer than a transfer.
+     - Bench run ``taps`` (changes in gaps, ``APPLIED`` read back).
+   * - DR-11
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the SDC
+       fails to read.
+     - medium
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on
+       the same paths.
+     - ``signoff run --early`` in CI (sdc, constrained, exceptions).
+   * - DR-12
+     - The cell ceiling of 100,000 lets synthesis hold 150,000 cells, and the
+       limits carry no goal on clock insertion or skew.
+     - medium
+     - Not adopted. The ceiling is twice the estimate because synthesis
+       settings alone move the count by half; the design is held near 50,000
+       cells by the sizing rule. Insertion and skew are measured over every
+       register and SRAM clock pin by the project's own script, because the
+       sign-off command's clock figures leave out macro clock pins.
+     - Cell count in the runs table at every synthesis; the clock script in
+       ``make signoff``.
+   * - SR-1
+     - Branch B is disabled while its FIR output register holds +40: the closed
+       gate keeps +40 in the combiner for every later symbol, and symbols still
+       in the FIR lose B's half on the wrong scale.
+     - high
+     - Branch enables travel with each symbol. A branch's stages load only for
+       symbols that carry its enable, and the combiner uses a branch's sum
+       only for such symbols, so its gates close after its last symbol.
+     - Bench run ``taps`` (branch B disabled and enabled again in mid-traffic).
+   * - SR-2
+     - The partial-load formula assumes a disabled branch uses nothing; with 10%
+       of B left (leakage, ungated clock), 60% needs S at most A/4.
+     - high
+     - The budget in :doc:`spec` (Power) counts B's remainder kB: S must be at
+       most A/2 - (5/2)kB. The split is measured at the first synthesis.
+     - Per-unit power table in ``runs/``; the power-ratio script on the final
+       netlist.
+   * - SR-3
+     - A reset pin that falls near a clock edge clears the synchronizer at
+       once, so the internal reset reaches some flops before the edge and some
+       after it (a false output beat, a short gated-clock pulse).
+     - medium
+     - Each reset synchronizer is followed by two ordinary flops, so the
+       internal reset is asserted and released on a clock edge; they are
+       counted in the minimum reset length.
+     - Sign-off crossings check (the raw reset reaches only synchronizer
+       chains); bench reset runs.
