@@ -284,8 +284,17 @@ and used at stage 10. A sign bit of 0 means ``+1`` (error zero or positive),
     vQ = sQ*dI - sI*dQ
 
 which is ``csgn(e) * conj(d)``. With the step exponent ``mu`` (0 to 15) the
-increment of each part is ``v`` if ``mu`` is 0 and ``floor((v + 2^(mu-1)) /
-2^mu)`` otherwise (rounded half up).
+increment of each part is ``v`` if ``mu`` is 0 and otherwise ``v / 2^mu``
+rounded to the nearest integer with ties toward zero::
+
+    floor((v + 2^(mu-1) - 1 + neg) / 2^mu)      neg = 1 if v < 0, else 0
+
+The ties must not be rounded one way. A feedback value ``16*(+-LI +-LQ)`` is a
+multiple of 32, so at ``mu`` 6 half of the feedback increments are exact
+halves. Feedforward tap 4 sees the same symbol as feedback tap 1, so the error
+cannot see a drift that moves both together, and rounding every tie up walks
+them that way until the decisions fail (in the model, within 2,000 symbols on
+a clean channel at the default ``STEP``).
 
 **Feedforward taps (stage 10).** For a symbol at stage 10 that carries the
 branch's enable, with ``ADAPT_FF`` set, each enabled tap ``j`` adds the
@@ -405,7 +414,8 @@ least 4 ``pclk`` cycles.
 
 **Core reset.** The core drops its pipeline, returns every coefficient to its
 initial value (the reference taps 1.0, all others 0), clears the trellis, the
-traceback state, the deskew pointers, the lock average and the symbol count,
+traceback state, the deskew pointers, the lock average, ``MISMATCH`` and the
+symbol count,
 and holds ``m_axis_tvalid`` and both ``tready`` low. It accepts no sample. The
 APB register file keeps its contents. When the reset ends, the core requests
 the configuration, the APB side answers with a normal configuration transfer,

@@ -15,8 +15,8 @@ Each case is a pair of files in ``tests/cases/``, written by
 ``FF_TAPS`` with ``make cases``.
 
 ``NAME.stim`` holds one command per line, as four 32-bit hexadecimal words
-``op arg x y`` that ``$readmemh`` reads as one 128-bit word (``op`` in the top
-bits). Lines starting with ``//`` are comments.
+joined by underscores, ``op_arg_x_y``, which ``$readmemh`` reads as one 128-bit
+word (``op`` in the top bits). Lines starting with ``//`` are comments.
 
 ====  ===============  ==================================================================
 op    Command          Meaning
@@ -35,7 +35,7 @@ op    Command          Meaning
                        with ``pslverr``
 6     ``APB_RESET``    hold ``presetn`` low for ``arg`` ``pclk`` cycles
 7     ``CHECK_COUNT``  after 8 idle ``clk`` cycles, exactly ``arg`` output beats must have
-                       arrived
+                       arrived since the start of the case (across resets)
 8     ``WAIT_READY``   wait until ``tready`` is high
 9     ``MEASURE``      ``arg`` 1 starts and 0 ends a throughput window; at its end the
                        bench prints ``FIGURE symbols_per_cycle`` with accepted symbols
