@@ -60,8 +60,8 @@ APB
 
 The slave follows APB3. Transfers to the registers of the APB side complete in
 the first access cycle (no wait states). A read of a core register inserts wait
-states until the value has crossed from the core, which takes between 6 and 20
-``pclk`` cycles at the nominal clock ratio. Every write completes without wait
+states until the value has crossed from the core, which takes 3 or 4 wait
+states at the nominal clock ratio. Every write completes without wait
 states.
 
 ``apb_pslverr`` is raised, with ``apb_prdata`` zero, for:
