@@ -232,11 +232,18 @@ paper). For each next state ``x = 2*hQ + hI``::
     A[q][s][x]  = {uQ(hQ), uI(hI)}
     S[q][s][x]  = {eQ(hQ) < 0, eI(hI) < 0}
 
-and ``z[q][s]`` is kept as the candidate equalized sample. All 64 branch
-metrics, decisions and error signs, and the 16 candidate samples, are
-registered together, so a survivor's history always holds the decision that
-its metric was formed from, and no step holds two feedback evaluations in
-series. The per-dimension errors are shared by the 64 metrics.
+and ``z[q][s]`` is kept as the candidate equalized sample. The branch metric,
+the decision and the error sign of one entry always travel together, so a
+survivor's history always holds the decision that its metric was formed
+from, and no step holds two feedback evaluations in series. The
+per-dimension errors are shared by the 64 metrics.
+
+Every reader of the results of level 1 and level 2 selects them by the
+pointers ``P`` that the add-compare-select produces in the same step. The
+design therefore selects them at the end of that step with the new pointers,
+and registers only the 4 values of ``T`` and the 16 branch metrics,
+decisions, error signs and candidate samples that the next step can read.
+The arithmetic and the results are those written above.
 
 **Add-compare-select (stage 7).** For each next state ``x``, each state ``s``
 offers the candidate ``c_s = (M_s + BM[P_s][s][x]) mod 4096``. Candidate ``a``
@@ -251,9 +258,10 @@ ties going to the lowest ``s``; call the winner ``w``. Then::
     Z'_x    = z[P_w][w]
     B'_x    = BM[P_w][w][x]
 
-The loop that closes in one cycle is the branch metric selected by the
-registered pointer, the add, the four-way compare and the select. Everything
-else is computed ahead.
+The loop that closes in one cycle is the add of the registered branch
+metric, the four-way compare, and the select of metric, pointer and history
+together with the selection of the level-1 and level-2 results by the new
+pointers. Everything else is computed ahead.
 
 **Modulo metric.** Branch metrics saturate at 1023. Because every state can
 follow every state, each new metric is at most the least old metric plus 1023
