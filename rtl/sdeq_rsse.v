@@ -17,14 +17,20 @@ module sdeq_rsse (
     output reg [31:0]  trace_word
 );
 
-    // level 1, per state {Q, I}
-    wire [111:0] level_one;
+    // level 1 sums of each state r, {Q, I}
+    wire [111:0] level_one_sum;
 
-    // level 2, per predecessor q and state s at index 4q+s
-    wire [639:0] branch_metric;
-    wire [127:0] decision_low;
-    wire [63:0]  error_negative;
-    wire [319:0] candidate;
+    // level 2 results of predecessor q and state s at index 4q+s
+    wire [639:0] metric_new;
+    wire [127:0] low_new;
+    wire [63:0]  negative_new;
+    wire [319:0] candidate_new;
+
+    // level 2 results of each state s, selected by its pointer
+    wire [159:0] branch_metric;
+    wire [31:0]  decision_low;
+    wire [15:0]  error_negative;
+    wire [79:0]  candidate;
     reg          decisions_ready;
 
     // survivors
@@ -36,27 +42,22 @@ module sdeq_rsse (
     wire [79:0]  survivor_sample;
     wire [39:0]  survivor_magnitude;
 
+    // one-hot winner of each next state x at 4x
+    wire [15:0]  winners;
+
     wire         level_one_clk;
     wire [3:0]   level_two_clk;
     wire         survivor_clk;
     wire         best_clk;
 
-    genvar r, q, s, x;
+    genvar r, q, s, x, d;
 
     // Level 1: remove the feedback of taps 3 to 7
-
-    sdeq_clock_gate u_level_one_gate (
-        .clk       (clk),
-        .enable    (adv | rst),
-        .scan_en   (scan_en),
-        .gated_clk (level_one_clk)
-    );
 
     generate
         for (r = 0; r < 4; r = r + 1) begin : g_level_one
             reg [13:0] sum_i;
             reg [13:0] sum_q;
-            reg [27:0] result;
             reg [5:0]  code;
             integer    tap;
 
@@ -70,36 +71,51 @@ module sdeq_rsse (
                 end
             end
 
-            always @(posedge level_one_clk) begin
-                if (rst) begin
-                    result <= 28'd0;
-                end else begin
-                    result <= {sum_q, sum_i};
-                end
-            end
-
-            assign level_one[28*r+27:28*r] = result;
+            assign level_one_sum[28*r+27:28*r] = {sum_q, sum_i};
         end
     endgenerate
 
     // Level 2: remove taps 2 and 1 along each pair of states and slice
 
+    sdeq_clock_gate u_level_one_gate (
+        .clk       (clk),
+        .enable    (adv | rst),
+        .scan_en   (scan_en),
+        .gated_clk (level_one_clk)
+    );
+
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_level_two
-            wire [1:0]  from = pointer[2*q+1:2*q];
-            wire [27:0] start = level_one[28*from +: 28];
             wire [5:0]  newest = history[42*q +: 6];
-            wire [13:0] base_i = start[13:0]
-                               + minus_product_i(multiples_tap_part_k[143:72], newest);
-            wire [13:0] base_q = start[27:14]
-                               + minus_product_q(multiples_tap_part_k[143:72], newest);
+            wire [7:0]  previous = decision_low[8*q +: 8];
+            wire [1:0]  newest_i = newest[1:0] ^ {2{newest[2]}};
+            wire [1:0]  newest_q = newest[4:3] ^ {2{newest[5]}};
+            wire [35:0] tap2_i = multiples_tap_part_k[107:72];
+            wire [35:0] tap2_q = multiples_tap_part_k[143:108];
+            wire [35:0] tap1_i = multiples_tap_part_k[35:0];
+            wire [35:0] tap1_q = multiples_tap_part_k[71:36];
+            wire [27:0] base_i;
+            wire [27:0] base_q;
+            reg  [27:0] start;
 
-            sdeq_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (adv | rst),
-                .scan_en   (scan_en),
-                .gated_clk (level_two_clk[q])
-            );
+            // Register T of the predecessor that the new pointer of q names.
+            always @(posedge level_one_clk) begin
+                if (rst) begin
+                    start <= 28'd0;
+                end else begin
+                    start <= select28(winners[4*q +: 4], level_one_sum);
+                end
+            end
+
+            // add the tap-2 terms in carry-save form
+            assign base_i = save(start[13:0],
+                                 flip(pick(tap2_i, newest_i), !newest[2]),
+                                 flip(pick(tap2_q, newest_q), newest[5]),
+                                 !newest[2]);
+            assign base_q = save(start[27:14],
+                                 flip(pick(tap2_i, newest_q), !newest[5]),
+                                 flip(pick(tap2_q, newest_i), !newest[2]),
+                                 !newest[5]);
 
             for (s = 0; s < 4; s = s + 1) begin : g_next
                 localparam [1:0] HALF = s;
@@ -108,58 +124,121 @@ module sdeq_rsse (
                 // each tap-1 term is a constant and only the multiple is
                 // selected. In step 0 the decisions still read their reset
                 // value, but the multiples are zero then too.
-                wire [7:0]  previous = decision_low[8*(4*from+q) +: 8];
                 wire [1:0]  low_i = HALF[0] ? previous[3:2] : previous[1:0];
                 wire [1:0]  low_q = HALF[1] ? previous[7:6] : previous[5:4];
                 wire [1:0]  size_i = low_i ^ {2{HALF[0]}};
                 wire [1:0]  size_q = low_q ^ {2{HALF[1]}};
-                wire [35:0] tap1_i = multiples_tap_part_k[35:0];
-                wire [35:0] tap1_q = multiples_tap_part_k[71:36];
-                wire [13:0] z_i = base_i
-                                + flip(pick(tap1_i, size_i), !HALF[0])
-                                + flip(pick(tap1_q, size_q), HALF[1])
-                                + {13'd0, !HALF[0]} + {13'd0, HALF[1]};
-                wire [13:0] z_q = base_q
-                                + flip(pick(tap1_i, size_q), !HALF[1])
-                                + flip(pick(tap1_q, size_i), !HALF[0])
-                                + {13'd0, !HALF[1]} + {13'd0, !HALF[0]};
-                wire [24:0] slice_i;
-                wire [24:0] slice_q;
+                wire [27:0] partial_i = save(base_i[13:0], base_i[27:14],
+                                             flip(pick(tap1_i, size_i), !HALF[0]),
+                                             newest[5]);
+                wire [27:0] partial_q = save(base_q[13:0], base_q[27:14],
+                                             flip(pick(tap1_i, size_q), !HALF[1]),
+                                             !newest[2]);
+                wire [27:0] final_i = save(partial_i[13:0], partial_i[27:14],
+                                           flip(pick(tap1_q, size_q), HALF[1]),
+                                           !HALF[0]);
+                wire [27:0] final_q = save(partial_q[13:0], partial_q[27:14],
+                                           flip(pick(tap1_q, size_i), !HALF[0]),
+                                           !HALF[1]);
+                wire [55:0] operands = {final_q, final_i};
+                wire [1:0]  remainder = {!HALF[0], HALF[1]};
+                wire [19:0] error_low;
+                wire [19:0] error_high;
+                wire [1:0]  big_low;
+                wire [1:0]  big_high;
                 wire [39:0] metrics;
-                reg  [39:0] metric_q;
-                reg  [7:0]  low_q_reg;
-                reg  [3:0]  negative_q;
-                reg  [19:0] sample_q_reg;
 
-                assign slice_i = slice(z_i);
-                assign slice_q = slice(z_q);
+                // Each dimension gives z and, in parallel, the clamped error
+                // of each half, and the slice only selects among them.
+                for (d = 0; d < 2; d = d + 1) begin : g_part
+                    wire [13:0] sum = operands[28*d +: 14];
+                    wire [13:0] carry = operands[28*d+14 +: 14];
+                    wire [13:0] one = {13'd0, remainder[d]};
+                    wire [13:0] z = sum + carry + one;
+                    wire [13:0] above_low = sum + carry + one - 14'd112;
+                    wire [13:0] above_high = sum + carry + one + 14'd16;
+                    wire [13:0] below_low = ~(sum + carry + one - 14'd17);
+                    wire [13:0] below_high = ~(sum + carry + one + 14'd111);
+                    wire        negative = z[13];
+                    wire        upper_zero = ~|z[12:7];
+                    wire        upper_ones = &z[12:7];
+                    wire        inside_low = !negative & upper_zero;
+                    wire        inside_high = negative & upper_ones;
+                    wire        small_negative = z[4] & (|z[3:0]);
+                    wire [13:0] near = z[4] ? {10'd0, z[3:0]} : 14'd16 - {10'd0, z[3:0]};
+                    wire [13:0] low_error = inside_low ? near : (negative ? below_low : above_low);
+                    wire [13:0] high_error = inside_high ? near : (negative ? below_high : above_high);
 
+                    assign error_low[10*d +: 10]  = low_error[9:0];
+                    assign error_high[10*d +: 10] = high_error[9:0];
+                    assign big_low[d]             = |low_error[13:10];
+                    assign big_high[d]            = |high_error[13:10];
+
+                    assign low_new[8*(4*q+s) + 4*d +: 4] =
+                        {!negative ? 2'b11 : (upper_ones ? z[6:5] : 2'b00),
+                         negative ? 2'b00 : (upper_zero ? z[6:5] : 2'b11)};
+                    assign negative_new[4*(4*q+s) + 2*d +: 2] =
+                        {inside_high ? small_negative : !negative,
+                         inside_low ? small_negative : !negative};
+                    assign candidate_new[20*(4*q+s) + 10*d +: 10] = saturate(z);
+                end
+
+                // share the per-dimension errors across the four next states
                 for (x = 0; x < 4; x = x + 1) begin : g_metric
                     localparam [1:0] NEXT = x;
 
-                    assign metrics[10*x+9:10*x] = add_errors(slice_i[18:0], slice_q[18:0],
-                                                             NEXT[0], NEXT[1]);
+                    wire [9:0]  part_i = NEXT[0] ? error_high[9:0] : error_low[9:0];
+                    wire [9:0]  part_q = NEXT[1] ? error_high[19:10] : error_low[19:10];
+                    wire        big = (NEXT[0] ? big_high[0] : big_low[0])
+                                    | (NEXT[1] ? big_high[1] : big_low[1]);
+                    wire [10:0] total = {1'b0, part_i} + {1'b0, part_q};
+
+                    assign metrics[10*x+9:10*x] = (big | total[10]) ? 10'd1023 : total[9:0];
                 end
 
-                always @(posedge level_two_clk[q]) begin
-                    if (rst) begin
-                        metric_q     <= 40'd0;
-                        low_q_reg    <= 8'd0;
-                        negative_q   <= 4'd0;
-                        sample_q_reg <= 20'd0;
-                    end else begin
-                        metric_q     <= metrics;
-                        low_q_reg    <= {slice_q[22:19], slice_i[22:19]};
-                        negative_q   <= {slice_q[24:23], slice_i[24:23]};
-                        sample_q_reg <= {saturate(z_q), saturate(z_i)};
-                    end
-                end
-
-                assign branch_metric[40*(4*q+s) +: 40] = metric_q;
-                assign decision_low[8*(4*q+s) +: 8]    = low_q_reg;
-                assign error_negative[4*(4*q+s) +: 4]  = negative_q;
-                assign candidate[20*(4*q+s) +: 20]     = sample_q_reg;
+                assign metric_new[40*(4*q+s) +: 40] = metrics;
             end
+        end
+    endgenerate
+
+    // Register the results of the predecessor that the new pointer of s names.
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_selected
+            wire [3:0]  from = winners[4*s +: 4];
+            reg  [39:0] metric_reg;
+            reg  [7:0]  low_reg;
+            reg  [3:0]  negative_reg;
+            reg  [19:0] sample_reg;
+
+            sdeq_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (adv | rst),
+                .scan_en   (scan_en),
+                .gated_clk (level_two_clk[s])
+            );
+
+            always @(posedge level_two_clk[s]) begin
+                if (rst) begin
+                    metric_reg   <= 40'd0;
+                    low_reg      <= 8'd0;
+                    negative_reg <= 4'd0;
+                    sample_reg   <= 20'd0;
+                end else begin
+                    metric_reg   <= select40(from, {metric_new[40*(12+s) +: 40], metric_new[40*(8+s) +: 40],
+                                                    metric_new[40*(4+s) +: 40], metric_new[40*s +: 40]});
+                    low_reg      <= select8(from, {low_new[8*(12+s) +: 8], low_new[8*(8+s) +: 8],
+                                                   low_new[8*(4+s) +: 8], low_new[8*s +: 8]});
+                    negative_reg <= select4(from, {negative_new[4*(12+s) +: 4], negative_new[4*(8+s) +: 4],
+                                                   negative_new[4*(4+s) +: 4], negative_new[4*s +: 4]});
+                    sample_reg   <= select20(from, {candidate_new[20*(12+s) +: 20], candidate_new[20*(8+s) +: 20],
+                                                    candidate_new[20*(4+s) +: 20], candidate_new[20*s +: 20]});
+                end
+            end
+
+            assign branch_metric[40*s +: 40] = metric_reg;
+            assign decision_low[8*s +: 8]    = low_reg;
+            assign error_negative[4*s +: 4]  = negative_reg;
+            assign candidate[20*s +: 20]     = sample_reg;
         end
     endgenerate
 
@@ -186,9 +265,9 @@ module sdeq_rsse (
             localparam [1:0] NEXT = x;
 
             wire [47:0] offer;
-            wire [3:0]  win;
+            wire [3:0]  winner;
             wire [11:0] metric_next;
-            wire [1:0]  pointer_next = {win[3] | win[2], win[3] | win[1]};
+            wire [1:0]  pointer_next = {winner[3] | winner[2], winner[3] | winner[1]};
             wire [5:0]  newest_next;
             wire [41:0] winner_history;
             wire [41:0] history_next;
@@ -199,7 +278,6 @@ module sdeq_rsse (
             wire [39:0] magnitude_offer;
             wire [23:0] newest_offer;
             wire [7:0]  sign_offer;
-            wire [79:0] sample_offer;
             reg  [11:0] metric_q;
             reg  [1:0]  pointer_q;
             reg  [41:0] history_q;
@@ -209,14 +287,10 @@ module sdeq_rsse (
             reg  [9:0]  magnitude_q;
 
             for (s = 0; s < 4; s = s + 1) begin : g_offer
-                wire [1:0] from = pointer[2*s+1:2*s];
-                localparam [1:0] STATE = s;
+                wire [7:0] low = decision_low[8*s +: 8];
+                wire [3:0] negative = error_negative[4*s +: 4];
 
-                wire [3:0] index = {from, STATE};
-                wire [7:0] low = decision_low[8*index +: 8];
-                wire [3:0] negative = error_negative[4*index +: 4];
-
-                assign magnitude_offer[10*s+9:10*s] = branch_metric[40*index + 10*x +: 10];
+                assign magnitude_offer[10*s+9:10*s] = branch_metric[40*s + 10*x +: 10];
                 assign offer[12*s+11:12*s] = metric[12*s+11:12*s]
                                            + {2'd0, magnitude_offer[10*s+9:10*s]};
                 assign newest_offer[6*s+5:6*s] = decisions_ready
@@ -224,20 +298,22 @@ module sdeq_rsse (
                        NEXT[0] ? {1'b1, low[3:2]} : {1'b0, low[1:0]}}
                     : 6'd0;
                 assign sign_offer[2*s+1:2*s] = {NEXT[1] ? negative[3] : negative[2],
-                                        NEXT[0] ? negative[1] : negative[0]};
-                assign sample_offer[20*s+19:20*s] = candidate[20*index +: 20];
+                                                NEXT[0] ? negative[1] : negative[0]};
             end
 
-            assign win = least(offer);
+            // Compare the candidates from their operands so that the offer
+            // add is not in series with the compare.
+            assign winner = least_offer(metric, magnitude_offer);
+            assign winners[4*x +: 4] = winner;
 
-            assign metric_next    = select12(win, offer);
-            assign newest_next    = select6(win, newest_offer);
-            assign winner_history = select42(win, history);
+            assign metric_next    = select12(winner, offer);
+            assign newest_next    = select6(winner, newest_offer);
+            assign winner_history = select42(winner, history);
             assign history_next   = {winner_history[35:0], newest_next};
             assign leaving_next   = winner_history[41:36];
-            assign sign_next      = select2(win, sign_offer);
-            assign sample_next    = select20(win, sample_offer);
-            assign magnitude_next = select10(win, magnitude_offer);
+            assign sign_next      = select2(winner, sign_offer);
+            assign sample_next    = select20(winner, candidate);
+            assign magnitude_next = select10(winner, magnitude_offer);
 
             always @(posedge survivor_clk) begin
                 if (rst) begin
@@ -357,74 +433,19 @@ module sdeq_rsse (
         end
     endfunction
 
-    // Slicing
-
-    // Slice both halves of one dimension from floor(z/32). Returns
-    // {negative h1, negative h0, low h1, low h0} for the registers and
-    // {overflow, sign, near, |16 - z mod 32|, z ^ sign} for add_errors.
-    function automatic [24:0] slice;
-        input [13:0] z;
-        reg          sign;
-        reg          upper_zero;
-        reg          upper_ones;
-        reg          small_negative;
+    // Carry-save add of three words, {carry, sum}. The carry word has a free
+    // low bit, which takes one of the ones that flip leaves to the caller.
+    function automatic [27:0] save;
+        input [13:0] first;
+        input [13:0] second;
+        input [13:0] third;
+        input        one;
+        reg   [12:0] majority;
         begin
-            sign = z[13];
-            upper_zero = ~|z[12:7];
-            upper_ones = &z[12:7];
-            small_negative = z[4] & (|z[3:0]);
-            slice[24]    = !sign | (upper_ones & small_negative);
-            slice[23]    = !sign & (!upper_zero | small_negative);
-            slice[22:21] = !sign ? 2'b11 : (upper_ones ? z[6:5] : 2'b00);
-            slice[20:19] = sign ? 2'b00 : (upper_zero ? z[6:5] : 2'b11);
-            slice[18]    = |(z[12:11] ^ {2{sign}});
-            slice[17]    = sign;
-            slice[16]    = sign ? upper_ones : upper_zero;
-            slice[15:11] = z[4] ? {1'b0, z[3:0]} : 5'd16 - {1'b0, z[3:0]};
-            slice[10:0]  = z[10:0] ^ {11{sign}};
-        end
-    endfunction
-
-    // The error of a half is |16 - z mod 32| when z lies inside it, else
-    // |z| - 112 on the side of z's sign and |z| + 16 on the other. |z| is
-    // taken as (z ^ sign) + sign, and a magnitude of 2048 or more saturates.
-    function automatic [9:0] add_errors;
-        input [18:0] slice_i;
-        input [18:0] slice_q;
-        input        half_i;
-        input        half_q;
-        reg          inside_i;
-        reg          inside_q;
-        reg          same_i;
-        reg          same_q;
-        reg   [12:0] offset;
-        reg   [12:0] sum;
-        begin
-            same_i   = half_i == slice_i[17];
-            same_q   = half_q == slice_q[17];
-            inside_i = same_i & slice_i[16];
-            inside_q = same_q & slice_q[16];
-            case ({inside_i, same_i, inside_q, same_q})
-                4'b1111: offset = 13'd0;
-                4'b1101: offset = -13'd112;
-                4'b1100: offset = 13'd16;
-                4'b0111: offset = -13'd112;
-                4'b0101: offset = -13'd224;
-                4'b0100: offset = -13'd96;
-                4'b0011: offset = 13'd16;
-                4'b0001: offset = -13'd96;
-                default: offset = 13'd32;
-            endcase
-            sum = (inside_i ? {8'd0, slice_i[15:11]} : {2'd0, slice_i[10:0]})
-                + (inside_q ? {8'd0, slice_q[15:11]} : {2'd0, slice_q[10:0]})
-                + offset
-                + {12'd0, !inside_i & slice_i[17]}
-                + {12'd0, !inside_q & slice_q[17]};
-            if (slice_i[18] || slice_q[18] || (|sum[12:10])) begin
-                add_errors = 10'd1023;
-            end else begin
-                add_errors = sum[9:0];
-            end
+            majority    = (first[12:0] & second[12:0]) | (first[12:0] & third[12:0])
+                        | (second[12:0] & third[12:0]);
+            save[13:0]  = first ^ second ^ third;
+            save[27:14] = {majority[12:0], one};
         end
     endfunction
 
@@ -451,12 +472,30 @@ module sdeq_rsse (
         end
     endfunction
 
+    function automatic [3:0] select4;
+        input [3:0]  win;
+        input [15:0] value;
+        begin
+            select4 = ({4{win[0]}} & value[3:0]) | ({4{win[1]}} & value[7:4])
+                    | ({4{win[2]}} & value[11:8]) | ({4{win[3]}} & value[15:12]);
+        end
+    endfunction
+
     function automatic [5:0] select6;
         input [3:0]  win;
         input [23:0] value;
         begin
             select6 = ({6{win[0]}} & value[5:0]) | ({6{win[1]}} & value[11:6])
                     | ({6{win[2]}} & value[17:12]) | ({6{win[3]}} & value[23:18]);
+        end
+    endfunction
+
+    function automatic [7:0] select8;
+        input [3:0]  win;
+        input [31:0] value;
+        begin
+            select8 = ({8{win[0]}} & value[7:0]) | ({8{win[1]}} & value[15:8])
+                    | ({8{win[2]}} & value[23:16]) | ({8{win[3]}} & value[31:24]);
         end
     endfunction
 
@@ -487,12 +526,30 @@ module sdeq_rsse (
         end
     endfunction
 
+    function automatic [27:0] select28;
+        input [3:0]   win;
+        input [111:0] value;
+        begin
+            select28 = ({28{win[0]}} & value[27:0]) | ({28{win[1]}} & value[55:28])
+                     | ({28{win[2]}} & value[83:56]) | ({28{win[3]}} & value[111:84]);
+        end
+    endfunction
+
     function automatic [35:0] select36;
         input [3:0]   win;
         input [143:0] value;
         begin
             select36 = ({36{win[0]}} & value[35:0]) | ({36{win[1]}} & value[71:36])
                      | ({36{win[2]}} & value[107:72]) | ({36{win[3]}} & value[143:108]);
+        end
+    endfunction
+
+    function automatic [39:0] select40;
+        input [3:0]   win;
+        input [159:0] value;
+        begin
+            select40 = ({40{win[0]}} & value[39:0]) | ({40{win[1]}} & value[79:40])
+                     | ({40{win[2]}} & value[119:80]) | ({40{win[3]}} & value[159:120]);
         end
     endfunction
 
@@ -523,6 +580,40 @@ module sdeq_rsse (
                      d02 & d12 & !d23,
                      d01 & !d12 & !d13,
                      !d01 & !d02 & !d03};
+        end
+    endfunction
+
+    // sign of (metric_b + branch_b) - (metric_a + branch_a), modulo 4096
+    function automatic below;
+        input [11:0] metric_a;
+        input [9:0]  branch_a;
+        input [11:0] metric_b;
+        input [9:0]  branch_b;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [11:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            difference = metric_b + {2'd0, branch_b} - metric_a - {2'd0, branch_a};
+            below = difference[11];
+        end
+    endfunction
+
+    // one-hot least of the four offers metric + branch, ties to the lowest
+    function automatic [3:0] least_offer;
+        input [47:0] value;
+        input [39:0] branch;
+        reg          d01, d02, d03, d12, d13, d23;
+        begin
+            d01 = below(value[11:0], branch[9:0], value[23:12], branch[19:10]);
+            d02 = below(value[11:0], branch[9:0], value[35:24], branch[29:20]);
+            d03 = below(value[11:0], branch[9:0], value[47:36], branch[39:30]);
+            d12 = below(value[23:12], branch[19:10], value[35:24], branch[29:20]);
+            d13 = below(value[23:12], branch[19:10], value[47:36], branch[39:30]);
+            d23 = below(value[35:24], branch[29:20], value[47:36], branch[39:30]);
+            least_offer = {d03 & d13 & d23,
+                           d02 & d12 & !d23,
+                           d01 & !d12 & !d13,
+                           !d01 & !d02 & !d03};
         end
     endfunction
 
