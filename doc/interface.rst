@@ -107,7 +107,7 @@ Offset   Name          Access  Reset         Fields
 =======  ============  ======  ============  ============================================================
 
 ``TAP_EN`` resets with one ``FF_EN`` bit set for each of the ``FF_TAPS`` taps and
-all seven ``FB_EN`` bits set (0x00007F1F with 5 taps). ``FF_EN`` bits at and
+all seven ``FB_EN`` bits set (0x00007F0F with 4 taps). ``FF_EN`` bits at and
 above ``FF_TAPS`` read as zero and ignore writes.
 
 ``COEF_SEL.GROUP`` is 0 for branch A's feedforward taps, 1 for branch B's and 2

@@ -136,7 +136,7 @@ Feedforward filter
 ------------------
 
 Each branch has a T/2-spaced complex FIR of ``FF_TAPS`` taps (4 to 7; the
-design uses 5). Write ``s(2r)`` for the earlier sample and ``s(2r + 1)`` for the
+design uses 4). Write ``s(2r)`` for the earlier sample and ``s(2r + 1)`` for the
 later sample of the branch's ``r``-th deskewed beat, counting only the symbols
 that carry the branch's enable. For the symbol whose deskewed beat is ``r``,
 the tap data are::

@@ -585,7 +585,7 @@ def build(name, ff_taps):
 
 def main():
     parser = argparse.ArgumentParser(description='Write the sdeq test cases.')
-    parser.add_argument('--ff-taps', type=int, default=5)
+    parser.add_argument('--ff-taps', type=int, default=4)
     parser.add_argument('--out', default='tests/cases')
     parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
     args = parser.parse_args()

@@ -1,7 +1,7 @@
 # reference model and test cases
 
 PYTHON  ?= python3
-FF_TAPS ?= 5
+FF_TAPS ?= 4
 
 .PHONY: cases model-test
 

@@ -133,7 +133,7 @@ class Symbol:
 
 
 class Core:
-    def __init__(self, ff_taps=5, metric_limit=METRIC_LIMIT, dump=None):
+    def __init__(self, ff_taps=4, metric_limit=METRIC_LIMIT, dump=None):
         if not 4 <= ff_taps <= 7:
             raise ValueError('FF_TAPS must be 4 to 7')
         self.ff_taps = ff_taps
@@ -498,7 +498,7 @@ class Core:
 class Device:
     """Transaction-level view of sdeq that a stimulus file drives."""
 
-    def __init__(self, ff_taps=5, dump=None, metric_limit=METRIC_LIMIT):
+    def __init__(self, ff_taps=4, dump=None, metric_limit=METRIC_LIMIT):
         self.ff_taps = ff_taps
         self.core = Core(ff_taps, metric_limit=metric_limit, dump=dump)
         self.output = []
@@ -702,7 +702,7 @@ def run_stimulus(path, ff_taps, dump=None):
 def main():
     parser = argparse.ArgumentParser(description='Play sdeq stimulus through the reference model.')
     parser.add_argument('stimulus', nargs='+', help='NAME.stim files')
-    parser.add_argument('--ff-taps', type=int, default=5)
+    parser.add_argument('--ff-taps', type=int, default=4)
     parser.add_argument('--dump', help='write per-step internal values to this file (one stimulus only)')
     args = parser.parse_args()
     if args.dump and len(args.stimulus) > 1:

@@ -16,7 +16,7 @@ import sdeq_model as model  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
 CASES = os.path.join(ROOT, 'tests', 'cases')
-FF_TAPS = int(os.environ.get('FF_TAPS', '5'))
+FF_TAPS = int(os.environ.get('FF_TAPS', '4'))
 
 
 def say(text):

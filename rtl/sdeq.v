@@ -1,7 +1,7 @@
 // Space-diversity adaptive equalizer
 
 module sdeq #(
-    parameter FF_TAPS = 5
+    parameter FF_TAPS = 4
 ) (
     input         clk,
     input         rst_n,

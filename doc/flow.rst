@@ -1,0 +1,176 @@
+sdeq implementation flow
+========================
+
+``sdeq`` is implemented flat on ASAP7 by Yosys and OpenROAD scripts of its
+own, driven by make from the repository's root. The platform's views are
+read where they lie in ``$FLOW_HOME/platforms/asap7``; nothing of the kit is
+copied into the repository. Each stage reads the checkpoint of the one before
+and writes its own under ``build/sdeq``.
+
+Running the flow
+----------------
+
+``make place`` runs every stage through detailed placement. Every OpenROAD
+run uses the thread count in ``THREADS`` (8 by default), and the filter length
+comes from ``FF_TAPS`` (5 by default)::
+
+    make place THREADS=4 FF_TAPS=6
+
+============  ======================  ============================  =====================
+Target        Script                  Checkpoint                    Work
+============  ======================  ============================  =====================
+synth         ``synth.tcl``           ``1_synth.v``                 Yosys, reports/synth_stat.txt
+floorplan     ``floorplan.tcl``       ``2_floorplan.odb``           outline, macros, taps, pins
+pdn           ``pdn.tcl``             ``3_pdn.odb``                 power grid
+scan          ``scan_swap.tcl``       ``4_scan.odb``                scan flops
+global_place  ``global_place.tcl``    ``5_global_place.odb``        placement, chains, repair_design
+place         ``detail_place.tcl``    ``6_placed.odb``              legalization, repair_timing
+============  ======================  ============================  =====================
+
+The scripts are in ``flow/scripts`` and the settings in ``flow/config.mk``.
+Logs go to ``build/sdeq/logs`` and reports to ``build/sdeq/reports``. A stage
+is run again when the content of what it reads changes: its input checkpoint,
+its scripts, the constraints, the views and its settings. Each stage keeps a
+hash of these in ``build/sdeq/stamps``, so touching a file does nothing, while
+a changed setting on the make command line does. ``make print-NAME`` shows a
+setting.
+
+The RTL files are those that ``files`` in ``design.json`` names, in that
+order; a pattern there is expanded in sorted order.
+
+Constraints
+-----------
+
+Sign-off reads two modes, each from its own folder. ``constraints/func`` holds
+functional operation and ``constraints/shift`` scan shift at 100 MHz. Within
+a mode the files follow the clocks and interfaces: clocks and derates, case
+analysis, drivers and loads, then the port budgets of each interface, the
+asynchronous resets and the crossings between ``clk`` and ``pclk``. Times are
+in ps and loads in fF.
+
+The flow reads ``flow/flow.sdc``, which takes the functional files without
+their case analysis. ``scan_en`` and ``test_mode`` stay free, so the paths
+into scan inputs and through the reset bypass are timed and repaired with the
+functional ones. Both pins get scan shift's budget there.
+
+Every stage that reads constraints stops on a name that matches nothing, on
+an unconstrained endpoint, on an unclocked register, on a loop, and on an
+output without an output delay. Only ``rst_n`` and ``presetn`` may lack an
+input delay, since their ``set_max_delay`` bounds them.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. Each flop that will become a
+scan flop is counted at the area of its scan twin, and the macros at theirs:
+
+    core area = (cell area after the scan swap + macro area) / 0.54
+
+The core is 3:2, so its width is the square root of 1.5 times that area, and
+its height is two thirds of the width. The width is rounded to the site
+(0.054 um) and the height to the row (0.27 um). The die adds 2.16 um at the
+top and bottom and 3.24 um at the sides, which keeps the die 3:2 as well.
+
+Macros are found by their master and instance names and placed with pins
+facing west (R0). Their corners snap to a grid of 0.432 um across and 2.16 um
+up, which the sites, the rows and the M4 and M5 tracks all divide.
+
+=========================  =============================================================
+Macro                      Place
+=========================  =============================================================
+deskew A (64x64)           20 um in from the core's west edge, centred at 3/4 of the height
+deskew B (64x64)           20 um in from the west edge, centred at 1/4 of the height
+traceback banks 0 and 1    west column, centred at 3/4 and 1/4 of the height
+traceback banks 2 and 3    east column, flush with the core's east edge
+=========================  =============================================================
+
+The two bank columns stand 21.6 um apart, and the west one must lie in the
+east third of the core, or the stage stops. The rows around every macro are
+cut with a halo of 2.16 um, and a placement blockage 10.8 um wide covers the
+channel in front of every pin edge. The rows under the blockage are kept.
+The placement stages make the blockage hard while they place or legalize
+logic, which keeps the channel free for the pins' routes and for the hold
+buffers that the SRAM inputs will need, and soft otherwise, so that the taps
+in those rows check as legal and later buffers can use the rows.
+
+Tap cells are placed every 25 um, as the platform does.
+
+Pins are placed by their names:
+
+=====================================================  ================================
+Ports                                                  Edge
+=====================================================  ================================
+``clk``, with ``rst_n`` beside it                      south, at the southwest corner
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  south
+``s_axis_a_*``                                         west, upper half
+``s_axis_b_*``                                         west, lower half
+``m_axis_*``                                           east
+``apb_*``, ``pclk``, ``presetn``                       north
+=====================================================  ================================
+
+A port that matches none of these stops the stage.
+
+Power grid
+----------
+
+=======  ======  ==========  ========  ========================================
+Layer    Dir     Width (um)  Pitch     Use
+=======  ======  ==========  ========  ========================================
+M1, M2   across  0.018       0.54      rails on the rows
+M5       up      0.12        5.4       straps; 2.16 over the SRAMs
+M6       across  0.288       5.4       straps
+M7       up      0.544       21.6      joins M6 to M8, under the M9 straps
+M8       across  1.6         21.6      block supply pins
+M9       up      1.6         21.6      block supply pins
+=======  ======  ==========  ========  ========================================
+
+The SRAMs' supplies are M4 stripes, which the denser M5 straps over each macro
+cross. Vias from M6 upward use a cut pitch of 0.078 um and those from M8 to
+M9 one of 0.114 um, since the default arrays break the deck's cut spacing. The
+stage stops if any supply pin is left open or ``check_power_grid`` fails for
+VDD or VSS.
+
+Scan
+----
+
+``scan_replace`` fails on ASAP7, so every ``DFFHQN`` and ``DFFLQN`` flop is
+rebuilt as its ``SDFH`` or ``SDFL`` twin in the database, with ``SE`` on
+``scan_en``. The twins keep QN equal to the inverse of D while ``scan_en`` is
+low, so no polarity changes. The first two stages of both reset synchronizers
+stay plain flops. A flop without a twin stops the stage.
+
+The chains are stitched once global placement has placed the flops. The
+``clk`` flops are shared evenly among chains 0 to 6, and chain 7 holds the
+``pclk`` flops. The flops of a clock are cut into vertical stripes, one a
+chain, and each stripe is walked as a serpentine. A synchronizer's second stage always follows its first, so no
+chain ends on a first stage. Each chain runs from ``scan_in[i]`` through each
+flop's QN to the next SI, and its last flop drives ``scan_out[i]`` through
+the buffer that the RTL's tie-off left there. The chains invert at every flop.
+``build/sdeq/reports/scan_chains.txt`` lists them.
+
+Placement
+---------
+
+Global placement is timing driven. Its target density is the cells' share of
+the free rows, the channels excluded, plus 0.10. Ports are then buffered and
+``repair_design`` fixes slew, capacitance and fanout. SLVT cells are kept out
+until detailed placement, where ``repair_timing`` may use them on critical
+paths. The stage stops if their share of the cells exceeds 35%.
+
+Checks
+------
+
+``make check_floorplan`` holds the placed database to the floorplan and scan
+targets: the utilization at the floorplan (54% within a point), the 3:2
+outline, the macros' places, orientation and channels, every pin's edge, the
+routing layers, the supply pins on M8 and M9, and the eight chains traced
+from ``scan_in`` to ``scan_out``. It prints each check and fails on any miss.
+
+``make faults`` plants one fault at a time in a copy under ``build/sdeq/faults``
+and runs the stage or check that must stop on it: an output without a delay, a
+constraint that names nothing, two overlapping macros, an open supply pin, and
+a placed database with a bank turned east and an output pin on the west edge.
+
+``make ci`` runs what CI runs: sign-off's lock, design and bench checks, the
+flow through placement, the fault runs, sign-off's early checks on the placed
+database, and the floorplan check.
