@@ -205,24 +205,30 @@ levels ``LI`` and ``LQ``::
 This is ``b * a`` on the sample scale (a coefficient LSB is 1/1024, a level is
 16), truncated in magnitude. The multiples ``floor(x * k / 64)`` for ``k`` in
 {1, 3, 5, 7} are formed once per step, for every feedback coefficient, from
-the coefficients in force during that step, and registered. The two
-look-ahead levels below read this register, so they use the coefficients of
-the step before their own.
+the coefficients in force during that step, and registered. Level 1 and
+level 2 read this register during their step, so they use the coefficients
+of the step before. The tap-2 product of a symbol is formed at level 1 and
+its tap-1 product at level 2, so ``b_2`` is read one step earlier than
+``b_1``.
 
 **Survivors.** Each state ``s`` has a 12-bit path metric ``M_s`` (modulo 4096),
 a 2-bit pointer ``P_s`` to its predecessor state, and a history ``H_s`` of its
 last seven decisions (``H_s[0]`` the newest). All reset to zero.
 
 **Level 1 (stage 5).** For each state ``r`` (the survivors after the trellis
-step of symbol ``n - 3``), with feedback coefficients ``b_1`` to ``b_7``::
+step of symbol ``n - 3``) and each state ``q``, with feedback coefficients
+``b_1`` to ``b_7`` and ``A[p][r][q]`` the tentative decisions registered by
+level 2 in the step before (for symbol ``n - 2``)::
 
-    T_r = y(n) - sum over i = 3..7 of f(b_i, H_r[i - 3])
+    T[r][q] = y(n) - sum over i = 3..7 of f(b_i, H_r[i - 3])
+                   - f(b_2, A[P_r][r][q])
 
 **Level 2 (stage 6).** For each state ``q`` (the survivors after symbol
-``n - 2``) and each state ``s``, with ``A[p][q][s]`` the tentative decisions
-registered by level 2 in the step before (for symbol ``n - 1``)::
+``n - 2``) and each state ``s``, with ``T`` registered by level 1 and
+``A[p][q][s]`` registered by level 2 in the step before (for symbols ``n``
+and ``n - 1``)::
 
-    z[q][s] = T_(P_q) - f(b_2, H_q[0]) - f(b_1, A[P_q][q][s])
+    z[q][s] = T[P_q][q] - f(b_1, A[P_q][q][s])
 
 For each half ``h`` of each dimension, the decision within the half is sliced
 from ``z`` and its error is ``e = 16*L - z`` (decision minus output, as in the

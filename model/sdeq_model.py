@@ -159,7 +159,7 @@ class Core:
         self.stages = [None] * 11
 
         # look-ahead registers
-        self.t_register = [(0, 0)] * 4
+        self.t_register = [[(0, 0)] * 4 for _ in range(4)]
         self.z_register = [[(0, 0)] * 4 for _ in range(4)]
         self.bm_register = [[[0] * 4 for _ in range(4)] for _ in range(4)]
         self.a_register = [[[0] * 4 for _ in range(4)] for _ in range(4)]
@@ -214,7 +214,11 @@ class Core:
                 f_i, f_q = self.feedback_product(i - 1, history[i - 3])
                 t_i -= f_i
                 t_q -= f_q
-            result.append((t_i, t_q))
+            row = []
+            for q in range(4):
+                f_i, f_q = self.feedback_product(1, self.a_register[self.pointer[state]][state][q])
+                row.append((t_i - f_i, t_q - f_q))
+            result.append(row)
         return result
 
     def level_two(self):
@@ -224,10 +228,7 @@ class Core:
         s_new = [[[0] * 4 for _ in range(4)] for _ in range(4)]
         for q in range(4):
             p = self.pointer[q]
-            base_i, base_q = self.t_register[p]
-            f_i, f_q = self.feedback_product(1, self.history[q][0])
-            base_i -= f_i
-            base_q -= f_q
+            base_i, base_q = self.t_register[p][q]
             for s in range(4):
                 f_i, f_q = self.feedback_product(0, self.a_register[p][q][s])
                 z_i = base_i - f_i
@@ -474,7 +475,7 @@ class Core:
         if symbol is not None:
             fields.append('y[%d]=%d,%d' % ((symbol.n,) + symbol.y))
         n = t - 5
-        fields.append('T[%d]=%s' % (n, ' '.join('%d,%d' % value for value in level_one)))
+        fields.append('T[%d]=%s' % (n, ' '.join('%d,%d' % value for row in level_one for value in row)))
         z_i, z_q = self.survivor_z[best]
         fields.append('z[%d]=%d,%d best=%d sign=%d' % (t - 8, z_i, z_q, best, self.survivor_sign[best]))
         fields.append('ff_a=%s' % ' '.join('%d,%d' % c for c in self.feedforward[0]))

@@ -17,8 +17,8 @@ module sdeq_rsse (
     output reg [31:0]  trace_word
 );
 
-    // level 1 sums of each state r, {Q, I}
-    wire [111:0] level_one_sum;
+    // level 1 sums of state r and next state q at index 4r+q, {Q, I}
+    wire [447:0] level_one_sum;
 
     // level 2 results of predecessor q and state s at index 4q+s
     wire [639:0] metric_new;
@@ -50,32 +50,95 @@ module sdeq_rsse (
     wire         survivor_clk;
     wire         best_clk;
 
-    genvar r, q, s, x, d;
+    genvar r, q, s, x, d, i;
 
-    // Level 1: remove the feedback of taps 3 to 7
+    // Level 1: remove the feedback of taps 3 to 7, then of tap 2 along each pair of states
 
     generate
         for (r = 0; r < 4; r = r + 1) begin : g_level_one
-            reg [13:0] sum_i;
-            reg [13:0] sum_q;
-            reg [5:0]  code;
-            integer    tap;
+            wire [7:0]   previous = decision_low[8*r +: 8];
+            wire [35:0]  tap2_i = multiples_tap_part_k[107:72];
+            wire [35:0]  tap2_q = multiples_tap_part_k[143:108];
+            wire [139:0] term_i;
+            wire [139:0] term_q;
+            wire [9:0]   one_i;
+            wire [9:0]   one_q;
 
-            always @(*) begin
-                sum_i = {y_i[12], y_i};
-                sum_q = {y_q[12], y_q};
-                for (tap = 3; tap <= 7; tap = tap + 1) begin
-                    code = history[42*r+6*(tap-3) +: 6];
-                    sum_i = sum_i + minus_product_i(multiples_tap_part_k[72*(tap-1) +: 72], code);
-                    sum_q = sum_q + minus_product_q(multiples_tap_part_k[72*(tap-1) +: 72], code);
-                end
+            // negate the two products of each older tap, ones left apart
+            for (i = 3; i <= 7; i = i + 1) begin : g_tap
+                wire [5:0]  code = history[42*r+6*(i-3) +: 6];
+                wire [35:0] part_i = multiples_tap_part_k[72*(i-1) +: 36];
+                wire [35:0] part_q = multiples_tap_part_k[72*(i-1)+36 +: 36];
+                wire [1:0]  size_i = code[1:0] ^ {2{code[2]}};
+                wire [1:0]  size_q = code[4:3] ^ {2{code[5]}};
+
+                assign term_i[28*(i-3) +: 28] = {flip(pick(part_q, size_q), code[5]),
+                                                 flip(pick(part_i, size_i), !code[2])};
+                assign term_q[28*(i-3) +: 28] = {flip(pick(part_q, size_i), !code[2]),
+                                                 flip(pick(part_i, size_q), !code[5])};
+                assign one_i[2*(i-3) +: 2]    = {code[5], !code[2]};
+                assign one_q[2*(i-3) +: 2]    = {!code[2], !code[5]};
             end
 
-            assign level_one_sum[28*r+27:28*r] = {sum_q, sum_i};
+            for (d = 0; d < 2; d = d + 1) begin : g_part
+                wire [139:0] term = d ? term_q : term_i;
+                wire [9:0]   one = d ? one_q : one_i;
+                wire [13:0]  last = term[126 +: 14];
+                wire [27:0]  first;
+                wire [27:0]  second;
+                wire [27:0]  third;
+                wire [27:0]  fourth;
+                wire [27:0]  fifth;
+                wire [27:0]  sixth;
+
+                // reduce nine of the ten older terms to three words
+                assign first  = save(term[13:0], term[27:14], term[41:28], one[0]);
+                assign second = save(term[55:42], term[69:56], term[83:70], one[1]);
+                assign third  = save(term[97:84], term[111:98], term[125:112], one[2]);
+                assign fourth = save(first[13:0], first[27:14], second[13:0], one[3]);
+                assign fifth  = save(second[27:14], third[13:0], third[27:14], one[4]);
+                assign sixth  = save(fourth[13:0], fourth[27:14], fifth[13:0], one[5]);
+
+                for (q = 0; q < 4; q = q + 1) begin : g_next
+                    localparam [1:0] HALF = q;
+
+                    // The half of each dimension is fixed by q, so the sign of
+                    // each tap-2 term is a constant. In step 0 the decisions
+                    // read their reset value, but the multiples are zero then.
+                    wire [1:0]  low_i = HALF[0] ? previous[3:2] : previous[1:0];
+                    wire [1:0]  low_q = HALF[1] ? previous[7:6] : previous[5:4];
+                    wire [1:0]  size_i = low_i ^ {2{HALF[0]}};
+                    wire [1:0]  size_q = low_q ^ {2{HALF[1]}};
+                    wire [13:0] tap2_first = d ? flip(pick(tap2_i, size_q), !HALF[1])
+                                               : flip(pick(tap2_i, size_i), !HALF[0]);
+                    wire [13:0] tap2_second = d ? flip(pick(tap2_q, size_i), !HALF[0])
+                                                : flip(pick(tap2_q, size_q), HALF[1]);
+                    wire        tap2_one = d ? !HALF[1] : !HALF[0];
+                    wire        carry_in = d ? !HALF[0] : HALF[1];
+                    wire [13:0] y = d ? {y_q[12], y_q} : {y_i[12], y_i};
+                    wire [27:0] join_y;
+                    wire [27:0] join_last;
+                    wire [27:0] join_fifth;
+                    wire [27:0] join_sixth;
+                    wire [27:0] total;
+
+                    // Bring in y and the tap-2 terms. The tenth term and y enter here,
+                    // not in the shared tree, so that every sum still passes five
+                    // carry-save levels before its one carry-propagate add.
+                    assign join_y     = save(y, tap2_first, tap2_second, one[6]);
+                    assign join_last  = save(join_y[13:0], join_y[27:14], last, one[7]);
+                    assign join_fifth = save(fifth[27:14], join_last[13:0], join_last[27:14], one[8]);
+                    assign join_sixth = save(sixth[13:0], sixth[27:14], join_fifth[13:0], one[9]);
+                    assign total      = save(join_sixth[13:0], join_sixth[27:14], join_fifth[27:14], tap2_one);
+
+                    assign level_one_sum[28*(4*r+q) + 14*d +: 14] = total[13:0] + total[27:14]
+                                                                   + {13'd0, carry_in};
+                end
+            end
         end
     endgenerate
 
-    // Level 2: remove taps 2 and 1 along each pair of states and slice
+    // Level 2: remove tap 1 along each pair of states and slice
 
     sdeq_clock_gate u_level_one_gate (
         .clk       (clk),
@@ -86,16 +149,9 @@ module sdeq_rsse (
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_level_two
-            wire [5:0]  newest = history[42*q +: 6];
             wire [7:0]  previous = decision_low[8*q +: 8];
-            wire [1:0]  newest_i = newest[1:0] ^ {2{newest[2]}};
-            wire [1:0]  newest_q = newest[4:3] ^ {2{newest[5]}};
-            wire [35:0] tap2_i = multiples_tap_part_k[107:72];
-            wire [35:0] tap2_q = multiples_tap_part_k[143:108];
             wire [35:0] tap1_i = multiples_tap_part_k[35:0];
             wire [35:0] tap1_q = multiples_tap_part_k[71:36];
-            wire [27:0] base_i;
-            wire [27:0] base_q;
             reg  [27:0] start;
 
             // Register T of the predecessor that the new pointer of q names.
@@ -103,19 +159,11 @@ module sdeq_rsse (
                 if (rst) begin
                     start <= 28'd0;
                 end else begin
-                    start <= select28(winners[4*q +: 4], level_one_sum);
+                    start <= select28(winners[4*q +: 4],
+                                      {level_one_sum[28*(12+q) +: 28], level_one_sum[28*(8+q) +: 28],
+                                       level_one_sum[28*(4+q) +: 28], level_one_sum[28*q +: 28]});
                 end
             end
-
-            // add the tap-2 terms in carry-save form
-            assign base_i = save(start[13:0],
-                                 flip(pick(tap2_i, newest_i), !newest[2]),
-                                 flip(pick(tap2_q, newest_q), newest[5]),
-                                 !newest[2]);
-            assign base_q = save(start[27:14],
-                                 flip(pick(tap2_i, newest_q), !newest[5]),
-                                 flip(pick(tap2_q, newest_i), !newest[2]),
-                                 !newest[5]);
 
             for (s = 0; s < 4; s = s + 1) begin : g_next
                 localparam [1:0] HALF = s;
@@ -128,16 +176,12 @@ module sdeq_rsse (
                 wire [1:0]  low_q = HALF[1] ? previous[7:6] : previous[5:4];
                 wire [1:0]  size_i = low_i ^ {2{HALF[0]}};
                 wire [1:0]  size_q = low_q ^ {2{HALF[1]}};
-                wire [27:0] partial_i = save(base_i[13:0], base_i[27:14],
-                                             flip(pick(tap1_i, size_i), !HALF[0]),
-                                             newest[5]);
-                wire [27:0] partial_q = save(base_q[13:0], base_q[27:14],
-                                             flip(pick(tap1_i, size_q), !HALF[1]),
-                                             !newest[2]);
-                wire [27:0] final_i = save(partial_i[13:0], partial_i[27:14],
+                wire [27:0] final_i = save(start[13:0],
+                                           flip(pick(tap1_i, size_i), !HALF[0]),
                                            flip(pick(tap1_q, size_q), HALF[1]),
                                            !HALF[0]);
-                wire [27:0] final_q = save(partial_q[13:0], partial_q[27:14],
+                wire [27:0] final_q = save(start[27:14],
+                                           flip(pick(tap1_i, size_q), !HALF[1]),
                                            flip(pick(tap1_q, size_i), !HALF[0]),
                                            !HALF[1]);
                 wire [55:0] operands = {final_q, final_i};
@@ -400,36 +444,6 @@ module sdeq_rsse (
         input       invert;
         begin
             flip = {{5{multiple[8]}}, multiple} ^ {14{invert}};
-        end
-    endfunction
-
-    // real part of -f(b, a) for one tap
-    function automatic [13:0] minus_product_i;
-        input [71:0] multiples;
-        input [5:0]  code;
-        reg   [1:0]  size_i;
-        reg   [1:0]  size_q;
-        begin
-            size_i = code[1:0] ^ {2{code[2]}};
-            size_q = code[4:3] ^ {2{code[5]}};
-            minus_product_i = flip(pick(multiples[35:0], size_i), !code[2])
-                            + flip(pick(multiples[71:36], size_q), code[5])
-                            + {13'd0, !code[2]} + {13'd0, code[5]};
-        end
-    endfunction
-
-    // imaginary part of -f(b, a) for one tap
-    function automatic [13:0] minus_product_q;
-        input [71:0] multiples;
-        input [5:0]  code;
-        reg   [1:0]  size_i;
-        reg   [1:0]  size_q;
-        begin
-            size_i = code[1:0] ^ {2{code[2]}};
-            size_q = code[4:3] ^ {2{code[5]}};
-            minus_product_q = flip(pick(multiples[35:0], size_q), !code[5])
-                            + flip(pick(multiples[71:36], size_i), !code[2])
-                            + {13'd0, !code[5]} + {13'd0, !code[2]};
         end
     endfunction
 
