@@ -12,7 +12,7 @@ Running the flow
 
 ``make place`` runs every stage through detailed placement. Every OpenROAD
 run uses the thread count in ``THREADS`` (8 by default), and the filter length
-comes from ``FF_TAPS`` (5 by default)::
+comes from ``FF_TAPS`` (4 by default)::
 
     make place THREADS=4 FF_TAPS=6
 
@@ -46,17 +46,22 @@ functional operation and ``constraints/shift`` scan shift at 100 MHz. Within
 a mode the files follow the clocks and interfaces: clocks and derates, case
 analysis, drivers and loads, then the port budgets of each interface, the
 asynchronous resets and the crossings between ``clk`` and ``pclk``. Times are
-in ps and loads in fF.
+in ps and loads in fF. In functional operation the scan ports have no budget,
+so they are bounded by ``set_max_delay`` like the resets.
 
 The flow reads ``flow/flow.sdc``, which takes the functional files without
-their case analysis. ``scan_en`` and ``test_mode`` stay free, so the paths
-into scan inputs and through the reset bypass are timed and repaired with the
-functional ones. Both pins get scan shift's budget there.
+their case analysis and without the scan ports' functional bounds.
+``scan_en`` and ``test_mode`` stay free, so the paths into scan inputs and
+through the reset bypass are timed and repaired with the functional ones. The
+scan and test pins take scan shift's budget there, 4 ns of input or output
+delay within a 10 ns bound, and keep their hold checks, so that the first and
+last flop of every chain get hold repair.
 
-Every stage that reads constraints stops on a name that matches nothing, on
-an unconstrained endpoint, on an unclocked register, on a loop, and on an
-output without an output delay. Only ``rst_n`` and ``presetn`` may lack an
-input delay, since their ``set_max_delay`` bounds them.
+The floorplan stage and both placement stages stop on a name in the
+constraints that matches nothing, on an unconstrained endpoint, on an
+unclocked register, on a loop, and on an output without an output delay.
+Only ``rst_n`` and ``presetn`` may lack an input delay, since their
+``set_max_delay`` bounds them.
 
 Floorplan
 ---------

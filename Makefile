@@ -1,0 +1,130 @@
+# sdeq build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/config.mk
+include model/model.mk
+
+BUILD_DIR  ?= build/$(DESIGN)
+THREADS    ?= 8
+STAMPS      = $(BUILD_DIR)/stamps
+LOG_DIR     = $(BUILD_DIR)/logs
+REPORT_DIR  = $(BUILD_DIR)/reports
+
+export FLOW_HOME DESIGN FF_TAPS RTL_FILES FLOW_SDC BUILD_DIR THREADS REPORT_DIR
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACRO_NAMES
+export SYNTH_LIBS SLOW_LIBS FAST_LIBS REPAIR_VT_CELLS DONT_USE SYNTH_DONT_USE
+export TIE_HI TIE_LO BUFFER_CELL TAP_CELL CLOCK_PERIOD ABC_SCRIPT ADDER_MAP
+export CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_CHANNEL
+export DESKEW_INSET BANK_COLUMN_GAP MACRO_HALO TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER
+export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER DENSITY_MARGIN SLVT_MAX_PERCENT ASYNC_INPUTS
+export SCAN_CLK_CHAINS SCAN_PCLK_CHAINS SCAN_EXCLUDE
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+LOAD     = flow/scripts/load.tcl flow/scripts/common.tcl
+SDC      = $(FLOW_SDC) $(sort $(wildcard constraints/func/*.sdc))
+LIBS     = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+LEFS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
+FLOORPLAN_DB  = $(BUILD_DIR)/2_floorplan.odb
+PDN_DB        = $(BUILD_DIR)/3_pdn.odb
+SCAN_DB       = $(BUILD_DIR)/4_scan.odb
+GLOBAL_DB     = $(BUILD_DIR)/5_global_place.odb
+PLACED_DB     = $(BUILD_DIR)/6_placed.odb
+
+# run a stage script: $(call run,SCRIPT,LOG,INPUT,OUTPUT)
+run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$SECONDS && \
+  INPUT=$(3) OUTPUT=$(4) $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log && \
+  echo "$(2): $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/$(2).log
+
+.PHONY: all synth floorplan pdn scan global_place place check_floorplan faults ci clean FORCE
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+scan: $(SCAN_DB)
+global_place: $(GLOBAL_DB)
+place: $(PLACED_DB)
+
+# Content stamps, rewritten only when what a stage reads changes: its input,
+# its scripts, the views and the settings that it uses.
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) \
+  $(MACRO_CHANNEL) $(DESKEW_INSET) $(BANK_COLUMN_GAP) $(MACRO_HALO) $(TAP_CELL) $(TAP_DISTANCE) \
+  $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(SCAN_EXCLUDE) $(ASYNC_INPUTS)
+COMMON_SETTINGS = $(DONT_USE) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)
+
+$(STAMPS)/synth.sha: FORCE
+	@flow/scripts/stamp.sh $@ $(RTL_FILES) flow/scripts/synth.tcl $(SYNTH_LIBS) $(MACRO_LIBS) \
+	  -- $(DESIGN) $(FF_TAPS) $(SYNTH_DONT_USE) $(CLOCK_PERIOD) $(ABC_SCRIPT) $(ADDER_MAP) $(TIE_HI) $(TIE_LO) $(BUFFER_CELL)
+
+$(STAMPS)/floorplan.sha: FORCE | $(SYNTH_NETLIST)
+	@flow/scripts/stamp.sh $@ $(SYNTH_NETLIST) flow/scripts/floorplan.tcl $(LOAD) $(SDC) $(LEFS) $(LIBS) \
+	  -- $(FLOORPLAN_SETTINGS) $(COMMON_SETTINGS)
+
+$(STAMPS)/pdn.sha: FORCE | $(FLOORPLAN_DB)
+	@flow/scripts/stamp.sh $@ $(FLOORPLAN_DB) flow/scripts/pdn.tcl $(LOAD) -- $(MACRO_NAMES) $(MACRO_HALO) $(COMMON_SETTINGS)
+
+$(STAMPS)/scan.sha: FORCE | $(PDN_DB)
+	@flow/scripts/stamp.sh $@ $(PDN_DB) flow/scripts/scan_swap.tcl $(LOAD) -- $(SCAN_EXCLUDE) $(COMMON_SETTINGS)
+
+$(STAMPS)/global_place.sha: FORCE | $(SCAN_DB)
+	@flow/scripts/stamp.sh $@ $(SCAN_DB) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(LOAD) $(SDC) \
+	  -- $(DENSITY_MARGIN) $(REPAIR_VT_CELLS) $(SCAN_CLK_CHAINS) $(SCAN_PCLK_CHAINS) $(BUFFER_CELL) $(ASYNC_INPUTS) $(COMMON_SETTINGS)
+
+$(STAMPS)/place.sha: FORCE | $(GLOBAL_DB)
+	@flow/scripts/stamp.sh $@ $(GLOBAL_DB) flow/scripts/detail_place.tcl $(LOAD) $(SDC) \
+	  -- $(REPAIR_VT_CELLS) $(SLVT_MAX_PERCENT) $(ASYNC_INPUTS) $(COMMON_SETTINGS)
+
+# stages
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	start=$$SECONDS && NETLIST=$@ TMPDIR=/tmp yosys -c flow/scripts/synth.tcl 2>&1 \
+	  | tee $(LOG_DIR)/1_synth.log > /dev/null && \
+	  echo "1_synth: $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/1_synth.log
+	@grep -A1 "Chip area" $(REPORT_DIR)/synth_stat.txt
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
+	$(call run,flow/scripts/floorplan.tcl,2_floorplan,$(SYNTH_NETLIST),$@)
+
+$(PDN_DB): $(STAMPS)/pdn.sha
+	$(call run,flow/scripts/pdn.tcl,3_pdn,$(FLOORPLAN_DB),$@)
+
+$(SCAN_DB): $(STAMPS)/scan.sha
+	$(call run,flow/scripts/scan_swap.tcl,4_scan,$(PDN_DB),$@)
+
+$(GLOBAL_DB): $(STAMPS)/global_place.sha
+	$(call run,flow/scripts/global_place.tcl,5_global_place,$(SCAN_DB),$@)
+
+$(PLACED_DB): $(STAMPS)/place.sha
+	$(call run,flow/scripts/detail_place.tcl,6_placed,$(GLOBAL_DB),$@)
+
+# Floorplan and scan targets, by default on the globally placed database,
+# which is as far as CI goes; CHECK_DB=$(PLACED_DB) checks the legalized one.
+CHECK_DB ?= $(GLOBAL_DB)
+
+check_floorplan: $(CHECK_DB)
+	SCAN_DB=$(SCAN_DB) PLACED_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the stage checks and the floorplan check must each stop a bad input
+faults: $(CHECK_DB)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PDN_DB=$(PDN_DB) \
+	  SCAN_DB=$(SCAN_DB) PLACED_DB=$(CHECK_DB) scripts/faults.sh
+
+# the CI steps, which .ci/run calls
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# show a setting: make print-SLOW_LIBS
+print-%:
+	@echo '$($*)'

@@ -1,0 +1,89 @@
+# sdeq flow settings
+
+# design
+DESIGN       = sdeq
+FF_TAPS     ?= 4
+RTL_FILES   ?= $(shell python3 -c 'import glob, json; \
+  print(" ".join(name for entry in json.load(open("design.json"))["files"] \
+                 for name in (sorted(glob.glob(entry)) or [entry])))')
+FLOW_SDC     = flow/flow.sdc
+
+# platform views, referenced where they lie
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      = $(PLATFORM_DIR)/lef
+TECH_LEF     = $(LEF_DIR)/asap7_tech_1x_201209.lef
+MACRO_NAMES  = fakeregfile_64x64 fakeregfile_128x64
+MACRO_LEFS   = $(foreach name,$(MACRO_NAMES),$(LEF_DIR)/$(name).lef)
+MACRO_LIBS   = $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
+
+# Liberty files of the given flavours (LVT RVT SLVT) at one corner (SS or FF)
+cell_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+vt_tag = $(patsubst %VT,%,$(1))
+
+# Synthesis maps to LVT and RVT only; the first flavour gives the flops and
+# tie cells. SLVT is left to repair_timing on critical paths.
+SYNTH_VT      = LVT RVT
+REPAIR_VT     = SLVT
+ALL_VT        = $(SYNTH_VT) $(REPAIR_VT)
+PRIMARY_TAG   = $(call vt_tag,$(firstword $(SYNTH_VT)))
+SYNTH_LIBS    = $(call cell_libs,$(SYNTH_VT),SS)
+SLOW_LIBS     = $(call cell_libs,$(ALL_VT),SS)
+FAST_LIBS     = $(call cell_libs,$(ALL_VT),FF)
+CELL_LEFS     = $(foreach vt,$(ALL_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+REPAIR_VT_CELLS = $(foreach vt,$(REPAIR_VT),*_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# The platform's congestion list, and the only flops without a scan twin
+DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+# Synthesis also keeps off scan flops and clock gates (the RTL instantiates its own)
+SYNTH_DONT_USE = $(DONT_USE) SDF* ICG*
+
+TIE_HI        = TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+TIE_LO        = TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+BUFFER_CELL   = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+TAP_CELL      = TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+
+# synthesis
+CLOCK_PERIOD  = 1111
+# The area script maps for delay (map -B 0.9, then sizing). On the RSSE alone,
+# with no adder map, it took the worst slack after repair from -249 ps
+# (Yosys's own script) and -740 ps (the speed script, which ignores -D) to 0,
+# with 21% SLVT after repair.
+ABC_SCRIPT    = $(FLOW_HOME)/scripts/abc_area.script
+ADDER_MAP     =
+
+# floorplan
+CORE_UTILIZATION = 54
+ASPECT_WIDTH  = 3
+ASPECT_HEIGHT = 2
+CORE_MARGIN   = 2.16
+MACRO_CHANNEL = 10.8
+DESKEW_INSET  = 20
+BANK_COLUMN_GAP = 21.6
+MACRO_HALO    = 2.16
+TAP_DISTANCE  = 25
+PIN_LAYER_HOR = M4
+PIN_LAYER_VER = M5
+
+# routing layers
+MIN_ROUTING_LAYER = M2
+MIN_CLOCK_LAYER   = M4
+MAX_ROUTING_LAYER = M7
+
+# placement
+DENSITY_MARGIN   = 0.10
+SLVT_MAX_PERCENT = 35
+
+# timing
+ASYNC_INPUTS  = rst_n presetn
+
+# scan
+SCAN_CLK_CHAINS  = 7
+SCAN_PCLK_CHAINS = 1
+SCAN_EXCLUDE     = *reset_sync.stage1_q* *reset_sync.stage2_q*

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run of the flow that reached a stage. Slack is setup at SS
+with 5% derate and 33 ps uncertainty, from OpenROAD's estimate at that stage
+(no clock tree yet, so clocks are ideal). The records beside this file say
+what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit and settings
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 02
+     - 1cd441f, 5 taps, flat, speed script
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 85,279
+     - 11,800
+   * - 04
+     - e4b3784, 5 taps, units kept, area script
+     - global placement
+     - -477.9
+     - -219.1
+     - not run
+     - not run
+     - not run
+     - 93,031 (synthesis)
+     - 12,172 (synthesis)

@@ -1,0 +1,71 @@
+#!/bin/bash
+# Fault runs for the stage checks and the floorplan check
+set -uo pipefail
+
+folder=$BUILD_DIR/faults
+mkdir -p "$folder"
+openroad="openroad -no_init -no_splash -threads $THREADS -exit"
+passed=0
+failed=0
+
+# Run one case: the command must fail, and its log must name the fault.
+# run_case NAME TEXT COMMAND...
+run_case() {
+  local name=$1 text=$2
+  shift 2
+  echo "fault: $name"
+  if "$@" > "$folder/$name.log" 2>&1; then
+    echo "fault: $name: MISSED, the run passed (log $folder/$name.log)"
+    failed=$((failed + 1))
+  elif grep -q -- "$text" "$folder/$name.log"; then
+    echo "fault: $name: caught ($(grep -m1 -- "$text" "$folder/$name.log" | cut -c1-120))"
+    passed=$((passed + 1))
+  else
+    echo "fault: $name: FAILED for another reason (log $folder/$name.log)"
+    tail -5 "$folder/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# plant KIND INPUT OUTPUT: a database with one fault
+plant() {
+  FAULT=$1 INPUT=$2 OUTPUT=$3 $openroad scripts/plant_fault.tcl > "$folder/plant_$1.log" 2>&1 ||
+    { echo "fault: planting $1 failed"; tail -5 "$folder/plant_$1.log"; exit 1; }
+}
+
+# an endpoint left unconstrained: no output delay on m_axis
+mkdir -p "$folder/unconstrained"
+sed '/m_axis/d' constraints/func/axis_ports.sdc > "$folder/unconstrained/axis_ports.sdc"
+sed "s|constraints/func/axis_ports.sdc|$folder/unconstrained/axis_ports.sdc|" "$FLOW_SDC" \
+  > "$folder/unconstrained/flow.sdc"
+run_case unconstrained_endpoint "check_setup" \
+  env FLOW_SDC="$folder/unconstrained/flow.sdc" INPUT="$SYNTH_NETLIST" OUTPUT="$folder/unconstrained.odb" \
+  $openroad flow/scripts/floorplan.tcl
+
+# a constraint that names nothing
+mkdir -p "$folder/unmatched"
+{ cat "$FLOW_SDC"; echo 'set_false_path -hold -to [get_ports m_axis_tlast]'; } > "$folder/unmatched/flow.sdc"
+run_case unmatched_constraint "matches nothing" \
+  env FLOW_SDC="$folder/unmatched/flow.sdc" INPUT="$SYNTH_NETLIST" OUTPUT="$folder/unmatched.odb" \
+  $openroad flow/scripts/floorplan.tcl
+
+# a macro overlapping another
+plant illegal_macro "$FLOORPLAN_DB" "$folder/illegal_macro_in.odb"
+run_case illegal_macro "overlaps" \
+  env INPUT="$folder/illegal_macro_in.odb" OUTPUT="$folder/illegal_macro.odb" \
+  $openroad flow/scripts/pdn.tcl
+
+# a supply pin left open
+plant unconnected_supply "$PDN_DB" "$folder/unconnected_supply_in.odb"
+run_case unconnected_supply "supply pins unconnected" \
+  env INPUT="$folder/unconnected_supply_in.odb" OUTPUT="$folder/unconnected_supply.odb" \
+  $openroad flow/scripts/scan_swap.tcl
+
+# the floorplan check on a placed database with a bank turned and a pin moved
+plant bad_floorplan "$PLACED_DB" "$folder/bad_floorplan.odb"
+run_case bad_floorplan "check: .*FAILED" \
+  env SCAN_DB="$SCAN_DB" PLACED_DB="$folder/bad_floorplan.odb" \
+  $openroad scripts/check_floorplan.tcl
+
+echo "faults: $passed caught, $failed missed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,115 @@
+# Power estimate from a gate-level simulation of the bench
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME    ?= /opt/orfs/flow
+NETLIST      ?= build/sdeq/1_synth.v
+FF_TAPS      ?= 4
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWER_DIR    ?= build/power
+POWER_VT     ?= LVT RVT SLVT
+POWER_THREADS = 4
+POWER_PERIOD  = 1.111
+POWER_RUNS    = workload idle partial
+BENCH_RUNS    = workload idle partial deskew core_reset apb_reset apb taps limits mismatch
+WINDOWS       = full idle partial
+
+POWER_NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_CELL_LIBS = $(foreach vt,$(POWER_VT),\
+  $(POWER_DIR)/lib/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib \
+  $(POWER_DIR)/lib/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib \
+  $(POWER_DIR)/lib/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib \
+  $(POWER_DIR)/lib/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib \
+  $(POWER_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+POWER_MACRO_LIBS = $(POWER_NLDM)/fakeregfile_64x64.lib $(POWER_NLDM)/fakeregfile_128x64.lib
+POWER_SIM   = $(POWER_DIR)/obj/trace_tb
+POWER_TREE  = trace_tb/shadow
+
+# report the seconds that a step took: $(call took,LABEL,START)
+took = echo "power: $(1) in $$(( $$(date +%s) - $(2) )) s"
+
+.PHONY: power-estimate power-bench
+
+power-estimate: $(POWER_DIR)/units.txt
+
+# unpack the typical views
+$(POWER_DIR)/lib/%.lib: | $(POWER_DIR)/lib
+	if [ -f $(POWER_NLDM)/$*.lib.gz ]; then gunzip -c $(POWER_NLDM)/$*.lib.gz > $@; else cp $(POWER_NLDM)/$*.lib $@; fi
+
+$(POWER_DIR)/lib:
+	mkdir -p $@
+
+# Cell models come from Liberty. The clock gate is described by a statetable,
+# which read_liberty skips, so sim/icg_model.v stands in for it.
+$(POWER_DIR)/cells.v: $(POWER_CELL_LIBS)
+	@echo "power: cell models from $(words $^) Liberty files"
+	yosys -q -l $(POWER_DIR)/cells.log \
+	  -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) opt_clean -purge; write_verilog -noattr $@"
+
+# build the gate-level simulation
+$(POWER_SIM): $(NETLIST) $(POWER_DIR)/cells.v scripts/power/trace_tb.v scripts/power/trace.vlt tb/sdeq_tb.v \
+  $(wildcard sim/*.v)
+	@echo "power: building the simulation of $(NETLIST)"
+	@start=$$(date +%s); \
+	rm -rf $(POWER_DIR)/obj; \
+	verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module trace_tb -Mdir $(POWER_DIR)/obj -o trace_tb -j $(POWER_THREADS) \
+	  scripts/power/trace.vlt scripts/power/trace_tb.v tb/sdeq_tb.v $(NETLIST) $(POWER_DIR)/cells.v $(wildcard sim/*.v) \
+	  > $(POWER_DIR)/build.log 2>&1 || { tail -30 $(POWER_DIR)/build.log; exit 1; }; \
+	$(call took,simulation built,$$start)
+
+# Run the bench on the netlist with a full trace. A run that fails the bench
+# is reported and kept, because its activity still says something.
+$(POWER_DIR)/%.trace.vcd: $(POWER_SIM)
+	@start=$$(date +%s); \
+	$(POWER_SIM) +test=$* +period_ns=$(POWER_PERIOD) +vcd=$@ > $(POWER_DIR)/$*.log 2>&1 || true; \
+	result=$$(grep -o 'BENCH [A-Z]*' $(POWER_DIR)/$*.log | tail -1); \
+	echo "power: $* on the netlist: $${result:-no verdict}, $$(du -h $@ | cut -f1) of trace"; \
+	$(call took,$* run,$$start)
+
+$(POWER_DIR)/windows.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).trace.vcd) scripts/power/windows.py
+	python3 scripts/power/windows.py $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run).log) \
+	  out=$@
+
+# cut each run's trace to its window
+$(POWER_DIR)/%.window.vcd: $(POWER_DIR)/windows.txt scripts/power/vcd_window.py
+	set -- $$(awk '$$1 == "$*" {print $$2, $$3, $$4}' $<); \
+	python3 scripts/power/vcd_window.py $(POWER_DIR)/$$1.trace.vcd $@ $$2 $$3
+
+# annotate and report each window
+$(POWER_DIR)/%.instances.tsv: $(POWER_DIR)/%.window.vcd $(POWER_CELL_LIBS) scripts/power/power.tcl
+	@echo "power: $* window"
+	@start=$$(date +%s); \
+	NETLIST=$(NETLIST) POWER_LIBS="$(POWER_CELL_LIBS) $(POWER_MACRO_LIBS)" POWER_VCD=$< \
+	  POWER_SCOPE=$(POWER_TREE) POWER_OUT=$(POWER_DIR)/$* \
+	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power/power.tcl \
+	  2>&1 | tee $(POWER_DIR)/$*.sta.log | grep -E '^power:|^(Group|Sequential|Combinational|Clock|Macro|Total) '; \
+	$(call took,$* window reported,$$start)
+
+# Synthesis names most logic cells by number alone, so units are found from
+# the netlist's structure, with the RTL's top level naming the nets between them.
+$(POWER_DIR)/rtl_top.json: $(RTL_FILES) | $(POWER_DIR)/lib
+	yosys -q -p "read_liberty -lib -ignore_miss_func $(POWER_NLDM)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
+	  $(foreach lib,$(POWER_MACRO_LIBS),read_liberty -lib $(lib);) \
+	  read_slang --keep-hierarchy --top sdeq -G FF_TAPS=$(FF_TAPS) -D SYNTHESIS --ignore-assertions $(RTL_FILES); \
+	  hierarchy -top sdeq; select sdeq; write_json -selected $@"
+
+$(POWER_DIR)/unit_map.tsv: $(NETLIST) $(POWER_DIR)/rtl_top.json $(POWER_DIR)/cells.v scripts/power/attribute.py
+	python3 scripts/power/attribute.py netlist=$(NETLIST) rtl=$(POWER_DIR)/rtl_top.json \
+	  models="$(POWER_DIR)/cells.v $(wildcard sim/*.v)" out=$@
+
+$(POWER_DIR)/units.txt: $(foreach window,$(WINDOWS),$(POWER_DIR)/$(window).instances.tsv) $(POWER_DIR)/unit_map.tsv \
+  scripts/power/units.py
+	python3 scripts/power/units.py $(foreach window,$(WINDOWS),$(window)=$(POWER_DIR)/$(window).instances.tsv) \
+	  $(foreach run,$(POWER_RUNS),log_$(run)=$(POWER_DIR)/$(run).log) windows=$(POWER_DIR)/windows.txt \
+	  map=$(POWER_DIR)/unit_map.tsv out=$@
+
+# every bench run on the netlist, without a trace
+power-bench: $(POWER_SIM)
+	@for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s); \
+	  $(POWER_SIM) +test=$$run +period_ns=$(POWER_PERIOD) +nodump > $(POWER_DIR)/bench_$$run.log 2>&1; \
+	  result=$$(grep -o 'BENCH [A-Z]*' $(POWER_DIR)/bench_$$run.log | tail -1); \
+	  echo "power: $$run on the netlist: $${result:-no verdict, see $(POWER_DIR)/bench_$$run.log}, $$(( $$(date +%s) - start )) s"; \
+	done

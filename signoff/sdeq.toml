@@ -1,0 +1,92 @@
+# Space-diversity equalizer (sdeq): implementation
+include = "signoff/sdeq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sdeq/1_synth.v"
+odb = "build/sdeq/final.odb"
+gds = "build/sdeq/final.gds"
+
+# functional operation; the first mode is the main one
+[[mode]]
+name = "func"
+sdc = [
+  "constraints/func/clocks.sdc",
+  "constraints/func/test.sdc",
+  "constraints/func/loads.sdc",
+  "constraints/func/axis_ports.sdc",
+  "constraints/func/apb_ports.sdc",
+  "constraints/func/scan_ports.sdc",
+  "constraints/func/resets.sdc",
+  "constraints/func/crossings.sdc",
+]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = [
+  "constraints/shift/clocks.sdc",
+  "constraints/shift/test.sdc",
+  "constraints/shift/loads.sdc",
+  "constraints/shift/ports.sdc",
+  "constraints/shift/resets.sdc",
+  "constraints/shift/crossings.sdc",
+]
+
+# The specification's port entries for functional operation name the
+# streams and APB. Every other port there (clocks, resets, test and scan pins)
+# has the same driver and load as they do, and no budget: the resets and the
+# scan pins are bounded by set_max_delay, and test_mode and scan_en are held.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# deskew memories
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+# traceback banks
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement, which rewires scan_out from the RTL's tie-off"
+
+# resets, in functional operation through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in each clock domain"
+
+# In scan shift test_mode bypasses the synchronizers, so each reset pin
+# reaches its registers directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, and the tester changes the resets only while the clocks are stopped"
+
+# request, acknowledge and reset-state toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_cfg_cdc.*stage1_q*", "u_status_cdc.*stage1_q*"]
+reason = "each toggle enters a two-stage synchronizer of the crossing units"
+
+# words held while their request crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_*", "u_status_cdc.index_q*", "u_status_cdc.select_q*", "u_status_cdc.value_q*"]
+reason = "the configuration word, the status read's index and select, and the status value are held in their own domain and taken in the other only behind a synchronized request or acknowledge"

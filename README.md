@@ -1,0 +1,69 @@
+# sdeq: space-diversity adaptive equalizer
+
+`sdeq` is the space-diversity adaptive equalizer of an E-band modem receiver,
+hardened flat on ASAP7. It takes one symbol per 900 MHz core cycle from each of
+two antenna branches, removes their differential delay in two 64x64 SRAMs,
+filters each branch with a T/2-spaced complex FIR, adds the two, and decides
+64-QAM symbols with a four-state reduced-state trellis whose survivors carry
+their own decision feedback. Every feedforward and feedback tap adapts each
+symbol by sign-error LMS from one joint error, and decisions are traced back
+through four 128x64 SRAM banks. Configuration and readback are on APB3 at
+200 MHz.
+
+![Placed layout](runs/layout.png)
+
+**Status: not signed off.** The RTL passes its bench against the bit-exact
+model and the block is placed; clock tree, routing, GDS and the sign-off run
+are the next stage. Figures below name the run that made them.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 1 symbol per cycle, 900 Msym/s | 1.000 symbols per cycle | `signoff --only bench`, workload |
+| Bench against the model | every beat | 10 of 10 runs, every beat equal | `signoff --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | pass | `signoff --only mutants` |
+| Coverage | 90% lines and branches | pass | `signoff --only coverage` |
+| Core clock | 1,111 ps at SS, 5% OCV | see runs table | runs/04 |
+| Cells | about 50,000 (ceiling 100,000) | see runs table | runs/04 |
+| Idle power | at most 15% of full load | see runs table | runs/05 |
+| Partial-load power | at most 60% of full load | see runs table | runs/05 |
+| SLVT share | at most 35% of cells | see runs table | runs/04 |
+| Clock insertion and skew | 350 ps, 80 ps | not built yet | |
+| Static IR drop | 3% per rail | not built yet | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file; top `sdeq` |
+| `sim/` | behavioural models of the SRAM macros and the clock gate, for simulation |
+| `tb/` | the self-checking testbench |
+| `model/` | the bit-exact reference model, the case generator and the model's tests |
+| `tests/cases/` | generated stimulus and expected beats (regenerate with `make cases`) |
+| `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
+| `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks (floorplan and scan targets, power estimate) |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, integration notes, verification plan, design review |
+| `runs/` | the runs table and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed Yosys (with `read_slang`), OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3 (standard library only), GNU make,
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
+`signoff` command, which is the sign-off of this project. Only `signoff`'s
+SIGNOFF PASS counts as signed off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the model's tests, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make cases` | regenerate `tests/cases/` from the model |
+| `make model-test` | the model's own tests |
+| `make synth`, `make floorplan`, `make place` | the flow up to a stage; databases in `build/sdeq/` |
+
+`build/` should be a link to a folder outside the checkout (for example under
+`/var/cache`), so that a release starts empty. Every stage is redone when the
+content of its inputs changes, and one `make` rebuilds everything from the
+committed files.
