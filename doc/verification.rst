@@ -84,3 +84,25 @@ Model tests
 coefficients at every ``FF_TAPS`` from 4 to 7, a single echo on feedback tap 2
 that the tap converges to, and the candidate spread of the add-compare-select,
 which the model asserts stays at most 2046 in every step of every case.
+
+Known weaknesses
+----------------
+
+The mutant check passes, and these mutants of its draw survived every run.
+Each needs a better test. The reasons below come from reading the RTL, not
+from a run.
+
+==============================================  ===========================================
+Mutant                                          Why it survives
+==============================================  ===========================================
+``sdeq_status_cdc``: ``waiting_q`` inverted     the cases never start a core read while the
+after a read starts                             previous one is still crossing
+``sdeq_rsse``: sign bit of one candidate        not analysed yet; probably no case selects
+sample inverted                                 that candidate while its z is outside the
+                                                10-bit range
+``sdeq_reset_sync``: bypass of the core reset   the bench holds ``test_mode`` at 0; it is a
+stuck                                           scan-mode path, for the scan shift simulation
+``sdeq_ram_64x64``, ``sdeq_ram_128x64``: one    a write with the same data to the same
+write enable stuck at 1                         address, or with an empty mask, changes no
+                                                stored bit
+==============================================  ===========================================

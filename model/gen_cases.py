@@ -443,6 +443,11 @@ def tap_changes(case):
     case.idle(16)
     case.read('APPLIED')
 
+    case.comment('a gap without a configuration change leaves APPLIED as it is')
+    case.beats(stream.take(40))
+    case.idle(16)
+    case.read('APPLIED')
+
     case.comment('adaptation off')
     case.configure(CTRL=0x3, STEP=0x0202)
     case.beats(stream.take(300))
