@@ -41,7 +41,7 @@ run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$SECONDS && \
   INPUT=$(3) OUTPUT=$(4) $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log && \
   echo "$(2): $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/$(2).log
 
-.PHONY: all synth floorplan pdn scan global_place place check_floorplan faults ci clean FORCE
+.PHONY: all synth floorplan pdn scan global_place place check_floorplan faults picture ci clean FORCE
 
 all: place
 
@@ -115,6 +115,14 @@ check_floorplan: $(CHECK_DB)
 faults: $(CHECK_DB)
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PDN_DB=$(PDN_DB) \
 	  SCAN_DB=$(SCAN_DB) PLACED_DB=$(CHECK_DB) scripts/faults.sh
+
+# a picture of the layout from the database that CHECK_DB names
+PICTURE_LEFS = $(shell echo $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) | tr ' ' ',')
+
+picture: $(CHECK_DB)
+	INPUT=$(CHECK_DB) OUTPUT=$(BUILD_DIR)/picture.def $(OPENROAD) scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD_DIR)/picture.def \
+	  -rd lefs=$(PICTURE_LEFS) -rd png=$(REPORT_DIR)/layout.png
 
 # the CI steps, which .ci/run calls
 ci:

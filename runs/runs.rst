@@ -39,3 +39,23 @@ what each run decided.
      - not run
      - 93,031 (synthesis)
      - 12,172 (synthesis)
+   * - 04
+     - 332b215, 4 taps, units kept, area script
+     - detailed placement, repair stopped
+     - -242.2
+     - -159.1
+     - not run
+     - not run
+     - not run
+     - 83,501 (synthesis)
+     - 11,090 (synthesis)
+   * - 05
+     - adc9708, 4 taps, tap 2 at level 1
+     - global placement
+     - -347.1
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 100,729 (synthesis)
+     - 14,587 (placed)

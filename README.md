@@ -12,23 +12,29 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The RTL passes its bench against the bit-exact
-model and the block is placed; clock tree, routing, GDS and the sign-off run
-are the next stage. Figures below name the run that made them.
+**Status: not signed off.** The RTL matches the bit-exact model in every bench
+run, and the block is synthesized and placed on its floorplan in CI. Placed
+setup timing misses its target in the trellis, the partial-load power
+target is missed by the architecture, and the clock tree, routing, GDS and
+the full sign-off run are still to come. `signoff/pending` lists the open
+items. Each figure names the run in `runs/` that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 symbol per cycle, 900 Msym/s | 1.000 symbols per cycle | `signoff --only bench`, workload |
+| Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle | `signoff --only bench`, workload |
 | Bench against the model | every beat | 10 of 10 runs, every beat equal | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | pass | `signoff --only mutants` |
-| Coverage | 90% lines and branches | pass | `signoff --only coverage` |
-| Core clock | 1,111 ps at SS, 5% OCV | see runs table | runs/04 |
-| Cells | about 50,000 (ceiling 100,000) | see runs table | runs/04 |
-| Idle power | at most 15% of full load | see runs table | runs/05 |
-| Partial-load power | at most 60% of full load | see runs table | runs/05 |
-| SLVT share | at most 35% of cells | see runs table | runs/04 |
-| Clock insertion and skew | 350 ps, 80 ps | not built yet | |
-| Static IR drop | 3% per rail | not built yet | |
+| Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 6 survivors listed | `signoff --only mutants` |
+| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -347 ps after global placement | runs/05 |
+| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized | runs/05 |
+| Utilization at the floorplan | 54% | 53.99% | runs/05 |
+| Idle power | at most 15% of full load | 0.8% (estimate, no clock tree) | runs/06 |
+| Partial-load power | at most 60% of full load | 83.0% (estimate) | runs/06 |
+| SLVT share | at most 35% of cells | 0% at synthesis; repair not finished | runs/05 |
+| Clock insertion and skew | 350 ps, 80 ps | no tree yet | |
+| Static IR drop | 3% per rail | not analysed yet | |
+
+The block is flat, so there is no hierarchy to time flat.
 
 ## Layout of the repository
 
@@ -58,10 +64,12 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the model's tests, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
-| `make synth`, `make floorplan`, `make place` | the flow up to a stage; databases in `build/sdeq/` |
+| `make synth`, `make floorplan`, ..., `make place` | the flow up to a stage; databases in `build/sdeq/` |
+| `make picture` | a picture of the placed layout in `build/sdeq/reports/layout.png` |
+| `make -f scripts/power/power.mk power-estimate NETLIST=build/sdeq/1_synth.v` | power per unit and the idle and partial-load ratios from the bench's runs on a netlist |
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`), so that a release starts empty. Every stage is redone when the
