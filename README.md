@@ -12,6 +12,9 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ![Placed layout](runs/layout.png)
 
+*The block after global placement and legalization (runs/07): deskew SRAMs
+in the west, traceback banks in the east third, 197 x 131 um.*
+
 **Status: not signed off.** The RTL matches the bit-exact model in every bench
 run, and the block is synthesized and placed on its floorplan in CI. Placed
 setup timing misses its target in the trellis, the partial-load power
@@ -24,7 +27,7 @@ items. Each figure names the run in `runs/` that made it.
 | Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle | `signoff --only bench`, workload |
 | Bench against the model | every beat | 10 of 10 runs, every beat equal | `signoff --only bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 6 survivors listed | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 5 survivors listed in doc/verification.rst | `signoff --only mutants` |
 | Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -347 ps after global placement | runs/05 |
 | Cells | about 50,000; ceiling 100,000 | 100,729 synthesized | runs/05 |
 | Utilization at the floorplan | 54% | 53.99% | runs/05 |
