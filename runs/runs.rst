@@ -59,3 +59,13 @@ what each run decided.
      - not run
      - 100,729 (synthesis)
      - 14,587 (placed)
+   * - 07
+     - 85d349c, CI from a clean clone, then ``make place``
+     - detailed placement
+     - -71.1
+     - -24.1
+     - not run
+     - not run
+     - not run
+     - 117,286 (placed)
+     - 14,632 (placed)

@@ -12,8 +12,8 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ![Placed layout](runs/layout.png)
 
-*The block after global placement and legalization (runs/07): deskew SRAMs
-in the west, traceback banks in the east third, 197 x 131 um.*
+*The block after detailed placement (runs/07): deskew SRAMs in the west,
+traceback banks in the east third, 197 x 131 um.*
 
 **Status: not signed off.** The RTL matches the bit-exact model in every bench
 run, and the block is synthesized and placed on its floorplan in CI. Placed
@@ -28,12 +28,12 @@ items. Each figure names the run in `runs/` that made it.
 | Bench against the model | every beat | 10 of 10 runs, every beat equal | `signoff --only bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass, 5 survivors listed in doc/verification.rst | `signoff --only mutants` |
-| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -347 ps after global placement | runs/05 |
-| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized | runs/05 |
+| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07 |
+| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 117,286 placed | runs/05, runs/07 |
 | Utilization at the floorplan | 54% | 53.99% | runs/05 |
 | Idle power | at most 15% of full load | 0.8% (estimate, no clock tree) | runs/06 |
 | Partial-load power | at most 60% of full load | 83.0% (estimate) | runs/06 |
-| SLVT share | at most 35% of cells | 0% at synthesis; repair not finished | runs/05 |
+| SLVT share | at most 35% of cells | 7.4% after placement repair | runs/07 |
 | Clock insertion and skew | 350 ps, 80 ps | no tree yet | |
 | Static IR drop | 3% per rail | not analysed yet | |
 
