@@ -27,7 +27,7 @@ items. Each figure names the run in `runs/` that made it.
 | Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle | `signoff --only bench`, workload |
 | Bench against the model | every beat | 10 of 10 runs, every beat equal | `signoff --only bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 5 survivors listed in doc/verification.rst | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass; 5 survivors, listed in the verification plan (Known weaknesses) | `signoff --only mutants` |
 | Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07 |
 | Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 117,286 placed | runs/05, runs/07 |
 | Utilization at the floorplan | 54% | 53.99% | runs/05 |
