@@ -22,6 +22,9 @@ export CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT CORE_MARGIN MACRO_CHANNEL
 export DESKEW_INSET BANK_COLUMN_GAP MACRO_HALO TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER
 export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER DENSITY_MARGIN SLVT_MAX_PERCENT ASYNC_INPUTS
 export SCAN_CLK_CHAINS SCAN_PCLK_CHAINS SCAN_EXCLUDE
+export CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_PIN_COUNT HOLD_MARGIN
+export CLOCK_GATE_MAX_SINKS CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_GROUP_TOLERANCE
+export GRT_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS GDS_ALLOW_EMPTY
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 LOAD     = flow/scripts/load.tcl flow/scripts/common.tcl
@@ -35,13 +38,18 @@ PDN_DB        = $(BUILD_DIR)/3_pdn.odb
 SCAN_DB       = $(BUILD_DIR)/4_scan.odb
 GLOBAL_DB     = $(BUILD_DIR)/5_global_place.odb
 PLACED_DB     = $(BUILD_DIR)/6_placed.odb
+CTS_DB        = $(BUILD_DIR)/7_cts.odb
+GRT_DB        = $(BUILD_DIR)/8_global_route.odb
+ROUTE_DB      = $(BUILD_DIR)/9_route.odb
+FINAL_DB      = $(BUILD_DIR)/final.odb
+FINAL_GDS     = $(BUILD_DIR)/final.gds
 
 # run a stage script: $(call run,SCRIPT,LOG,INPUT,OUTPUT)
 run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$SECONDS && \
   INPUT=$(3) OUTPUT=$(4) $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log && \
   echo "$(2): $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/$(2).log
 
-.PHONY: all synth floorplan pdn scan global_place place check_floorplan faults picture ci clean FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route final gds signoff check_floorplan faults picture ci clean FORCE
 
 all: place
 
@@ -51,6 +59,11 @@ pdn: $(PDN_DB)
 scan: $(SCAN_DB)
 global_place: $(GLOBAL_DB)
 place: $(PLACED_DB)
+cts: $(CTS_DB)
+global_route: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
 # Content stamps, rewritten only when what a stage reads changes: its input,
 # its scripts, the views and the settings that it uses.
@@ -81,6 +94,26 @@ $(STAMPS)/place.sha: FORCE | $(GLOBAL_DB)
 	@flow/scripts/stamp.sh $@ $(GLOBAL_DB) flow/scripts/detail_place.tcl $(LOAD) $(SDC) \
 	  -- $(REPAIR_VT_CELLS) $(SLVT_MAX_PERCENT) $(ASYNC_INPUTS) $(COMMON_SETTINGS)
 
+$(STAMPS)/cts.sha: FORCE | $(PLACED_DB)
+	@flow/scripts/stamp.sh $@ $(PLACED_DB) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(LOAD) $(SDC) \
+	  -- $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(SRAM_CLOCK_BUFFER) $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_PIN_COUNT) $(HOLD_MARGIN) \
+	  $(CLOCK_GATE_MAX_SINKS) $(CLOCK_DELAY_BUFFER) $(CLOCK_DELAY_STEP) $(CLOCK_GROUP_TOLERANCE) \
+	  $(ASYNC_INPUTS) $(COMMON_SETTINGS)
+
+$(STAMPS)/global_route.sha: FORCE | $(CTS_DB)
+	@flow/scripts/stamp.sh $@ $(CTS_DB) flow/scripts/global_route.tcl $(LOAD) $(SDC) \
+	  -- $(GRT_ADJUSTMENT) $(HOLD_MARGIN) $(ASYNC_INPUTS) $(COMMON_SETTINGS)
+
+$(STAMPS)/route.sha: FORCE | $(GRT_DB)
+	@flow/scripts/stamp.sh $@ $(GRT_DB) flow/scripts/detail_route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
+
+$(STAMPS)/final.sha: FORCE | $(ROUTE_DB)
+	@flow/scripts/stamp.sh $@ $(ROUTE_DB) flow/scripts/final.tcl $(LOAD) $(SDC) \
+	  -- $(FILL_CELLS) $(PHYSICAL_CELLS) $(COMMON_SETTINGS)
+
+$(STAMPS)/gds.sha: FORCE | $(FINAL_DB)
+	@flow/scripts/stamp.sh $@ $(BUILD_DIR)/final.def $(KLAYOUT_TECH) $(LEFS) $(GDS_FILES) -- $(GDS_ALLOW_EMPTY)
+
 # stages
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -103,6 +136,29 @@ $(GLOBAL_DB): $(STAMPS)/global_place.sha
 
 $(PLACED_DB): $(STAMPS)/place.sha
 	$(call run,flow/scripts/detail_place.tcl,6_placed,$(GLOBAL_DB),$@)
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	$(call run,flow/scripts/cts.tcl,7_cts,$(PLACED_DB),$@)
+
+$(GRT_DB): $(STAMPS)/global_route.sha
+	$(call run,flow/scripts/global_route.tcl,8_global_route,$(CTS_DB),$@)
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	$(call run,flow/scripts/detail_route.tcl,9_route,$(GRT_DB),$@)
+
+$(FINAL_DB): $(STAMPS)/final.sha
+	$(call run,flow/scripts/final.tcl,10_final,$(ROUTE_DB),$@)
+
+# Stream the GDS with the platform's layer map, from a technology file whose
+# LEF paths count from the DEF's folder.
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD_DIR)
+	start=$$SECONDS && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/11_gds.log && \
+	  echo "11_gds: $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/11_gds.log
 
 # Floorplan and scan targets, by default on the globally placed database,
 # which is as far as CI goes; CHECK_DB=$(PLACED_DB) checks the legalized one.
@@ -128,6 +184,10 @@ picture: $(CHECK_DB)
 ci:
 	scripts/ci.sh
 
+# Build to GDS, then run sign-off and the project's own checks on the result.
+signoff: $(FINAL_GDS)
+	BUILD_DIR=$(BUILD_DIR) scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -136,3 +196,6 @@ FORCE:
 # show a setting: make print-SLOW_LIBS
 print-%:
 	@echo '$($*)'
+
+# the project's checks on the final netlist
+include scripts/scan/scan.mk

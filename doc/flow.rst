@@ -10,7 +10,8 @@ and writes its own under ``build/sdeq``.
 Running the flow
 ----------------
 
-``make place`` runs every stage through detailed placement. Every OpenROAD
+``make gds`` runs every stage through the GDS, and ``make signoff`` runs
+sign-off and the project's own checks on it. Every OpenROAD
 run uses the thread count in ``THREADS`` (8 by default), and the filter length
 comes from ``FF_TAPS`` (4 by default)::
 
@@ -25,6 +26,12 @@ pdn           ``pdn.tcl``             ``3_pdn.odb``                 power grid
 scan          ``scan_swap.tcl``       ``4_scan.odb``                scan flops
 global_place  ``global_place.tcl``    ``5_global_place.odb``        placement, chains, repair_design
 place         ``detail_place.tcl``    ``6_placed.odb``              legalization, repair_timing
+cts           ``cts.tcl``             ``7_cts.odb``                 clock tree, setup and hold repair
+global_route  ``global_route.tcl``    ``8_global_route.odb``        global route, repair on its wires
+route         ``detail_route.tcl``    ``9_route.odb``               detailed route
+final         ``final.tcl``           ``final.odb``, ``.v``,        fill, netlist, DEF, extraction
+                                      ``.def``, ``.spef``
+gds           KLayout                 ``final.gds``                 stream with the platform's layer map
 ============  ======================  ============================  =====================
 
 The scripts are in ``flow/scripts`` and the settings in ``flow/config.mk``.
@@ -161,6 +168,49 @@ the free rows, the channels excluded, plus 0.10. Ports are then buffered and
 ``repair_design`` fixes slew, capacitance and fanout. SLVT cells are kept out
 until detailed placement, where ``repair_timing`` may use them on critical
 paths. The stage stops if their share of the cells exceeds 35%.
+
+Clock tree
+----------
+
+The SRAMs' clock pins are taken off ``clk`` while the tree is built, because
+the tree builder would give them a macro tree of their own, clocked well ahead
+of the registers. A clock gate with more than 40 registers is first copied:
+its registers are cut into clusters by place, and each further cluster gets a
+copy of the gate at its centre, on the same clock, enable and scan enable.
+The largest gate, the trellis survivors' with 371 registers, otherwise got a
+subtree four buffers deep, over 100 ps later than the others.
+
+The tree is then built from the ``clk`` pin at the southwest corner with SLVT
+buffers. Its root nets, the trunk from the pin to the centre, take the
+builder's non-default rule of double spacing. The builder's own latency
+balancing puts chains of delay buffers in front of whole subtrees, sized from
+its estimate of each gated subtree, which left 300 ps of skew on this block.
+Those chains are removed, and every register and SRAM clock pin is put in the
+group of the cell that roots it: a clock gate, an SRAM clock buffer, or, for
+an ungated register, its leaf buffer. Each group's mean arrival is timed, and
+delay buffers go in front of every group that is more than 8 ps earlier than
+the latest clock gate group. Each SRAM gets a clock buffer of its own, fed
+from the nearest net of the tree above the clock gates, so that it is clocked
+with the registers and is balanced like them.
+
+The constraints are then read again with propagated clocks, so that the port
+budgets, which are taken at the mean arrival of the registers' clock, follow
+the tree. Setup is repaired from the worst endpoint, and hold at both corners
+with a margin of 10 ps.
+
+Routing and GDS
+---------------
+
+Global routing keeps back a quarter of each layer from M2 to M7, as the
+platform does, and the stage repairs slew, setup and hold again on the routed
+estimate before routing the changed nets once more. The detailed router runs
+on M2 to M7. The final stage fills the rows with filler cells only (decap
+cells are left out, since the router has not seen them), writes the database,
+the netlist without physical cells and the DEF, and only then extracts
+parasitics with the platform's OpenRCX rules, because extraction drops the
+router's patches. The GDS is streamed by KLayout from the DEF with the
+platform's technology file, whose LEF paths are written relative to the DEF's
+folder. The SRAM models have no layout, so their cells stay empty in the GDS.
 
 Checks
 ------

@@ -87,3 +87,54 @@ ASYNC_INPUTS  = rst_n presetn
 SCAN_CLK_CHAINS  = 7
 SCAN_PCLK_CHAINS = 1
 SCAN_EXCLUDE     = *reset_sync.stage1_q* *reset_sync.stage2_q*
+
+# Clock tree. SLVT buffers keep the insertion delay within 350 ps. Clock
+# gates with more than 40 registers are copied by place, and the builder's
+# delay chains give way to delays timed group by group.
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+MACRO_CLOCK_PINS = rclk wclk
+MACRO_CLOCK_PIN_COUNT = 12
+CLOCK_GATE_MAX_SINKS = 40
+CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+CLOCK_DELAY_STEP = 20
+CLOCK_GROUP_TOLERANCE = 12
+HOLD_MARGIN     = 10
+
+# routing layers
+MIN_ROUTING_LAYER = M2
+MIN_CLOCK_LAYER   = M4
+MAX_ROUTING_LAYER = M7
+
+# placement
+DENSITY_MARGIN   = 0.10
+SLVT_MAX_PERCENT = 35
+
+# timing
+ASYNC_INPUTS  = rst_n presetn
+
+# scan
+SCAN_CLK_CHAINS  = 7
+SCAN_PCLK_CHAINS = 1
+SCAN_EXCLUDE     = *reset_sync.stage1_q* *reset_sync.stage2_q*
+
+# clock tree: LVT buffers, the SRAMs' clock pins joined to the register tree
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUFFERS     = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+MACRO_CLOCK_PINS = rclk wclk
+MACRO_CLOCK_PIN_COUNT = 12
+HOLD_MARGIN     = 10
+
+# routing
+GRT_ADJUSTMENT = 0.25
+
+# Fill without decaps, which the router has not seen and which can break
+# spacing to its wires.
+FILL_CELLS     = FILLERxp5_ASAP7_75t_$(PRIMARY_TAG) FILLER_ASAP7_75t_$(PRIMARY_TAG)
+PHYSICAL_CELLS = FILLER* DECAP* TAPCELL*
+GDS_FILES      = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the SRAM models have no layout of their own
+GDS_ALLOW_EMPTY = fakeregfile.*
+SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_TAG)

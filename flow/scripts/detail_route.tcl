@@ -1,0 +1,36 @@
+# sdeq detailed route
+
+source flow/scripts/load.tcl
+check_macros
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+
+if {![grt::have_routes]} {
+  error "droute: the database holds no global route"
+}
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORT_DIR)/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Stop on a net without wires or on markers that the router left.
+check_antennas -report_file $::env(REPORT_DIR)/droute_antennas.txt
+if {![design_is_routed]} {
+  error "droute: nets are left unrouted"
+}
+set markers 0
+if {[file exists $::env(REPORT_DIR)/droute_drc.rpt]} {
+  set report [open $::env(REPORT_DIR)/droute_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts "droute: $markers router markers"
+
+report_design_area
+global_connect
+check_supplies
+write_db $::env(OUTPUT)

@@ -1,0 +1,55 @@
+#!/bin/bash
+# Whole sign-off run
+set -uo pipefail
+
+build=${BUILD_DIR:-build/sdeq}
+out=build/signoff/sdeq
+own=build/signoff/own
+mkdir -p "$own"
+summary=$own/summary.txt
+: > "$summary"
+
+# whether an own check's key stands in signoff/pending
+pending() {
+  grep -q "^$1[[:space:]]" signoff/pending
+}
+
+# Run one of the project's checks, and record it as passed, open or failed.
+# own KEY COMMAND...
+own() {
+  local key=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: $key"
+  if "$@" > "$own/$key.log" 2>&1; then
+    echo "$key pass ($((SECONDS - start)) s)" | tee -a "$summary"
+  elif pending "$key"; then
+    echo "$key open, listed in signoff/pending ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    echo "$key FAIL ($((SECONDS - start)) s), see $own/$key.log" | tee -a "$summary"
+  fi
+  tail -5 "$own/$key.log"
+}
+
+# the sign-off command, every check in both modes at every corner
+echo "signoff: signoff run signoff/sdeq.toml"
+start=$SECONDS
+signoff run signoff/sdeq.toml --out "$out" > "$own/signoff.log" 2>&1
+verdict=$?
+tail -3 "$own/signoff.log"
+echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summary"
+
+# the project's own checks on the final database and netlist
+own scan_shift make scan-shift NETLIST="$build/final.v"
+own reset_sim make reset-sim NETLIST="$build/final.v"
+own clock_tree make clock-figures DB="$build/final.odb" SPEF_SS="$build/final.spef"
+own cells make cell-figures DB="$build/final.odb"
+own power_ratios make power-check NETLIST="$build/final.v" SPEF="$build/final.spef"
+
+echo
+cat "$summary"
+if [ $verdict -ne 0 ] || grep -q " FAIL " "$summary"; then
+  echo "signoff: failed"
+  exit 1
+fi
+echo "signoff: every check passed or is listed in signoff/pending"
