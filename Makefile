@@ -197,5 +197,6 @@ FORCE:
 print-%:
 	@echo '$($*)'
 
-# the project's checks on the final netlist
+# the project's checks on the final netlist and database
 include scripts/scan/scan.mk
+include scripts/figures/figures.mk

@@ -188,8 +188,11 @@ its estimate of each gated subtree, which left 300 ps of skew on this block.
 Those chains are removed, and every register and SRAM clock pin is put in the
 group of the cell that roots it: a clock gate, an SRAM clock buffer, or, for
 an ungated register, its leaf buffer. Each group's mean arrival is timed, and
-delay buffers go in front of every group that is more than 8 ps earlier than
-the latest clock gate group. Each SRAM gets a clock buffer of its own, fed
+delay buffers go in front of every group that is more than 12 ps earlier than
+the median clock gate group: as many as the shortfall takes at 20 ps a buffer
+in the first pass, one more in each later pass. The target is fixed in the
+first pass, since a target that follows the latest group rose with each pass
+(377 to 394 ps in an earlier trial). Each SRAM gets a clock buffer of its own, fed
 from the nearest net of the tree above the clock gates, so that it is clocked
 with the registers and is balanced like them.
 

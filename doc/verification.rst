@@ -85,6 +85,22 @@ coefficients at every ``FF_TAPS`` from 4 to 7, a single echo on feedback tap 2
 that the tap converges to, and the candidate spread of the add-compare-select,
 which the model asserts stays at most 2046 in every step of every case.
 
+Scan and reset checks
+---------------------
+
+Two checks run on the gate-level netlist after layout, from ``make signoff``
+or alone (``make scan-shift``, ``make reset-sim``; notes in the scan checks'
+own document, Scan and reset checks). ``scan-shift`` traces each of the eight
+chains from ``scan_in[i]`` to ``scan_out[i]``, checks that every scan flop is
+on one chain of the right clock, that no chain ends on a synchronizer's first
+stage, and then shifts a random pattern through all chains in Icarus
+Verilog, comparing every output bit with the input delayed by the traced
+length. ``reset-sim`` releases both resets from an all-X start with the inputs
+idle and fails if any control output (``m_axis_tvalid``, both ``tready``,
+``apb_pready``, ``apb_pslverr``) is X or Z 20 ``pclk`` cycles later.
+``make scan-shift-fault`` and ``make reset-sim-fault`` plant a swapped scan
+input and a never-reset control flop; each check failed on its fault.
+
 Known weaknesses
 ----------------
 
@@ -106,3 +122,17 @@ stuck                                           scan-mode path, for the scan shi
 write enable stuck at 1                         address, or with an empty mask, changes no
                                                 stored bit
 ==============================================  ===========================================
+
+The scan and reset checks have these weaknesses, found by reading them:
+
+* The cell models are X-optimistic: a flop loads on a rise from 0 to X, and
+  an ``if`` on an X condition takes its ``else`` branch, so a register can
+  look initialized in ``reset-sim`` where silicon would not guarantee it.
+* The shift runs on a scan view that drops the functional logic and ties each
+  clock gate's enable low, so a functional path that disturbs shift other than
+  through a clock or ``SE`` pin is not seen (``SCAN_VIEW=full`` shifts the
+  whole netlist, at about 40 times the run time).
+* Neither check captures or times anything: capture, test coverage and shift
+  hold are left to static timing and to no test at all respectively.
+* The planted reset fault is one flop that is never reset; a fault that leaves
+  an output known but wrong after reset is not tried.

@@ -102,30 +102,6 @@ CLOCK_DELAY_STEP = 20
 CLOCK_GROUP_TOLERANCE = 12
 HOLD_MARGIN     = 10
 
-# routing layers
-MIN_ROUTING_LAYER = M2
-MIN_CLOCK_LAYER   = M4
-MAX_ROUTING_LAYER = M7
-
-# placement
-DENSITY_MARGIN   = 0.10
-SLVT_MAX_PERCENT = 35
-
-# timing
-ASYNC_INPUTS  = rst_n presetn
-
-# scan
-SCAN_CLK_CHAINS  = 7
-SCAN_PCLK_CHAINS = 1
-SCAN_EXCLUDE     = *reset_sync.stage1_q* *reset_sync.stage2_q*
-
-# clock tree: LVT buffers, the SRAMs' clock pins joined to the register tree
-CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
-CTS_BUFFERS     = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
-MACRO_CLOCK_PINS = rclk wclk
-MACRO_CLOCK_PIN_COUNT = 12
-HOLD_MARGIN     = 10
-
 # routing
 GRT_ADJUSTMENT = 0.25
 
@@ -137,4 +113,3 @@ GDS_FILES      = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(cal
 KLAYOUT_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # the SRAM models have no layout of their own
 GDS_ALLOW_EMPTY = fakeregfile.*
-SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_TAG)

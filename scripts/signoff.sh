@@ -44,7 +44,7 @@ own scan_shift make scan-shift NETLIST="$build/final.v"
 own reset_sim make reset-sim NETLIST="$build/final.v"
 own clock_tree make clock-figures DB="$build/final.odb" SPEF_SS="$build/final.spef"
 own cells make cell-figures DB="$build/final.odb"
-own power_ratios make power-check NETLIST="$build/final.v" SPEF="$build/final.spef"
+own power_ratios make -f scripts/power/power.mk power-check NETLIST="$build/final.v" SPEF="$build/final.spef"
 
 echo
 cat "$summary"

@@ -1,6 +1,9 @@
 # Space-diversity equalizer (sdeq): implementation
 include = "signoff/sdeq.limits.toml"
 design = "design.json"
+# The gate-level runs and the routed checks of 120,000 cells take longer than
+# the tool's default time-outs; this triples each.
+patience = 3
 
 [files]
 synth = "build/sdeq/1_synth.v"

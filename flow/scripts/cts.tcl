@@ -28,6 +28,27 @@ if {[llength $sram_pins] != $::env(MACRO_CLOCK_PIN_COUNT)} {
   error "cts: expected $::env(MACRO_CLOCK_PIN_COUNT) SRAM clock pins"
 }
 
+# Remove the buffers that placement repair put on the clock ports' nets.
+# The tree builder starts below them, and two of them on clk cost about 85 ps
+# of insertion delay.
+set port_buffers {}
+foreach port {clk pclk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend port_buffers [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "cts: removing [llength $port_buffers] buffers on the clock ports' nets: $port_buffers"
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+
 # split the large clock gates
 source flow/scripts/clock_balance.tcl
 clone_clock_gates $::env(CLOCK_GATE_MAX_SINKS)

@@ -11,9 +11,10 @@ SEQUENTIAL = ("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL", "ICG", "fakeregfile", "fa
 SHARED = "(shared)"
 TOP = "(top)"
 
-INSTANCE = re.compile(r"^\s+([A-Za-z]\w*)\s+(\\\S+ |\S+)\s*\($")
-PIN = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
-PORT = re.compile(r"^\s+(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+ |\S+)\s*;")
+INSTANCE = re.compile(r"^([A-Za-z]\w*)\s+(\\\S+ |\S+)\s*\((.*)\)\s*;$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(")
+PORT = re.compile(r"^(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+ |\S+)\s*;")
+KEYWORDS = ("module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1")
 DECLARATION = re.compile(r"\b(input|output|inout)\b(?:\s+(?:wire|reg|logic))?\s*(?:\[[^\]]*\])?\s*([A-Za-z_]\w*)")
 
 
@@ -46,27 +47,47 @@ def read_directions(paths):
     return directions
 
 
+def statements(path):
+    # Yosys puts each pin on a line of its own, and OpenROAD the first pin
+    # beside the instance name, so the netlist is read by statement.
+    lines = []
+    for line in open(path):
+        text = line.strip()
+        if not text or text.startswith("//") or text == "endmodule":
+            continue
+        lines.append(text)
+        if text.endswith(";"):
+            yield " ".join(lines)
+            lines = []
+
+
+def pins_of(text):
+    # each .PIN(expression), with the expression's own parentheses balanced
+    position = 0
+    while True:
+        match = PIN.search(text, position)
+        if not match:
+            return
+        depth, start = 1, match.end()
+        index = start
+        while depth and index < len(text):
+            if text[index] == "\\":
+                index = text.find(" ", index)
+                if index < 0:
+                    sys.exit(f"attribute: unterminated name in {text[:80]}")
+            elif text[index] == "(":
+                depth += 1
+            elif text[index] == ")":
+                depth -= 1
+            index += 1
+        yield match.group(1), text[start:index - 1]
+        position = index
+
+
 def read_netlist(path, directions):
     cells, ports = {}, {}
-    current = None
-    for line in open(path):
-        match = INSTANCE.match(line)
-        if match and match.group(1) != "module":
-            current = plain(match.group(2))
-            cells[current] = {"type": match.group(1), "in": [], "out": []}
-            continue
-        if current:
-            match = PIN.match(line)
-            if match:
-                cell = cells[current]
-                direction = directions.get(cell["type"], {}).get(match.group(1))
-                if direction is None:
-                    sys.exit(f"attribute: no direction for {cell['type']}.{match.group(1)}")
-                cell["out" if direction == "output" else "in"].extend(nets_of(match.group(2)))
-            elif line.strip() == ");":
-                current = None
-            continue
-        match = PORT.match(line)
+    for statement in statements(path):
+        match = PORT.match(statement)
         if match:
             direction, high, low, name = match.groups()
             name = plain(name)
@@ -75,6 +96,17 @@ def read_netlist(path, directions):
             else:
                 for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
                     ports[f"{name}[{index}]"] = direction
+            continue
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        name = plain(match.group(2))
+        cell = cells[name] = {"type": match.group(1), "in": [], "out": []}
+        for pin, expression in pins_of(match.group(3)):
+            direction = directions.get(cell["type"], {}).get(pin)
+            if direction is None:
+                sys.exit(f"attribute: no direction for {cell['type']}.{pin}")
+            cell["out" if direction == "output" else "in"].extend(nets_of(expression))
     return cells, ports
 
 

@@ -4,7 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME    ?= /opt/orfs/flow
-NETLIST      ?= build/sdeq/1_synth.v
+# The final netlist by default. The synthesized one takes
+# NETLIST=build/sdeq/1_synth.v SPEF= instead.
+FINAL_DB     ?= build/sdeq/final.odb
+NETLIST      ?= $(FINAL_DB:.odb=.v)
+SPEF         ?= build/sdeq/final.spef
 FF_TAPS      ?= 4
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 POWER_DIR    ?= build/power
@@ -14,6 +18,8 @@ POWER_PERIOD  = 1.111
 POWER_RUNS    = workload idle partial
 BENCH_RUNS    = workload idle partial deskew core_reset apb_reset apb taps limits mismatch
 WINDOWS       = full idle partial
+POWER_IDLE_LIMIT    ?= 15
+POWER_PARTIAL_LIMIT ?= 60
 
 POWER_NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_CELL_LIBS = $(foreach vt,$(POWER_VT),\
@@ -29,9 +35,39 @@ POWER_TREE  = trace_tb/shadow
 # report the seconds that a step took: $(call took,LABEL,START)
 took = echo "power: $(1) in $$(( $$(date +%s) - $(2) )) s"
 
-.PHONY: power-estimate power-bench
+.PHONY: power-estimate power-final power-check power-bench
 
 power-estimate: $(POWER_DIR)/units.txt
+
+# The final figures need the extracted parasitics, and a SPEF that is named
+# must be there. TT has no extraction of its own, so the SS-extracted SPEF is
+# read with the TT views.
+ifneq ($(filter power-estimate power-final power-check,$(MAKECMDGOALS)),)
+ifneq ($(SPEF),)
+ifeq ($(wildcard $(SPEF)),)
+$(error power: cannot read the SPEF $(SPEF))
+endif
+else ifneq ($(filter power-final,$(MAKECMDGOALS)),)
+$(error power: power-final needs SPEF, the SS-extracted parasitics of $(NETLIST))
+endif
+endif
+
+power-final: $(POWER_DIR)/units.txt
+	@for window in $(WINDOWS); do \
+	  echo "power: $$window report $(POWER_DIR)/$$window.power.txt, activity $(POWER_DIR)/$$window.window.vcd"; \
+	done
+
+# fail on a ratio over its limit
+power-check: $(POWER_DIR)/units.txt scripts/power/check.py
+	python3 scripts/power/check.py $(POWER_DIR)/ratios.txt idle=$(POWER_IDLE_LIMIT) partial=$(POWER_PARTIAL_LIMIT)
+
+# The activity files stay beside their reports.
+.SECONDARY: $(foreach window,$(WINDOWS),$(POWER_DIR)/$(window).window.vcd)
+
+# Write the final netlist without the taps, fill and decap, which have no
+# model. write_verilog would keep them as empty instances.
+$(FINAL_DB:.odb=.v): $(FINAL_DB) scripts/power/netlist.tcl
+	INPUT=$< OUTPUT=$@ openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power/netlist.tcl
 
 # unpack the typical views
 $(POWER_DIR)/lib/%.lib: | $(POWER_DIR)/lib
@@ -47,10 +83,16 @@ $(POWER_DIR)/cells.v: $(POWER_CELL_LIBS)
 	yosys -q -l $(POWER_DIR)/cells.log \
 	  -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) opt_clean -purge; write_verilog -noattr $@"
 
-# build the gate-level simulation
+# Build the gate-level simulation. A cell without a model is named before the
+# long build rather than by Verilator at its end.
 $(POWER_SIM): $(NETLIST) $(POWER_DIR)/cells.v scripts/power/trace_tb.v scripts/power/trace.vlt tb/sdeq_tb.v \
   $(wildcard sim/*.v)
 	@echo "power: building the simulation of $(NETLIST)"
+	@missing=$$(comm -23 \
+	  <(grep -oE '^ *[A-Za-z_][A-Za-z0-9_]* +(\\[^ ]+ |[A-Za-z_][A-Za-z0-9_$$]*) *\(' $(NETLIST) \
+	    | awk '$$1 != "module" {print $$1}' | sort -u) \
+	  <(grep -hoE '^module [A-Za-z_][A-Za-z0-9_]*' $(POWER_DIR)/cells.v $(wildcard sim/*.v) | awk '{print $$2}' | sort -u)); \
+	if [ -n "$$missing" ]; then echo "power: no model for" $$missing "in $(NETLIST)"; exit 1; fi
 	@start=$$(date +%s); \
 	rm -rf $(POWER_DIR)/obj; \
 	verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
@@ -78,13 +120,13 @@ $(POWER_DIR)/%.window.vcd: $(POWER_DIR)/windows.txt scripts/power/vcd_window.py
 	python3 scripts/power/vcd_window.py $(POWER_DIR)/$$1.trace.vcd $@ $$2 $$3
 
 # annotate and report each window
-$(POWER_DIR)/%.instances.tsv: $(POWER_DIR)/%.window.vcd $(POWER_CELL_LIBS) scripts/power/power.tcl
+$(POWER_DIR)/%.instances.tsv: $(POWER_DIR)/%.window.vcd $(POWER_CELL_LIBS) $(SPEF) scripts/power/power.tcl
 	@echo "power: $* window"
 	@start=$$(date +%s); \
 	NETLIST=$(NETLIST) POWER_LIBS="$(POWER_CELL_LIBS) $(POWER_MACRO_LIBS)" POWER_VCD=$< \
-	  POWER_SCOPE=$(POWER_TREE) POWER_OUT=$(POWER_DIR)/$* \
+	  POWER_SCOPE=$(POWER_TREE) POWER_OUT=$(POWER_DIR)/$* POWER_SPEF=$(SPEF) \
 	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power/power.tcl \
-	  2>&1 | tee $(POWER_DIR)/$*.sta.log | grep -E '^power:|^(Group|Sequential|Combinational|Clock|Macro|Total) '; \
+	  2>&1 | tee $(POWER_DIR)/$*.sta.log | grep -E '^power:|^Error|^(Group|Sequential|Combinational|Clock|Macro|Total) '; \
 	$(call took,$* window reported,$$start)
 
 # Synthesis names most logic cells by number alone, so units are found from
@@ -101,9 +143,11 @@ $(POWER_DIR)/unit_map.tsv: $(NETLIST) $(POWER_DIR)/rtl_top.json $(POWER_DIR)/cel
 
 $(POWER_DIR)/units.txt: $(foreach window,$(WINDOWS),$(POWER_DIR)/$(window).instances.tsv) $(POWER_DIR)/unit_map.tsv \
   scripts/power/units.py
+	rm -f $(POWER_DIR)/ratios.txt
 	python3 scripts/power/units.py $(foreach window,$(WINDOWS),$(window)=$(POWER_DIR)/$(window).instances.tsv) \
 	  $(foreach run,$(POWER_RUNS),log_$(run)=$(POWER_DIR)/$(run).log) windows=$(POWER_DIR)/windows.txt \
-	  map=$(POWER_DIR)/unit_map.tsv out=$@
+	  map=$(POWER_DIR)/unit_map.tsv idle_limit=$(POWER_IDLE_LIMIT) partial_limit=$(POWER_PARTIAL_LIMIT) \
+	  parasitics="$(if $(SPEF),$(SPEF) (SS extraction read with the TT views),none)" ratios=$(POWER_DIR)/ratios.txt out=$@
 
 # every bench run on the netlist, without a trace
 power-bench: $(POWER_SIM)

@@ -5,8 +5,6 @@ import csv
 import sys
 from collections import defaultdict
 
-IDLE_TARGET = 0.15
-PARTIAL_TARGET = 0.60
 MACROS = ("fakeregfile", "fakeram")
 
 
@@ -65,6 +63,8 @@ def ratio(part, whole):
 
 def main():
     paths = dict(arg.split("=", 1) for arg in sys.argv[1:])
+    idle_limit = float(paths["idle_limit"]) / 100
+    partial_limit = float(paths["partial_limit"]) / 100
     unit_of = read_map(paths["map"])
     full, full_macros, counts = read_window(paths["full"], unit_of)
     idle, idle_macros, _ = read_window(paths["idle"], unit_of)
@@ -80,7 +80,9 @@ def main():
     lines.append("")
     heading = (f"{'unit':18s} {'grp':3s} {'cells':>6s} {'flops':>6s} {'gates':>5s} "
                f"{'int_mW':>8s} {'sw_mW':>8s} {'leak_mW':>8s} {'total_mW':>8s} {'idle':>6s} {'partial':>7s}")
-    lines.append("Full-load standard-cell power per unit, TT corner, no wire load. Idle and partial give")
+    lines.append(f"Parasitics: {paths['parasitics']}")
+    lines.append("")
+    lines.append("Full-load standard-cell power per unit, TT corner. Idle and partial give")
     lines.append("each unit's power in that window over its full-load power. Cells named by number alone")
     lines.append("are counted with the unit whose registers they feed (unit_map.tsv).")
     lines.append("")
@@ -122,10 +124,10 @@ def main():
     idle_ratio = ratio(idle_total, full_total[3])
     partial_ratio = ratio(partial_total, full_total[3])
     lines.append("")
-    lines.append(f"idle / full     {idle_ratio:6.1%}   target at most {IDLE_TARGET:.0%}: "
-                 f"{'met' if idle_ratio <= IDLE_TARGET else 'missed'}")
-    lines.append(f"partial / full  {partial_ratio:6.1%}   target at most {PARTIAL_TARGET:.0%}: "
-                 f"{'met' if partial_ratio <= PARTIAL_TARGET else 'missed'}")
+    lines.append(f"idle / full     {idle_ratio:6.1%}   target at most {idle_limit:.0%}: "
+                 f"{'met' if idle_ratio <= idle_limit else 'missed'}")
+    lines.append(f"partial / full  {partial_ratio:6.1%}   target at most {partial_limit:.0%}: "
+                 f"{'met' if partial_ratio <= partial_limit else 'missed'}")
 
     # shared logic against the branches
     a_full, b_full, s_full = groups["A"][0], groups["B"][0], groups["S"][0]
@@ -141,6 +143,14 @@ def main():
                  f"{ratio(k_b, b_full):.1%} of B at full load")
     lines.append(f"S = {s_full * 1e3:.3f} mW against A/2 - (5/2)kB = {bound * 1e3:.3f} mW: "
                  f"{'met' if s_full <= bound else 'missed'}")
+
+    # the figures that power-check reads
+    with open(paths["ratios"], "w") as out:
+        out.write(f"full_mw {full_total[3] * 1e3:.4f}\n")
+        out.write(f"idle_mw {idle_total * 1e3:.4f}\n")
+        out.write(f"partial_mw {partial_total * 1e3:.4f}\n")
+        out.write(f"idle_percent {idle_ratio * 100:.2f}\n")
+        out.write(f"partial_percent {partial_ratio * 100:.2f}\n")
 
     text = "\n".join(lines) + "\n"
     with open(paths["out"], "w") as out:

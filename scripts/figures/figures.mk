@@ -1,0 +1,28 @@
+# Layout figures of a finished database
+
+DB          ?= build/sdeq/final.odb
+SPEF_SS     ?= build/sdeq/final.spef
+FIGURES_DIR ?= build/figures
+
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT      ?= 80
+
+# The figures take 4 threads whatever THREADS gives the stages.
+FIGURES_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: clock-figures cell-figures
+
+# Both targets read the files that they are named and build neither, so a
+# missing database or SPEF stops them. An empty SPEF_SS leaves the wires
+# without parasitics, which only suits a database before extraction. The old
+# figures are removed first, so that a crash leaves none behind.
+clock-figures:
+	mkdir -p $(FIGURES_DIR) && rm -f $(FIGURES_DIR)/clock_tree.txt
+	INPUT=$(DB) SPEF=$(SPEF_SS) OUTPUT=$(FIGURES_DIR)/clock_tree.txt MACRO_CLOCK_PINS="$(MACRO_CLOCK_PINS)" \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(FIGURES_OPENROAD) scripts/figures/clock_tree.tcl 2>&1 | tee $(FIGURES_DIR)/clock_tree.log
+
+cell-figures:
+	mkdir -p $(FIGURES_DIR) && rm -f $(FIGURES_DIR)/cells.txt
+	INPUT=$(DB) OUTPUT=$(FIGURES_DIR)/cells.txt SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
+	  $(FIGURES_OPENROAD) scripts/figures/cells.tcl 2>&1 | tee $(FIGURES_DIR)/cells.log
