@@ -132,7 +132,7 @@ The scan and reset checks have these weaknesses, found by reading them:
   clock gate's enable low, so a functional path that disturbs shift other than
   through a clock or ``SE`` pin is not seen (``SCAN_VIEW=full`` shifts the
   whole netlist, at about 40 times the run time).
-* Neither check captures or times anything: capture, test coverage and shift
-  hold are left to static timing and to no test at all respectively.
+* Neither check captures or has delays. Shift hold is left to static timing,
+  and capture and test coverage are checked by nothing yet.
 * The planted reset fault is one flop that is never reset; a fault that leaves
   an output known but wrong after reset is not tried.

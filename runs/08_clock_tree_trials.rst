@@ -48,8 +48,10 @@ Setup WNS            -129 ps          not recorded
 Hold WNS             -89 ps           not recorded
 ===================  ===============  =======================
 
-The two buffers that repair placed on the ``clk`` port's net before the tree
-cost about 85 ps of the insertion. The double-spaced trunk rule added about
+The trunk from the ``clk`` pin to the root buffer at the centre cost about
+85 ps of the insertion. In run 09 it held two ``BUFx6f`` that the builder's
+clock net repair (``-repair_clock_nets``) put on it; the placed database has
+no buffer on the port's net. The double-spaced trunk rule added about
 40 ps to the gated groups, which puts the 350 ps insertion limit out of reach
 with this trunk.
 
@@ -60,5 +62,5 @@ target in the first pass, at the median clock gate group, and delays only
 groups more than 12 ps early (``CLOCK_DELAY_STEP`` and
 ``CLOCK_GROUP_TOLERANCE`` in the flow's settings).
 
-Not tried: a trunk of own buffers placed by hand, which the builder cannot
-rebalance, and removing the two port buffers before the tree.
+Not tried: a trunk of own, stronger buffers placed by hand, which the
+builder cannot rebalance.

@@ -31,20 +31,31 @@ own() {
   tail -5 "$own/$key.log"
 }
 
-# the sign-off command, every check in both modes at every corner
+# The project's own checks on the final database and netlist run beside the
+# sign-off command, one after another, since the power check alone takes
+# most of an hour.
+(
+  own scan_shift make scan-shift NETLIST="$build/final.v"
+  own reset_sim make reset-sim NETLIST="$build/final.v"
+  own clock_tree make clock-figures DB="$build/final.odb" SPEF_SS="$build/final.spef"
+  own cells make cell-figures DB="$build/final.odb"
+  own power_ratios make -f scripts/power/power.mk power-check NETLIST="$build/final.v" SPEF="$build/final.spef"
+) &
+checks=$!
+
+# the sign-off command, every check in both modes at every corner; RECORD=1
+# renews runs/signoff.csv
 echo "signoff: signoff run signoff/sdeq.toml"
 start=$SECONDS
-signoff run signoff/sdeq.toml --out "$out" > "$own/signoff.log" 2>&1
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+signoff run signoff/sdeq.toml --out "$out" "${record[@]}" > "$own/signoff.log" 2>&1
 verdict=$?
 tail -3 "$own/signoff.log"
 echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summary"
-
-# the project's own checks on the final database and netlist
-own scan_shift make scan-shift NETLIST="$build/final.v"
-own reset_sim make reset-sim NETLIST="$build/final.v"
-own clock_tree make clock-figures DB="$build/final.odb" SPEF_SS="$build/final.spef"
-own cells make cell-figures DB="$build/final.odb"
-own power_ratios make -f scripts/power/power.mk power-check NETLIST="$build/final.v" SPEF="$build/final.spef"
+wait $checks
 
 echo
 cat "$summary"

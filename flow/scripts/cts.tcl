@@ -28,27 +28,6 @@ if {[llength $sram_pins] != $::env(MACRO_CLOCK_PIN_COUNT)} {
   error "cts: expected $::env(MACRO_CLOCK_PIN_COUNT) SRAM clock pins"
 }
 
-# Remove the buffers that placement repair put on the clock ports' nets.
-# The tree builder starts below them, and two of them on clk cost about 85 ps
-# of insertion delay.
-set port_buffers {}
-foreach port {clk pclk} {
-  set nets [list [[$block findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      lappend port_buffers [$inst getName]
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-puts "cts: removing [llength $port_buffers] buffers on the clock ports' nets: $port_buffers"
-if {[llength $port_buffers]} {
-  remove_buffers {*}$port_buffers
-}
-
 # split the large clock gates
 source flow/scripts/clock_balance.tcl
 clone_clock_gates $::env(CLOCK_GATE_MAX_SINKS)
@@ -233,8 +212,10 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 sta::redirect_file_end
 write_db [file rootname $::env(OUTPUT)]_tree.odb
 
-# setup first, from the worst endpoint, then hold at both corners
-repair_timing -setup -repair_tns 0 -verbose
+# Setup first, from the worst endpoint, then hold at both corners. Setup
+# repair went on past 2,900 iterations here at about half a picosecond a
+# minute, so it is bounded.
+repair_timing -setup -repair_tns 0 -max_iterations 1200 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_channels hard
 detailed_placement

@@ -5,12 +5,22 @@ check_macros
 set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 
-if {![grt::have_routes]} {
+# stop on a database without global routing guides
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {!$guided} {
   error "droute: the database holds no global route"
 }
+puts "droute: $guided nets with routing guides"
 
+# Stop after 30 iterations, so that a route that does not converge still
+# leaves a database whose markers can be read.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 30 \
   -output_drc $::env(REPORT_DIR)/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Stop on a net without wires or on markers that the router left.

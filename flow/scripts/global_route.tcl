@@ -20,11 +20,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair on the routed estimate, then route the changed nets again
+# Repair on the routed estimate, then route the changed nets again. The
+# clock tree stage did the bulk of the repair, and each iteration here is
+# slower, so both repairs are bounded. Hold repair spent about 700
+# iterations in the clock tree stage on a 10 ps margin that it could not
+# meet on one scan input.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 0 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_timing -setup -repair_tns 0 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 800 -verbose
 set_channels hard
 detailed_placement
 set_channels soft

@@ -50,7 +50,7 @@ The block is flat, so there is no hierarchy to time flat.
 | `tests/cases/` | generated stimulus and expected beats (regenerate with `make cases`) |
 | `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | the project's own checks (floorplan and scan targets, power estimate) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift and reset, clock and cell figures, power) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -68,11 +68,19 @@ SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make signoff` | the whole build to GDS, then `signoff run signoff/sdeq.toml` (every check, modes `func` and `shift`) beside the project's own checks on the final database and netlist; `RECORD=1` renews `runs/signoff.csv` |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
-| `make synth`, `make floorplan`, ..., `make place` | the flow up to a stage; databases in `build/sdeq/` |
-| `make picture` | a picture of the placed layout in `build/sdeq/reports/layout.png` |
-| `make -f scripts/power/power.mk power-estimate NETLIST=build/sdeq/1_synth.v` | power per unit and the idle and partial-load ratios from the bench's runs on a netlist |
+| `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
+| `make picture CHECK_DB=...` | a picture of a database's layout in `build/sdeq/reports/layout.png` |
+| `make scan-shift`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation, on `build/sdeq/final.v` |
+| `make clock-figures`, `make cell-figures` | clock insertion and skew at SS over every register and SRAM clock pin, and the cell counts, SLVT share, utilization and outline, on `build/sdeq/final.odb` |
+| `make -f scripts/power/power.mk power-check` | the bench's full-load, idle and partial-load runs on the final netlist, their power reports and the two load ratios against their limits |
+
+The project's own checks in `make signoff` cover what the sign-off command
+does not measure. Each writes its figures under `build/figures`, `build/scan`
+or `build/power`, and fails on a figure over its limit, on a missing input,
+or on a report that it cannot read.
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`), so that a release starts empty. Every stage is redone when the
