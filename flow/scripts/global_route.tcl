@@ -22,9 +22,8 @@ report_tns
 
 # Repair on the routed estimate, then route the changed nets again. The
 # clock tree stage did the bulk of the repair, and each iteration here is
-# slower, so both repairs are bounded. Hold repair spent about 700
-# iterations in the clock tree stage on a 10 ps margin that it could not
-# meet on one scan input.
+# slower, so both repairs are bounded. In the clock tree stage, hold repair
+# spent about 700 of its iterations on the 10 ps margin of one scan input.
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 400 -verbose
