@@ -1,5 +1,5 @@
-Run 09: the clock tree stage, first run
-=======================================
+Run 09: the clock tree stage
+============================
 
 ``make cts`` on the placed database of run 07 (rebuilt from a clean build
 folder at commit 0b6bb6c, with the same worst slack after detailed placement,
@@ -50,9 +50,39 @@ picosecond a minute, and the run was stopped there::
     1530* | 0 | 1147 | 134 | 1 | 266 | +0.1% | -71.921 | -34807.4 | -36712.8 | 899 | u_rsse.branch_metric\[59\]/D
     2910* | 0 | 2212 | 261 | 5 | 467 | +0.2% | -58.240 | -28585.1 | -25989.4 | 899 | u_rsse.branch_metric\[103\]/D
 
-The stage now bounds setup repair to 1,200 iterations, about 25 minutes,
-and global routing's repair to 400. The remaining slack belongs to the
-RSSE's look-ahead levels, as after placement.
+The stage now bounds setup repair to 1,200 iterations, and global
+routing's to 400. The remaining slack belongs to the RSSE's look-ahead
+levels, as after placement.
+
+Second run, bounded
+-------------------
+
+The same tree (every balancer line repeated), then setup and hold repair::
+
+    final |    0 | 4960 |  110 |    1 |  221 | +0.1% | -77.144 | -31367.0 | -32309.4 | 865 | u_rsse.g_level_two\[1\].start\[12\]/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1312 endpoints with hold violations.
+    final |    0 | 1706 |    0 | +0.8% | 10.002 | 0.000 | u_control.cfg_delay_a[4]/SI
+    [INFO RSZ-0032] Inserted 1706 hold buffers.
+    Design area 15053 um^2 62% utilization.
+
+Hold repair held a worst slack of -10.3 ps (its 10 ps margin less 0.3 ps)
+on ``u_rsse.g_level_one[3].g_tap[3].code[4]/SI`` for about 700 iterations,
+adding a buffer in most, before it met the margin everywhere. The stage took
+2,935 s.
+
+=========================  ==================  ==================
+Figure (SS, placement      Before repair       After repair
+parasitics)                (clock pins before
+                           balancing)
+=========================  ==================  ==================
+Setup WNS                  -126.6 ps           -77.4 ps
+Setup TNS                  -46.8 ns            -31.8 ns
+Hold WNS (both corners)    -36.7 ps            +7.8 ps
+Clock pins, ``clk``        201.4 to 340.9 ps   306.3 to 341.1 ps
+Clock pins, ``pclk``       132.8 to 196.4 ps   190.9 to 200.6 ps
+Area                       not recorded        15,053 um2, 62%
+=========================  ==================  ==================
 
 Not done: useful skew between the survivor and level-one groups, which the
 balancer could give by a per-group target.

@@ -3,7 +3,7 @@ Runs
 
 One row for each run of the flow that reached a stage. Slack is setup at SS
 with 5% derate and 33 ps uncertainty, from OpenROAD's estimate at that stage
-(no clock tree yet, so clocks are ideal). The records beside this file say
+(ideal clocks before the tree, propagated after it). The records beside this file say
 what each run decided.
 
 .. list-table::
@@ -69,3 +69,13 @@ what each run decided.
      - not run
      - 117,286 (placed)
      - 14,632 (placed)
+   * - 09
+     - f611c2f, clock tree with bounded repair
+     - clock tree
+     - -77.4
+     - -31.8
+     - +7.8
+     - not run
+     - not run
+     - 120,446 (placed)
+     - 15,053 (placed)

@@ -19,8 +19,7 @@ puts "droute: $guided nets with routing guides"
 
 # Stop after 30 iterations, so that a route that does not converge still
 # leaves a database whose markers can be read.
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 30 \
+detailed_route -droute_end_iter 30 \
   -output_drc $::env(REPORT_DIR)/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Stop on a net without wires or on markers that the router left.
