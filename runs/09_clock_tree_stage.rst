@@ -27,6 +27,14 @@ with no SPEF, so the figures are low), the registers and SRAM clock pins of
 ``pclk`` between 134.2 and 141.6 ps. The extracted figures come from the
 final database.
 
+On a netlist written from the same database, ``make scan-shift`` traced
+and shifted all eight chains (576 to 580 flops on ``clk``, 193 on ``pclk``)
+with no mismatch, through the gate copies and the delay buffers, and
+``make reset-sim`` passed::
+
+    scan: shift PASS
+    reset: PASS (90 clk and 20 pclk cycles after release)
+
 Setup repair
 ------------
 

@@ -79,3 +79,13 @@ what each run decided.
      - not run
      - 120,446 (placed)
      - 15,053 (placed)
+   * - 11
+     - 7adb74e, global route with bounded repair
+     - global route
+     - -127.2
+     - -67.7
+     - +9.3
+     - 0
+     - not run
+     - 120,719 (placed)
+     - 15,077 (placed)

@@ -16,11 +16,13 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 traceback banks in the east third, 197 x 131 um.*
 
 **Status: not signed off.** The RTL matches the bit-exact model in every bench
-run, and the block is synthesized and placed on its floorplan in CI. Placed
-setup timing misses its target in the trellis, the partial-load power
-target is missed by the architecture, and the clock tree, routing, GDS and
-the full sign-off run are still to come. `signoff/pending` lists the open
-items. Each figure names the run in `runs/` that made it.
+run, and the block is synthesized and placed on its floorplan in CI. Outside
+CI the flow has built the clock tree and routed the block globally with no
+overflow (runs/09, runs/11). Setup timing misses its target in the trellis,
+and the partial-load power target is missed by the architecture. Detailed
+routing, the GDS and the whole sign-off run in both modes are still to come,
+and the RTL is not frozen yet. `signoff/pending` lists the open items. Each
+figure names the run in `runs/` that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,15 +31,25 @@ items. Each figure names the run in `runs/` that made it.
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass; 5 survivors, listed in the verification plan (Known weaknesses) | `signoff --only mutants` |
 | Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07 |
-| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 117,286 placed | runs/05, runs/07 |
-| Utilization at the floorplan | 54% | 53.99% | runs/05 |
-| Idle power | at most 15% of full load | 0.8% (estimate, no clock tree) | runs/06 |
-| Partial-load power | at most 60% of full load | 83.0% (estimate) | runs/06 |
-| SLVT share | at most 35% of cells | 7.4% after placement repair | runs/07 |
-| Clock insertion and skew | 350 ps, 80 ps | no tree yet | |
+| Setup slack after the tree | 0 | -77.4 ps on placement parasitics, -127.2 ps at global route | runs/09, runs/11 |
+| Hold slack after the tree | 0 | +9.3 ps at global route, both corners | runs/11 |
+| Global route overflow | none | none | runs/11 |
+| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 120,719 after global route | runs/05, runs/11 |
+| Utilization at the floorplan | 54% | 53.99% (62.2% after global route) | runs/05, runs/11 |
+| Idle power | at most 15% of full load | 3.9% (clock tree netlist, no wire parasitics) | runs/10 |
+| Partial-load power | at most 60% of full load | 83.9% (clock tree netlist, no wire parasitics) | runs/10 |
+| SLVT share | at most 35% of cells | 14.9% after global route | runs/11 |
+| Clock insertion and skew, SS | 350 ps, 80 ps | 223.9 ps and 49.4 ps with unextracted wires (a lower bound) | runs/09 |
 | Static IR drop | 3% per rail | not analysed yet | |
+| Scan shift, reset | every chain, no unknown control output | both pass on the clock tree netlist | runs/09 |
 
 The block is flat, so there is no hierarchy to time flat.
+
+Where the sign-off command does not measure a target, the project's own
+check in `make signoff` stands in: scan shift through every chain, the
+four-state reset simulation, clock insertion and skew, SLVT share and
+utilization, and the idle and partial-load power ratios. Each is listed
+under its own key in `signoff/pending` while it misses.
 
 ## Layout of the repository
 
