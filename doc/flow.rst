@@ -206,8 +206,12 @@ Routing and GDS
 
 Global routing keeps back a quarter of each layer from M2 to M7, as the
 platform does, and the stage repairs slew, setup and hold again on the routed
-estimate before routing the changed nets once more. The detailed router runs
-on M2 to M7. The final stage fills the rows with filler cells only (decap
+estimate before routing the changed nets once more. Both repairs are bounded
+there (400 setup and 800 hold iterations), as setup repair is after the tree
+(1,200), because its last iterations gained about half a picosecond a minute.
+The detailed router runs on M2 to M7 and stops after 30 iterations, so that a
+route that does not converge still leaves a database whose markers can be
+read. The final stage fills the rows with filler cells only (decap
 cells are left out, since the router has not seen them), writes the database,
 the netlist without physical cells and the DEF, and only then extracts
 parasitics with the platform's OpenRCX rules, because extraction drops the
@@ -229,6 +233,6 @@ and runs the stage or check that must stop on it: an output without a delay, a
 constraint that names nothing, two overlapping macros, an open supply pin, and
 a placed database with a bank turned east and an output pin on the west edge.
 
-``make ci`` runs what CI runs: sign-off's lock, design and bench checks, the
-flow through placement, the fault runs, sign-off's early checks on the placed
-database, and the floorplan check.
+``make ci`` runs what CI runs: sign-off's lock, design, bench, coverage and
+mutant checks, the flow through placement, the fault runs, sign-off's early
+checks on the placed database, and the floorplan check.

@@ -42,6 +42,25 @@ Overflow                 0                    0
 Area                     15,053 um2           15,077 um2, 62%
 =======================  ===================  ===================
 
+The worst path after repair runs from a trellis decision register to a
+level-two start register. About 260 ps of it is repair buffers on the
+decision's fanout, and its clock is 54 ps later at launch than at capture
+(late and early arrivals with the 5% derate)::
+
+    335.62  335.62   clock network delay (propagated)
+     70.53  406.16 v u_rsse.decision_low[10]/QN (SDFHx1_ASAP7_75t_L)
+     42.55  448.71 v place34955/Y (BUFx6f_ASAP7_75t_R)
+     54.92  503.62 v place34951/Y (BUFx6f_ASAP7_75t_R)
+     73.59  577.21 ^ clone38280/Y (NOR2x1_ASAP7_75t_R)
+     35.97  613.18 ^ place32182/Y (BUFx6f_ASAP7_75t_SL)
+     ...
+    281.53 1392.53   clock network delay (propagated)
+           -127.19   slack (VIOLATED)
+
+Copies of the decision registers near their loads, or a later clock on the
+level-two registers, would take most of that, and are the next changes to
+try.
+
 The stage took 1,900 s, of which ``pin_access`` took about 13 minutes.
 Detailed routing does its own pin access again.
 
