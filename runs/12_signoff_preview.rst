@@ -21,6 +21,8 @@ grid           pass, 7 of 7
 size           pass, 2 of 2
 macros         pass, 11 of 11
 equiv          pass, 6 of 6           compared with ``scan_en`` at 0
+rtl            pass, 7 of 7           against the RTL, 1,190 s; 3 of 14,044
+                                      points rest on random cycles, not proof
 gatesim        pass, 20 of 20         synthesized netlist and this one, every
                                       run from three random starts and all ones
 structure      fail, 4 of 6           five constant and five unread port bits
