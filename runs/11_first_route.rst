@@ -73,7 +73,20 @@ options of its own::
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
 The layers already come from ``set_routing_layers`` in every stage, so the
-options were dropped.
+options were dropped. The second start did its own pin access (12 minutes,
+1 h 33 min of CPU) and routed::
+
+    Completing 100% with 13154 violations.
+    [INFO DRT-0199]   Number of violations = 18144.
+    [INFO DRT-0267] cpu time = 04:36:48, elapsed time = 00:37:10, memory = 26111.08 (MB), peak = 27970.65 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 13674 violations.
+
+The first iteration would have taken about 45 minutes more, and the route
+would not have ended within the working session, so it was stopped there,
+once the global route had been changed (run 13) and this route could no
+longer give the flow's result. No routed database exists yet. The peak of
+28 GB leaves room for only one detailed route at a time on this machine.
 
 What this run leaves open: the layer assignment that keeps long nets on M2
 to M4, and a setup repair that stops at its best state rather than at a

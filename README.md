@@ -18,11 +18,13 @@ traceback banks in the east third, 197 x 131 um.*
 **Status: not signed off.** The RTL matches the bit-exact model in every bench
 run, and the block is synthesized and placed on its floorplan in CI. Outside
 CI the flow has built the clock tree and routed the block globally with no
-overflow (runs/09, runs/11). Setup timing misses its target in the trellis,
-and the partial-load power target is missed by the architecture. Detailed
-routing, the GDS and the whole sign-off run in both modes are still to come,
-and the RTL is not frozen yet. `signoff/pending` lists the open items. Each
-figure names the run in `runs/` that made it.
+overflow (runs/09, runs/11), and the logic checks of the sign-off command
+pass on that database (runs/12). Setup timing misses its target in the
+trellis, and the partial-load power target is missed by the architecture.
+Detailed routing has been started but not completed (runs/11), so the GDS,
+the whole sign-off run in both modes and the static IR drop are still to
+come, and the RTL is not frozen yet. `signoff/pending` lists the open items.
+Each figure names the run in `runs/` that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
