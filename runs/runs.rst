@@ -89,3 +89,13 @@ what each run decided.
      - not run
      - 120,719 (placed)
      - 15,077 (placed)
+   * - 14
+     - c087a14, global route by resistance
+     - global route
+     - -82.6
+     - -43.6
+     - +5.5
+     - 0
+     - not run
+     - 120,621 (placed)
+     - 15,070 (placed)

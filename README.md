@@ -18,8 +18,8 @@ traceback banks in the east third, 197 x 131 um.*
 **Status: not signed off.** The RTL matches the bit-exact model in every bench
 run, and the block is synthesized and placed on its floorplan in CI. Outside
 CI the flow has built the clock tree and routed the block globally with no
-overflow (runs/09, runs/11), and the logic checks of the sign-off command
-pass on that database (runs/12). Setup timing misses its target in the
+overflow (runs/09, runs/14), and the logic checks of the sign-off command
+pass on the first global route's database (runs/12). Setup timing misses its target in the
 trellis, and the partial-load power target is missed by the architecture.
 Detailed routing has been started but not completed (runs/11), so the GDS,
 the whole sign-off run in both modes and the static IR drop are still to
@@ -33,10 +33,10 @@ Each figure names the run in `runs/` that made it.
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass; 5 survivors, listed in the verification plan (Known weaknesses) | `signoff --only mutants` |
 | Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07 |
-| Setup slack after the tree | 0 | -77.4 ps on placement parasitics, -127.2 ps at global route | runs/09, runs/11 |
-| Hold slack after the tree | 0 | +9.3 ps at global route, both corners | runs/11 |
-| Global route overflow | none | none | runs/11 |
-| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 120,719 after global route | runs/05, runs/11 |
+| Setup slack after the tree | 0 | -77.4 ps on placement parasitics, -82.6 ps at global route | runs/09, runs/14 |
+| Hold slack after the tree | 0 | +5.5 ps at global route, both corners | runs/14 |
+| Global route overflow | none | none | runs/14 |
+| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 120,621 after global route | runs/05, runs/14 |
 | Utilization at the floorplan | 54% | 53.99% (62.2% after global route) | runs/05, runs/11 |
 | Idle power | at most 15% of full load | 3.9% (clock tree netlist, no wire parasitics) | runs/10 |
 | Partial-load power | at most 60% of full load | 83.9% (clock tree netlist, no wire parasitics) | runs/10 |
