@@ -205,7 +205,9 @@ Routing and GDS
 ---------------
 
 Global routing keeps back a quarter of each layer from M2 to M7, as the
-platform does, and the stage repairs slew, setup and hold again on the routed
+platform does, and routes by resistance as well as congestion, which moves
+long wires onto M6 and M7 and took 28 ps off the worst routed slack. The stage
+repairs slew, setup and hold again on the routed
 estimate before routing the changed nets once more. Both repairs are bounded
 there (400 setup and 800 hold iterations), as setup repair is after the tree
 (1,200), because its last iterations gained about half a picosecond a minute.
