@@ -26,6 +26,7 @@ export SCAN_CLK_CHAINS SCAN_PCLK_CHAINS SCAN_EXCLUDE
 export CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_PIN_COUNT HOLD_MARGIN
 export CLOCK_GATE_MAX_SINKS CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_GROUP_TOLERANCE
 export GRT_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS GDS_ALLOW_EMPTY
+export ECO_PARASITICS ECO_SLVT_MAX_PERCENT ECO_ROUNDS
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 LOAD     = flow/scripts/load.tcl flow/scripts/common.tcl
@@ -42,6 +43,7 @@ PLACED_DB     = $(BUILD_DIR)/6_placed.odb
 CTS_DB        = $(BUILD_DIR)/7_cts.odb
 GRT_DB        = $(BUILD_DIR)/8_global_route.odb
 ROUTE_DB      = $(BUILD_DIR)/9_route.odb
+ECO_DB        = $(BUILD_DIR)/9_1_eco.odb
 FINAL_DB      = $(BUILD_DIR)/final.odb
 FINAL_GDS     = $(BUILD_DIR)/final.gds
 
@@ -50,7 +52,7 @@ run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$SECONDS && \
   INPUT=$(3) OUTPUT=$(4) $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log && \
   echo "$(2): $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/$(2).log
 
-.PHONY: all synth floorplan pdn scan global_place place cts global_route route final gds signoff check_floorplan faults picture ci clean FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco final gds signoff check_floorplan faults picture ci clean FORCE
 
 all: place
 
@@ -63,6 +65,7 @@ place: $(PLACED_DB)
 cts: $(CTS_DB)
 global_route: $(GRT_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -108,8 +111,12 @@ $(STAMPS)/global_route.sha: FORCE | $(CTS_DB)
 $(STAMPS)/route.sha: FORCE | $(GRT_DB)
 	@flow/scripts/stamp.sh $@ $(GRT_DB) flow/scripts/detail_route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
 
-$(STAMPS)/final.sha: FORCE | $(ROUTE_DB)
-	@flow/scripts/stamp.sh $@ $(ROUTE_DB) flow/scripts/final.tcl $(LOAD) $(SDC) \
+$(STAMPS)/eco.sha: FORCE | $(ROUTE_DB)
+	@flow/scripts/stamp.sh $@ $(ROUTE_DB) flow/scripts/eco.tcl $(LOAD) $(SDC) \
+	  -- $(ECO_PARASITICS) $(ECO_SLVT_MAX_PERCENT) $(ECO_ROUNDS) $(SLVT_MAX_PERCENT) $(COMMON_SETTINGS)
+
+$(STAMPS)/final.sha: FORCE | $(ECO_DB)
+	@flow/scripts/stamp.sh $@ $(ECO_DB) flow/scripts/final.tcl $(LOAD) $(SDC) \
 	  -- $(FILL_CELLS) $(PHYSICAL_CELLS) $(COMMON_SETTINGS)
 
 $(STAMPS)/gds.sha: FORCE | $(FINAL_DB)
@@ -147,8 +154,11 @@ $(GRT_DB): $(STAMPS)/global_route.sha
 $(ROUTE_DB): $(STAMPS)/route.sha
 	$(call run,flow/scripts/detail_route.tcl,9_route,$(GRT_DB),$@)
 
+$(ECO_DB): $(STAMPS)/eco.sha
+	$(call run,flow/scripts/eco.tcl,9_1_eco,$(ROUTE_DB),$@)
+
 $(FINAL_DB): $(STAMPS)/final.sha
-	$(call run,flow/scripts/final.tcl,10_final,$(ROUTE_DB),$@)
+	$(call run,flow/scripts/final.tcl,10_final,$(ECO_DB),$@)
 
 # Stream the GDS with the platform's layer map, from a technology file whose
 # LEF paths count from the DEF's folder.

@@ -105,6 +105,12 @@ HOLD_MARGIN     = 10
 # routing
 GRT_ADJUSTMENT = 0.25
 
+# ECO on the routed database: SLVT twins on failing setup paths, on extracted
+# wires, up to a share kept below SLVT_MAX_PERCENT
+ECO_PARASITICS       = extract
+ECO_SLVT_MAX_PERCENT = 33
+ECO_ROUNDS           = 6
+
 # Fill without decaps, which the router has not seen and which can break
 # spacing to its wires.
 FILL_CELLS     = FILLERxp5_ASAP7_75t_$(PRIMARY_TAG) FILLER_ASAP7_75t_$(PRIMARY_TAG)

@@ -67,5 +67,10 @@ run_case bad_floorplan "check: .*FAILED" \
   env SCAN_DB="$SCAN_DB" PLACED_DB="$folder/bad_floorplan.odb" \
   $openroad scripts/check_floorplan.tcl
 
+# the routed-database ECO's footprint check on a swap between masters of two sizes
+run_case eco_footprint "differ in size" \
+  env ECO_FAULT=1 ECO_PARASITICS=placement INPUT="$FLOORPLAN_DB" OUTPUT="$folder/eco_footprint.odb" \
+  $openroad flow/scripts/eco.tcl
+
 echo "faults: $passed caught, $failed missed"
 [ "$failed" -eq 0 ]

@@ -32,6 +32,8 @@ write_verilog -remove_cells $physical [file rootname $::env(OUTPUT)].v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT)].spef
+# time on the extracted wires, not on the extractor's internal copy
+read_spef [file rootname $::env(OUTPUT)].spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

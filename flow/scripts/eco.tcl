@@ -1,0 +1,188 @@
+# sdeq ECO on the routed database: threshold-voltage swaps on failing paths
+#
+# Every cell on a failing setup path whose master is LVT or RVT takes its
+# SLVT twin. The three flavours of each ASAP7 cell have the same size and the
+# same pin shapes, which this script checks before each swap, so the routed
+# wires stay as they are and no cell moves. A swap that makes a hold path
+# fail at either corner is taken back. Swaps stop at ECO_SLVT_MAX_PERCENT of
+# the cells, below the specification's SLVT share.
+
+source flow/scripts/load.tcl
+check_macros
+set db [ord::get_db]
+
+# The SLVT twin of a master, or "" where there is none
+proc slvt_twin {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    set twin [$::db findMaster "${stem}SL"]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  return ""
+}
+
+# Stop unless two masters have the same size and the same pin shapes, so
+# that a swap leaves every routed wire on its pin.
+proc check_same_footprint {old new} {
+  set what "[$old getName] and [$new getName]"
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "eco: $what differ in size"
+  }
+  set old_pins [lsort [lmap m [$old getMTerms] {$m getName}]]
+  set new_pins [lsort [lmap m [$new getMTerms] {$m getName}]]
+  if {$old_pins ne $new_pins} {
+    error "eco: $what have different pins"
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    set old_shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend old_shapes [list [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set new_shapes {}
+    foreach mpin [$twin getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend new_shapes [list [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $old_shapes] ne [lsort $new_shapes]} {
+      error "eco: $what differ in the shapes of pin [$mterm getName]"
+    }
+  }
+}
+
+# A planted fault: the check must stop two masters of different sizes.
+if {[info exists ::env(ECO_FAULT)]} {
+  check_same_footprint [$db findMaster BUFx2_ASAP7_75t_L] [$db findMaster BUFx4_ASAP7_75t_SL]
+  error "eco: the footprint check let a fault through"
+}
+
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+
+# Extracted parasitics on the routed database; the placement estimate serves
+# only to try the script on an unrouted one (ECO_PARASITICS=placement).
+# A swap drops the parasitics of the nets on the cell's pins, so that the
+# session would time them as ideal wires: they are read again after each
+# round.
+set spef [file rootname $::env(OUTPUT)].spef
+if {$::env(ECO_PARASITICS) eq "extract"} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+} elseif {$::env(ECO_PARASITICS) ne "placement"} {
+  error "eco: ECO_PARASITICS is '$::env(ECO_PARASITICS)', not extract or placement"
+}
+proc load_parasitics {} {
+  if {$::env(ECO_PARASITICS) eq "extract"} {
+    read_spef $::spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+load_parasitics
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# the standard cells, and how many are SLVT
+proc slvt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+# the instances on the given paths
+proc path_insts {path_ends} {
+  set insts {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      # ports give no instance
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || [catch {$term getInst} inst]} continue
+      dict set insts $inst 1
+    }
+  }
+  return [dict keys $insts]
+}
+
+set swapped [dict create]
+lassign [slvt_count] cells slvt
+set limit [expr {int($cells * $::env(ECO_SLVT_MAX_PERCENT) / 100.0)}]
+puts "eco: $slvt of $cells cells SLVT, swaps stop at $limit"
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set failing [find_timing_paths -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max 0]
+  set count 0
+  foreach inst [path_insts $failing] {
+    if {$slvt >= $limit} break
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    set twin [slvt_twin [$master getName]]
+    if {$twin eq ""} continue
+    check_same_footprint $master $twin
+    dict set swapped $inst $master
+    $inst swapMaster $twin
+    incr slvt
+    incr count
+  }
+  load_parasitics
+  puts [format "eco: round %d, %d failing endpoints, %d cells swapped, worst setup %.1f ps" \
+          $round [llength $failing] $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {!$count} break
+}
+
+# take back the swaps on failing hold paths
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set failing [find_timing_paths -path_delay min -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max 0]
+  set count 0
+  foreach inst [path_insts $failing] {
+    if {[dict exists $swapped $inst]} {
+      $inst swapMaster [dict get $swapped $inst]
+      dict unset swapped $inst
+      incr slvt -1
+      incr count
+    }
+  }
+  load_parasitics
+  puts "eco: hold round $round, [llength $failing] failing endpoints, $count swaps taken back"
+  if {!$count} break
+}
+
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+lassign [slvt_count] cells slvt
+set share [expr {100.0 * $slvt / $cells}]
+puts [format "eco: %d cells swapped to SLVT; %d of %d cells SLVT (%.1f%%)" \
+        [dict size $swapped] $slvt $cells $share]
+if {$share > $::env(SLVT_MAX_PERCENT)} {
+  error "eco: SLVT cells exceed $::env(SLVT_MAX_PERCENT)% of the cells"
+}
+sta::redirect_file_begin $::env(REPORT_DIR)/eco_swaps.txt
+dict for {inst master} $swapped {
+  puts "[$inst getName] [$master getName] [[$inst getMaster] getName]"
+}
+sta::redirect_file_end
+
+global_connect
+check_supplies
+write_db $::env(OUTPUT)
