@@ -29,6 +29,7 @@ place         ``detail_place.tcl``    ``6_placed.odb``              legalization
 cts           ``cts.tcl``             ``7_cts.odb``                 clock tree, setup and hold repair
 global_route  ``global_route.tcl``    ``8_global_route.odb``        global route, repair on its wires
 route         ``detail_route.tcl``    ``9_route.odb``               detailed route
+eco           ``eco.tcl``             ``9_1_eco.odb``               SLVT swaps on failing paths
 final         ``final.tcl``           ``final.odb``, ``.v``,        fill, netlist, DEF, extraction
                                       ``.def``, ``.spef``
 gds           KLayout                 ``final.gds``                 stream with the platform's layer map
@@ -213,7 +214,17 @@ there (400 setup and 800 hold iterations), as setup repair is after the tree
 (1,200), because its last iterations gained about half a picosecond a minute.
 The detailed router runs on M2 to M7 and stops after 30 iterations, so that a
 route that does not converge still leaves a database whose markers can be
-read. The final stage fills the rows with filler cells only (decap
+read.
+
+The ECO stage (``eco.tcl``, ``9_1_eco.odb``) works on the routed database
+with the parasitics that OpenRCX extracts from its wires. Every LVT or RVT
+cell on a failing setup path takes its SLVT twin, round by round, reading the
+SPEF again after each round, because a swap drops the parasitics of the nets
+on the cell's pins and the session would otherwise time them as ideal wires.
+The three flavours of an ASAP7 cell have the same size and pin shapes, which
+the script checks before each swap, so no cell moves and no wire changes.
+Swaps on a path that then fails hold are taken back, and swapping stops at
+33% SLVT, below the specification's 35%. The final stage fills the rows with filler cells only (decap
 cells are left out, since the router has not seen them), writes the database,
 the netlist without physical cells and the DEF, and only then extracts
 parasitics with the platform's OpenRCX rules, because extraction drops the
@@ -233,7 +244,8 @@ from ``scan_in`` to ``scan_out``. It prints each check and fails on any miss.
 ``make faults`` plants one fault at a time in a copy under ``build/sdeq/faults``
 and runs the stage or check that must stop on it: an output without a delay, a
 constraint that names nothing, two overlapping macros, an open supply pin, and
-a placed database with a bank turned east and an output pin on the west edge.
+a placed database with a bank turned east and an output pin on the west edge,
+and a swap in the ECO stage between two masters of different sizes.
 
 ``make ci`` runs what CI runs: sign-off's lock, design, bench, coverage and
 mutant checks, the flow through placement, the fault runs, sign-off's early

@@ -99,3 +99,13 @@ what each run decided.
      - not run
      - 120,621 (placed)
      - 15,070 (placed)
+   * - 15
+     - 152257b, SLVT ECO trial on run 14's database, placement estimates
+     - ECO (trial)
+     - -40.3
+     - -0.67
+     - +3.7
+     - 0
+     - not run
+     - 120,611 (placed)
+     - 15,070 (placed)
