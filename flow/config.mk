@@ -112,8 +112,9 @@ ECO_SLVT_MAX_PERCENT = 33
 ECO_ROUNDS           = 6
 
 # Fill without decaps, which the router has not seen and which can break
-# spacing to its wires.
-FILL_CELLS     = FILLERxp5_ASAP7_75t_$(PRIMARY_TAG) FILLER_ASAP7_75t_$(PRIMARY_TAG)
+# spacing to its wires. The filler placer fills each threshold-voltage
+# flavour's gaps with fillers of that flavour (DPL-0050 with LVT alone).
+FILL_CELLS     = $(foreach vt,$(ALL_VT),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) FILLER_ASAP7_75t_$(call vt_tag,$(vt)))
 PHYSICAL_CELLS = FILLER* DECAP* TAPCELL*
 GDS_FILES      = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 KLAYOUT_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
