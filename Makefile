@@ -26,7 +26,7 @@ export SCAN_CLK_CHAINS SCAN_PCLK_CHAINS SCAN_EXCLUDE
 export CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_PIN_COUNT HOLD_MARGIN
 export CLOCK_GATE_MAX_SINKS CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_GROUP_TOLERANCE
 export GRT_ADJUSTMENT FILL_CELLS PHYSICAL_CELLS GDS_ALLOW_EMPTY
-export ECO_PARASITICS ECO_SLVT_MAX_PERCENT ECO_ROUNDS
+export ECO_PARASITICS ECO_SLVT_MAX_PERCENT ECO_ROUNDS ECO_SWAPS
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 LOAD     = flow/scripts/load.tcl flow/scripts/common.tcl
@@ -44,6 +44,7 @@ CTS_DB        = $(BUILD_DIR)/7_cts.odb
 GRT_DB        = $(BUILD_DIR)/8_global_route.odb
 ROUTE_DB      = $(BUILD_DIR)/9_route.odb
 ECO_DB        = $(BUILD_DIR)/9_1_eco.odb
+ECO_SWAPS     = $(BUILD_DIR)/9_1_eco.swaps
 FINAL_DB      = $(BUILD_DIR)/final.odb
 FINAL_GDS     = $(BUILD_DIR)/final.gds
 
@@ -112,7 +113,7 @@ $(STAMPS)/route.sha: FORCE | $(GRT_DB)
 	@flow/scripts/stamp.sh $@ $(GRT_DB) flow/scripts/detail_route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
 
 $(STAMPS)/eco.sha: FORCE | $(ROUTE_DB)
-	@flow/scripts/stamp.sh $@ $(ROUTE_DB) flow/scripts/eco.tcl $(LOAD) $(SDC) \
+	@flow/scripts/stamp.sh $@ $(ROUTE_DB) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
 	  -- $(ECO_PARASITICS) $(ECO_SLVT_MAX_PERCENT) $(ECO_ROUNDS) $(SLVT_MAX_PERCENT) $(COMMON_SETTINGS)
 
 $(STAMPS)/final.sha: FORCE | $(ECO_DB)
@@ -120,7 +121,8 @@ $(STAMPS)/final.sha: FORCE | $(ECO_DB)
 	  -- $(FILL_CELLS) $(PHYSICAL_CELLS) $(COMMON_SETTINGS)
 
 $(STAMPS)/gds.sha: FORCE | $(FINAL_DB)
-	@flow/scripts/stamp.sh $@ $(BUILD_DIR)/final.def $(KLAYOUT_TECH) $(LEFS) $(GDS_FILES) -- $(GDS_ALLOW_EMPTY)
+	@flow/scripts/stamp.sh $@ $(BUILD_DIR)/final.def flow/scripts/def_split_ends.py $(KLAYOUT_TECH) $(LEFS) $(GDS_FILES) \
+	  -- $(GDS_ALLOW_EMPTY)
 
 # stages
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -154,22 +156,31 @@ $(GRT_DB): $(STAMPS)/global_route.sha
 $(ROUTE_DB): $(STAMPS)/route.sha
 	$(call run,flow/scripts/detail_route.tcl,9_route,$(GRT_DB),$@)
 
+# The swaps are chosen on extracted wires, then made on the routed database
+# in a session of their own, since extraction drops the router's patches.
 $(ECO_DB): $(STAMPS)/eco.sha
-	$(call run,flow/scripts/eco.tcl,9_1_eco,$(ROUTE_DB),$@)
+	$(call run,flow/scripts/eco.tcl,9_1_eco,$(ROUTE_DB),$(ECO_SWAPS))
+	$(call run,flow/scripts/eco_apply.tcl,9_2_eco_apply,$(ROUTE_DB),$@)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	$(call run,flow/scripts/final.tcl,10_final,$(ECO_DB),$@)
 
 # Stream the GDS with the platform's layer map, from a technology file whose
-# LEF paths count from the DEF's folder.
+# LEF paths count from the DEF's folder. The wire ends that KLayout would join
+# to the rest of their wire are first written as wires of their own, and the
+# stream fails if it still joins any, since a joined end loses metal.
 $(FINAL_GDS): $(STAMPS)/gds.sha
 	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD_DIR)
+	python3 flow/scripts/def_split_ends.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final_stream.def
 	start=$$SECONDS && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd in_def=$(BUILD_DIR)/final_stream.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/11_gds.log && \
 	  echo "11_gds: $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/11_gds.log
+	@if grep -q "Joining path" $(LOG_DIR)/11_gds.log; then \
+	  echo "gds: KLayout joined wire ends, which loses metal (see $(LOG_DIR)/11_gds.log)"; \
+	  rm -f $@; exit 1; fi
 
 # Floorplan and scan targets, by default on the globally placed database,
 # which is as far as CI goes; CHECK_DB=$(PLACED_DB) checks the legalized one.

@@ -5,56 +5,18 @@
 # same pin shapes, which this script checks before each swap, so the routed
 # wires stay as they are and no cell moves. A swap that makes a hold path
 # fail at either corner is taken back. Swaps stop at ECO_SLVT_MAX_PERCENT of
-# the cells, below the specification's SLVT share.
+# the cells, below the specification's SLVT share. Drivers of nets over the
+# slew limit take their SLVT twin too.
+#
+# This session extracts parasitics, which drops the router's patches from its
+# copy of the database, so it writes only the list of swaps (OUTPUT), and
+# eco_apply.tcl makes them on the routed database as the router wrote it.
 
 source flow/scripts/load.tcl
 check_macros
 set db [ord::get_db]
 
-# The SLVT twin of a master, or "" where there is none
-proc slvt_twin {name} {
-  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
-    set twin [$::db findMaster "${stem}SL"]
-    if {$twin ne "NULL"} {
-      return $twin
-    }
-  }
-  return ""
-}
-
-# Stop unless two masters have the same size and the same pin shapes, so
-# that a swap leaves every routed wire on its pin.
-proc check_same_footprint {old new} {
-  set what "[$old getName] and [$new getName]"
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "eco: $what differ in size"
-  }
-  set old_pins [lsort [lmap m [$old getMTerms] {$m getName}]]
-  set new_pins [lsort [lmap m [$new getMTerms] {$m getName}]]
-  if {$old_pins ne $new_pins} {
-    error "eco: $what have different pins"
-  }
-  foreach mterm [$old getMTerms] {
-    set twin [$new findMTerm [$mterm getName]]
-    set old_shapes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend old_shapes [list [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set new_shapes {}
-    foreach mpin [$twin getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend new_shapes [list [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    if {[lsort $old_shapes] ne [lsort $new_shapes]} {
-      error "eco: $what differ in the shapes of pin [$mterm getName]"
-    }
-  }
-}
+source flow/scripts/eco_procs.tcl
 
 # A planted fault: the check must stop two masters of different sizes.
 if {[info exists ::env(ECO_FAULT)]} {
@@ -148,6 +110,46 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {!$count} break
 }
 
+# Drivers of nets over the slew limit: the pins that report_check_types
+# lists are loads or drivers, and the driver of each one's net is swapped.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set count 0
+set seen {}
+foreach line [split $text "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set pin [sta::find_pin [lindex [split [string trim $line]] 0]]
+  if {$pin eq "NULL" || [$pin net] eq "NULL"} continue
+  set drivers {}
+  set pins [[$pin net] pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_driver] && [$other instance] ne "NULL"} {
+      lappend drivers [get_full_name [$other instance]]
+    }
+  }
+  $pins finish
+  foreach driver $drivers {
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL" || $inst in $seen} continue
+    lappend seen $inst
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    set twin [slvt_twin [$master getName]]
+    if {$twin eq ""} continue
+    check_same_footprint $master $twin
+    if {![dict exists $swapped $inst]} {
+      dict set swapped $inst $master
+    }
+    $inst swapMaster $twin
+    incr slvt
+    incr count
+  }
+}
+load_parasitics
+puts "eco: $count drivers of nets over the slew limit swapped"
+
 # take back the swaps on failing hold paths
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set failing [find_timing_paths -path_delay min -group_path_count 100000 \
@@ -177,12 +179,12 @@ puts [format "eco: %d cells swapped to SLVT; %d of %d cells SLVT (%.1f%%)" \
 if {$share > $::env(SLVT_MAX_PERCENT)} {
   error "eco: SLVT cells exceed $::env(SLVT_MAX_PERCENT)% of the cells"
 }
-sta::redirect_file_begin $::env(REPORT_DIR)/eco_swaps.txt
-dict for {inst master} $swapped {
-  puts "[$inst getName] [$master getName] [[$inst getMaster] getName]"
-}
-sta::redirect_file_end
+report_check_types -max_slew -violators
 
-global_connect
-check_supplies
-write_db $::env(OUTPUT)
+# the swaps, one a line: instance, master in the routed database, new master
+set list [open $::env(OUTPUT) w]
+dict for {inst master} $swapped {
+  puts $list "[$inst getName] [$master getName] [[$inst getMaster] getName]"
+}
+close $list
+puts "eco: [dict size $swapped] swaps written to $::env(OUTPUT)"
