@@ -60,7 +60,8 @@ def split_wire(tokens):
         index += 1
     head = [layer] + (["TAPER"] if taper else [])
 
-    # items: ("pt", absolute, ext, layer) or ("via", name, layer before)
+    # items: ("pt", absolute, ext, layer), ("via", name, layer after) or
+    # ("raw", patch text)
     items = []
     previous = None
     current = layer
@@ -70,6 +71,13 @@ def split_wire(tokens):
             point, ext, index = parse_point(tokens, index, previous)
             items.append(("pt", point, ext, current))
             previous = point
+        elif token == "RECT":
+            # a patch at the point before it, kept as it stands
+            end = tokens.index(")", index)
+            if end - index != 6 or tokens[index + 1] != "(":
+                raise DefError("a RECT that is not four numbers")
+            items.append(("raw", " ".join(tokens[index:end + 1])))
+            index = end + 1
         else:
             match = VIA.match(token)
             if not match:
@@ -90,7 +98,7 @@ def split_wire(tokens):
             if item[0] == "pt":
                 out.append(fmt(item[1], item[2]))
             else:
-                out.append(item[1])
+                out.append(item[1])  # a via or a patch
         return out
 
     wires = []
