@@ -214,23 +214,36 @@ there (400 setup and 800 hold iterations), as setup repair is after the tree
 (1,200), because its last iterations gained about half a picosecond a minute.
 The detailed router runs on M2 to M7 and stops after 30 iterations, so that a
 route that does not converge still leaves a database whose markers can be
-read.
+read. In run 16 it reached no violation in seven iterations, in 2 h 34 min at
+8 threads with a peak of 31 GB.
 
-The ECO stage (``eco.tcl``, ``9_1_eco.odb``) works on the routed database
-with the parasitics that OpenRCX extracts from its wires. Every LVT or RVT
-cell on a failing setup path takes its SLVT twin, round by round, reading the
-SPEF again after each round, because a swap drops the parasitics of the nets
-on the cell's pins and the session would otherwise time them as ideal wires.
-The three flavours of an ASAP7 cell have the same size and pin shapes, which
-the script checks before each swap, so no cell moves and no wire changes.
-Swaps on a path that then fails hold are taken back, and swapping stops at
-33% SLVT, below the specification's 35%. The final stage fills the rows with filler cells only (decap
-cells are left out, since the router has not seen them), writes the database,
-the netlist without physical cells and the DEF, and only then extracts
+The ECO stage works on the routed database with the parasitics that OpenRCX
+extracts from its wires. ``eco.tcl`` gives every LVT or RVT cell on a failing
+setup path its SLVT twin, round by round (up to six), reading the SPEF again
+after each round, because a swap drops the parasitics of the nets on the
+cell's pins and the session would otherwise time them as ideal wires. The
+driver of each net over the slew limit takes its SLVT twin too. The three
+flavours of an ASAP7 cell have the same size and pin shapes, which the
+script checks before each swap, so no cell moves and no wire changes. Swaps
+on a path that then fails hold are taken back, and swapping stops at 33%
+SLVT, below the specification's 35%. Extraction drops the router's patches
+from the session's copy of the database, so ``eco.tcl`` writes only the list
+of swaps (``9_1_eco.swaps``), and ``eco_apply.tcl`` makes them on
+``9_route.odb`` in a session that never extracts (``9_1_eco.odb``).
+
+The final stage fills the rows with filler cells of all three flavours, since
+the filler placer fills each flavour's gaps with its own (decap cells are
+left out, since the router has not seen them), writes the database, the
+netlist without physical cells and the DEF, and only then extracts
 parasitics with the platform's OpenRCX rules, because extraction drops the
-router's patches. The GDS is streamed by KLayout from the DEF with the
+router's patches. It then times both corners on the SPEF that it wrote.
+The GDS is streamed by KLayout from the DEF with the
 platform's technology file, whose LEF paths are written relative to the DEF's
-folder. The SRAM models have no layout, so their cells stay empty in the GDS.
+folder. KLayout joins a wire's end segment to the rest of the wire when the
+segment is shorter than half the width, and the joined end then loses the
+metal that the database has; ``def_split_ends.py`` first writes every end
+segment that carries an explicit extension as a wire of its own, and the
+step fails if KLayout still reports a joined path. The SRAM models have no layout, so their cells stay empty in the GDS.
 
 Checks
 ------
