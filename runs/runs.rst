@@ -109,3 +109,23 @@ what each run decided.
      - not run
      - 120,611 (placed)
      - 15,070 (placed)
+   * - 16
+     - 152257b and the fill fix, detailed route, ECO, GDS, whole sign-off
+     - sign-off (FAIL: routing, drc, lvs, electrical, ir)
+     - -29.8 (signed off, SS)
+     - -0.49
+     - +1.6
+     - 0
+     - 0 router markers; deck failed (patches lost)
+     - 120,621
+     - 13,383 (cells)
+   * - 17
+     - 877f6a5, ECO on the routed database with patches kept
+     - sign-off (FAIL: ir; open: slack)
+     - -29.8 (signed off, SS)
+     - -0.49
+     - +1.6
+     - 0
+     - clean (56 of 280 windows)
+     - 120,621
+     - 13,383 (cells)

@@ -10,40 +10,45 @@ symbol by sign-error LMS from one joint error, and decisions are traced back
 through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 200 MHz.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-*The block after detailed placement (runs/07): deskew SRAMs in the west,
-traceback banks in the east third, 197 x 131 um.*
+*The block after detailed routing and the ECO, before fill (runs/16):
+deskew SRAMs in the west, traceback banks in the east third, 197 x 131 um.*
 
-**Status: not signed off.** The RTL matches the bit-exact model in every bench
-run, and the block is synthesized and placed on its floorplan in CI. Outside
-CI the flow has built the clock tree and routed the block globally with no
-overflow (runs/09, runs/14), and the logic checks of the sign-off command
-pass on the first global route's database (runs/12). Setup timing misses its target in the
-trellis, and the partial-load power target is missed by the architecture.
-Detailed routing has been started but not completed (runs/11), so the GDS,
-the whole sign-off run in both modes and the static IR drop are still to
-come, and the RTL is not frozen yet. `signoff/pending` lists the open items.
-Each figure names the run in `runs/` that made it.
+**Status: not signed off.** `make signoff` has built the block from RTL to
+GDS and run the whole sign-off in both modes (runs/16, runs/17). The last
+run gives `SIGNOFF FAIL`: 26 checks pass, static IR drop fails (VSS 4.05%
+against 3%, at the SRAMs of the east column), and setup at SS stays open at
+-29.8 ps in the trellis's look-ahead levels. The project's own checks pass
+except the partial-load power ratio, which the architecture misses.
+`signoff/pending` lists each open item with its figure. Each figure below
+names the run in `runs/` that made it.
+
+**RTL freeze** is declared at commit `adc9708` (the last change to `rtl/`),
+after the full runs 16 and 17 (runs/17 records it). The outline that 54%
+utilization gives from the measured cell area: cells 11,498.8 um2
+with each of the 4,232 flops counted as its scan twin, and SRAMs 1,591.7 um2 in a 3:2 core of 190.674 x 127.170 um
+(53.99%), and a die of 197.154 x 131.490 um, die_area_um2 25,923.78. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle | `signoff --only bench`, workload |
-| Bench against the model | every beat | 10 of 10 runs, every beat equal | `signoff --only bench` |
-| Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass; 5 survivors, listed in the verification plan (Known weaknesses) | `signoff --only mutants` |
+| Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle, 900.09 Msym/s | runs/17 (`bench`, `goals`) |
+| Bench against the model | every beat | 14 of 14 bench items pass, every beat equal | runs/17 (`bench`) |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | runs/17 (`coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 95% in control; survivors in the verification plan (Known weaknesses) | runs/17 (`mutants`) |
 | Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07 |
-| Setup slack after the tree | 0 | -77.4 ps on placement parasitics, -82.6 ps at global route | runs/09, runs/14 |
-| Hold slack after the tree | 0 | +5.5 ps at global route, both corners | runs/14 |
-| Global route overflow | none | none | runs/14 |
-| Cells | about 50,000; ceiling 100,000 | 100,729 synthesized, 120,621 after global route | runs/05, runs/14 |
-| Utilization at the floorplan | 54% | 53.99% (62.2% after global route) | runs/05, runs/11 |
-| Idle power | at most 15% of full load | 3.9% (clock tree netlist, no wire parasitics) | runs/10 |
-| Partial-load power | at most 60% of full load | 83.9% (clock tree netlist, no wire parasitics) | runs/10 |
-| SLVT share | at most 35% of cells | 14.9% after global route | runs/11 |
-| Clock insertion and skew, SS | 350 ps, 80 ps | 223.9 ps and 49.4 ps with unextracted wires (a lower bound) | runs/09 |
-| Static IR drop | 3% per rail | not analysed yet | |
-| Scan shift, reset | every chain, no unknown control output | both pass on the clock tree netlist | runs/09 |
+| Setup slack, sign-off | 0 at every corner | -29.8 ps at SS (37 of 9,233 endpoints, -0.487 ns in all); +281.5 ps TT, +446.1 ps FF; shift mode +281.7 ps | runs/17 |
+| Hold slack, sign-off | 0 at every corner | +1.6 ps (FF) at worst | runs/17 |
+| Routing, DRC, LVS | no marker; no class beyond a stock block's | pass: no router violation, DRC clean on the 56 of 280 windows checked, LVS clean | runs/17 |
+| Cells | about 50,000; ceiling 100,000 | 100,723 synthesized, 120,621 placed | runs/17 |
+| Utilization at the floorplan | 54% | 53.99% (62.15% after routing) | runs/05, runs/17 |
+| Idle power | at most 15% of full load | 4.5% (final netlist, extracted wires, TT) | runs/17 |
+| Partial-load power | at most 60% of full load | 84.8% (final netlist, extracted wires, TT) | runs/17 |
+| SLVT share | at most 35% of cells | 21.93% | runs/17 |
+| Clock insertion and skew, SS | 350 ps, 80 ps | clk 273.1 to 312.9 ps, skew 39.8 ps; pclk 179.9 to 189.6 ps, skew 9.7 ps (extracted wires) | runs/17 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 4.05%, VDD 2.94% | runs/17 |
+| Scan shift, reset | every chain, no unknown control output | both pass on the final netlist | runs/17 |
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -85,7 +90,7 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | the whole build to GDS, then `signoff run signoff/sdeq.toml` (every check, modes `func` and `shift`) beside the project's own checks on the final database and netlist; `RECORD=1` renews `runs/signoff.csv` |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
-| `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
+| `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
 | `make picture CHECK_DB=...` | a picture of a database's layout in `build/sdeq/reports/layout.png` |
 | `make scan-shift`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation, on `build/sdeq/final.v` |
 | `make clock-figures`, `make cell-figures` | clock insertion and skew at SS over every register and SRAM clock pin, and the cell counts, SLVT share, utilization and outline, on `build/sdeq/final.odb` |
