@@ -136,3 +136,19 @@ The scan and reset checks have these weaknesses, found by reading them:
   and capture and test coverage are checked by nothing yet.
 * The planted reset fault is one flop that is never reset; a fault that leaves
   an output known but wrong after reset is not tried.
+
+The layout steps after routing have these weaknesses, found in runs 16 and
+17 or by reading the scripts:
+
+* Nothing in the flow itself stops a stage that extracts parasitics and then
+  writes its database, which loses the router's patches; in run 16 only the
+  sign-off command's routing and drc checks caught it. The ECO now writes no
+  database from its extracting session, and the final stage writes before it
+  extracts.
+* The check after streaming reads KLayout's log for joined wire ends; a
+  change of that warning's wording would pass unseen. It failed as it should
+  on run 16's log.
+* The sign-off command's drc ran on 56 of the 280 windows of the die in
+  run 17; the other windows were not checked.
+* The ECO's footprint check is seen to fail on one planted swap (two sizes of
+  buffer); a difference in pin shapes alone is not planted.
