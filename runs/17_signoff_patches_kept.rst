@@ -62,7 +62,11 @@ IR drop: from ``ir/VSS.log`` and ``ir/VDD.log``, VSS 4.05% and VDD 2.94%
 worst, 0.60% and 0.57% on average. The two worst nodes on each net are the
 SRAM pins of the traceback banks 2 and 3 in the east column (x = 189.5 um);
 the worst standard cell drops 14.9 mV (2.1%). The 3 mW of each SRAM enters
-there, so the grid over that column carries the miss.
+there. The M9 straps (the supply pins) stand every 21.6 um, and the last
+ones, from the final DEF, are at x = 180.36 um for VSS and 183.56 um for VDD:
+9.1 and 5.9 um west of those SRAM pins, which fits VSS dropping more than
+VDD. Moving or adding M8 and M9 straps over the east column is the next
+step; it changes the power grid and so needs a new layout.
 
 The project's own checks on the final netlist and database::
 
