@@ -106,10 +106,12 @@ HOLD_MARGIN     = 10
 GRT_ADJUSTMENT = 0.25
 
 # ECO on the routed database: SLVT twins on failing setup paths, on extracted
-# wires, up to a share kept below SLVT_MAX_PERCENT
+# wires, up to a share kept below SLVT_MAX_PERCENT. Rounds stop early when
+# one swaps nothing; on run 16's routed database the twelfth round still
+# gained 3 ps (runs/18).
 ECO_PARASITICS       = extract
 ECO_SLVT_MAX_PERCENT = 33
-ECO_ROUNDS           = 6
+ECO_ROUNDS           = 20
 
 # Fill without decaps, which the router has not seen and which can break
 # spacing to its wires. The filler placer fills each threshold-voltage

@@ -129,3 +129,13 @@ what each run decided.
      - clean (56 of 280 windows)
      - 120,621
      - 13,383 (cells)
+   * - 18
+     - 877f6a5, ECO trial with 12 rounds on run 16's routed database
+     - ECO (trial, no database)
+     - -13.2
+     - -0.047
+     - +1.7
+     - 0
+     - not run
+     - 120,621
+     - 13,383 (cells)
