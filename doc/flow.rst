@@ -219,7 +219,7 @@ read. In run 16 it reached no violation in seven iterations, in 2 h 34 min at
 
 The ECO stage works on the routed database with the parasitics that OpenRCX
 extracts from its wires. ``eco.tcl`` gives every LVT or RVT cell on a failing
-setup path its SLVT twin, round by round (up to six), reading the SPEF again
+setup path its SLVT twin, round by round (up to 20), reading the SPEF again
 after each round, because a swap drops the parasitics of the nets on the
 cell's pins and the session would otherwise time them as ideal wires. The
 driver of each net over the slew limit takes its SLVT twin too. The three
