@@ -21,8 +21,12 @@ run gives `SIGNOFF FAIL`: 26 checks pass, static IR drop fails (VSS 4.05%
 against 3%, at the SRAMs of the east column), and setup at SS stays open at
 -29.8 ps in the trellis's look-ahead levels. The project's own checks pass
 except the partial-load power ratio, which the architecture misses.
-`signoff/pending` lists each open item with its figure. Each figure below
-names the run in `runs/` that made it.
+`signoff/pending` lists each open item with its figure. Runs 16 and 17
+started from the stage databases through global route that an earlier
+session built from the same scripts (their content stamps held), so one
+`make signoff` from an empty build folder, about 6 hours at 8 threads, is
+still to be run in one go. Each figure below names the run in `runs/` that
+made it.
 
 **RTL freeze** is declared at commit `adc9708` (the last change to `rtl/`),
 after the full runs 16 and 17 (runs/17 records it). The outline that 54%
