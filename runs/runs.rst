@@ -139,3 +139,13 @@ what each run decided.
      - not run
      - 120,621
      - 13,383 (cells)
+   * - 20
+     - IR trial on run 17's final database, one more strap pair copied over the east SRAMs
+     - static drop and global route (trial, no database)
+     - -110.5 (global route, before repair)
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - 120,621
+     - 13,383 (cells)

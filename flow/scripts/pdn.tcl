@@ -24,6 +24,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run across, so narrow M7 straps under the M9 ones join them.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.848
 
+# The regular pitch leaves its last pair 9 um short of the east SRAM column's
+# supply pins, whose 3 mW each then dropped over 3% on VSS. One more pair
+# stands over that column, 95 M9 tracks east of the last regular one.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 184.72 \
+  -number_of_straps 1 -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 185.248 \
+  -number_of_straps 1 -starts_with GROUND
+
 # The default via arrays break the deck's cut spacing above M6, so these
 # connections get wider cut pitches.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

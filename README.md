@@ -51,7 +51,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Partial-load power | at most 60% of full load | 84.8% (final netlist, extracted wires, TT) | runs/17 |
 | SLVT share | at most 35% of cells | 21.93% | runs/17 |
 | Clock insertion and skew, SS | 350 ps, 80 ps | clk 273.1 to 312.9 ps, skew 39.8 ps; pclk 179.9 to 189.6 ps, skew 9.7 ps (extracted wires) | runs/17 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 4.05%, VDD 2.94% | runs/17 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 4.05%, VDD 2.94% (runs/17); with the strap pair over the east SRAMs that the flow now adds, 1.94% and 2.53% worst in the project's own trial, not yet laid out | runs/17, runs/20 |
 | Scan shift, reset | every chain, no unknown control output | both pass on the final netlist | runs/17 |
 
 The block is flat, so there is no hierarchy to time flat.
