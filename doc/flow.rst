@@ -143,6 +143,13 @@ M9 one of 0.114 um, since the default arrays break the deck's cut spacing. The
 stage stops if any supply pin is left open or ``check_power_grid`` fails for
 VDD or VSS.
 
+The regular M9 pitch leaves its last pair (VSS at x = 180.36 um, VDD at
+183.56 um) 6 to 9 um west of the east SRAM column's supply pins, where each
+SRAM's 3 mW enters. One more pair of M9 straps, with M7 straps under them,
+stands at x = 187.96 um (VSS) and 191.16 um (VDD). In a trial on run 17's
+database it took the worst drop on those SRAMs from 3.93% to 1.40% on VSS
+(runs/20).
+
 Scan
 ----
 
