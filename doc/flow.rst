@@ -225,14 +225,16 @@ read. In run 16 it reached no violation in seven iterations, in 2 h 34 min at
 8 threads with a peak of 31 GB.
 
 The ECO stage works on the routed database with the parasitics that OpenRCX
-extracts from its wires. ``eco.tcl`` gives every LVT or RVT cell on a failing
-setup path its SLVT twin, round by round (up to 20), reading the SPEF again
+extracts from its wires. ``eco.tcl`` gives every LVT or RVT cell on a setup
+path with less than 3 ps of slack (``ECO_SETUP_MARGIN``) its SLVT twin, round
+by round (up to 30), reading the SPEF again
 after each round, because a swap drops the parasitics of the nets on the
 cell's pins and the session would otherwise time them as ideal wires. The
 driver of each net over the slew limit takes its SLVT twin too. The three
 flavours of an ASAP7 cell have the same size and pin shapes, which the
 script checks before each swap, so no cell moves and no wire changes. Swaps
-on a path that then fails hold are taken back, and swapping stops at 33%
+on a path that then has less than 1 ps of hold slack (``ECO_HOLD_MARGIN``)
+are taken back, and swapping stops at 33%
 SLVT, below the specification's 35%. Extraction drops the router's patches
 from the session's copy of the database, so ``eco.tcl`` writes only the list
 of swaps (``9_1_eco.swaps``), and ``eco_apply.tcl`` makes them on

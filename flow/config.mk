@@ -107,11 +107,14 @@ GRT_ADJUSTMENT = 0.25
 
 # ECO on the routed database: SLVT twins on failing setup paths, on extracted
 # wires, up to a share kept below SLVT_MAX_PERCENT. Rounds stop early when
-# one swaps nothing; on run 16's routed database the twelfth round still
-# gained 3 ps (runs/18).
+# one swaps nothing. On run 16's routed database 20 rounds ended at +0.04 ps
+# (runs/21), so endpoints within a margin of 3 ps count as failing too, and
+# swaps are taken back from hold paths within 1 ps.
 ECO_PARASITICS       = extract
 ECO_SLVT_MAX_PERCENT = 33
-ECO_ROUNDS           = 20
+ECO_ROUNDS           = 30
+ECO_SETUP_MARGIN     = 3
+ECO_HOLD_MARGIN      = 1
 
 # Fill without decaps, which the router has not seen and which can break
 # spacing to its wires. The filler placer fills each threshold-voltage

@@ -149,3 +149,13 @@ what each run decided.
      - not run
      - 120,621
      - 13,383 (cells)
+   * - 21
+     - ECO trials on run 16's routed database: 20 rounds; 3 ps setup margin; 3 ps setup and 1 ps hold margin
+     - ECO (trial, no database)
+     - +0.04; +3.09; +3.09
+     - 0
+     - +1.7; +0.3; +1.7
+     - 0
+     - not run
+     - 120,611
+     - 13,383 (cells)

@@ -1,12 +1,12 @@
 # sdeq ECO on the routed database: threshold-voltage swaps on failing paths
 #
-# Every cell on a failing setup path whose master is LVT or RVT takes its
-# SLVT twin. The three flavours of each ASAP7 cell have the same size and the
+# Every cell on a setup path within ECO_SETUP_MARGIN of failing whose master
+# is LVT or RVT takes its SLVT twin. The three flavours of each ASAP7 cell have the same size and the
 # same pin shapes, which this script checks before each swap, so the routed
-# wires stay as they are and no cell moves. A swap that makes a hold path
-# fail at either corner is taken back. Swaps stop at ECO_SLVT_MAX_PERCENT of
-# the cells, below the specification's SLVT share. Drivers of nets over the
-# slew limit take their SLVT twin too.
+# wires stay as they are and no cell moves. A swap that leaves a hold path
+# within ECO_HOLD_MARGIN of failing at either corner is taken back. Swaps
+# stop at ECO_SLVT_MAX_PERCENT of the cells, below the specification's SLVT
+# share. Drivers of nets over the slew limit take their SLVT twin too.
 #
 # This session extracts parasitics, which drops the router's patches from its
 # copy of the database, so it writes only the list of swaps (OUTPUT), and
@@ -88,9 +88,11 @@ lassign [slvt_count] cells slvt
 set limit [expr {int($cells * $::env(ECO_SLVT_MAX_PERCENT) / 100.0)}]
 puts "eco: $slvt of $cells cells SLVT, swaps stop at $limit"
 
+# Paths within ECO_SETUP_MARGIN (ps, the session's time unit) of failing
+# count as failing, since sign-off extracts the final database again.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set failing [find_timing_paths -path_delay max -group_path_count 100000 \
-                 -endpoint_path_count 1 -slack_max 0]
+                 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
   set count 0
   foreach inst [path_insts $failing] {
     if {$slvt >= $limit} break
@@ -105,7 +107,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     incr count
   }
   load_parasitics
-  puts [format "eco: round %d, %d failing endpoints, %d cells swapped, worst setup %.1f ps" \
+  puts [format "eco: round %d, %d endpoints within the margin, %d cells swapped, worst setup %.1f ps" \
           $round [llength $failing] $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
   if {!$count} break
 }
@@ -150,10 +152,10 @@ foreach line [split $text "\n"] {
 load_parasitics
 puts "eco: $count drivers of nets over the slew limit swapped"
 
-# take back the swaps on failing hold paths
+# take back the swaps on hold paths within ECO_HOLD_MARGIN (ps) of failing
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set failing [find_timing_paths -path_delay min -group_path_count 100000 \
-                 -endpoint_path_count 1 -slack_max 0]
+                 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]
   set count 0
   foreach inst [path_insts $failing] {
     if {[dict exists $swapped $inst]} {
@@ -164,7 +166,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   load_parasitics
-  puts "eco: hold round $round, [llength $failing] failing endpoints, $count swaps taken back"
+  puts "eco: hold round $round, [llength $failing] endpoints within the margin, $count swaps taken back"
   if {!$count} break
 }
 
