@@ -159,3 +159,13 @@ what each run decided.
      - not run
      - 120,611
      - 13,383 (cells)
+   * - 19
+     - 5bb7cd9, make signoff from an empty build folder, 8 threads
+     - GDS and the whole sign-off
+     - +0.04
+     - 0
+     - +1.6
+     - 0
+     - clean (56 of 280 windows)
+     - 120,621
+     - 13,383 (cells)

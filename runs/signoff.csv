@@ -8,11 +8,11 @@ sdeq,core_area_um2,24248
 sdeq,die_area_um2,25923.8
 sdeq,excepted_endpoints,9186
 sdeq,exceptions,24
-sdeq,hold_slack_ns,0.001618
+sdeq,hold_slack_ns,0.001631
 sdeq,max_delays_ns,16.111
 sdeq,period_ns,1.111
-sdeq,power_mw,93.0857
-sdeq,setup_slack_ns,-0.029787
+sdeq,power_mw,93.2196
+sdeq,setup_slack_ns,3.9e-05
 sdeq,synth_cells,100723
 sdeq,throughput_msym_s,900.09
 sdeq,timed_endpoints,18616

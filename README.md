@@ -15,18 +15,15 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 *The block after detailed routing and the ECO, before fill (runs/16):
 deskew SRAMs in the west, traceback banks in the east third, 197 x 131 um.*
 
-**Status: not signed off.** `make signoff` has built the block from RTL to
-GDS and run the whole sign-off in both modes (runs/16, runs/17). The last
-run gives `SIGNOFF FAIL`: 26 checks pass, static IR drop fails (VSS 4.05%
-against 3%, at the SRAMs of the east column), and setup at SS stays open at
--29.8 ps in the trellis's look-ahead levels. The project's own checks pass
-except the partial-load power ratio, which the architecture misses.
-`signoff/pending` lists each open item with its figure. Runs 16 and 17
-started from the stage databases through global route that an earlier
-session built from the same scripts (their content stamps held), so one
-`make signoff` from an empty build folder, about 6 hours at 8 threads, is
-still to be run in one go. Each figure below names the run in `runs/` that
-made it.
+**Status: not signed off.** One `make signoff` from an empty build folder
+(runs/19, commit `5bb7cd9`, 6.2 hours at 8 threads) built the block from RTL
+to GDS and ran the whole sign-off in both modes. Setup and hold meet at every
+corner, setup at SS by 0.04 ps. The only miss of the sign-off command is
+static IR drop on VSS (4.05% against 3%, at the SRAMs of the east column),
+and the flow has since gained a strap pair over that column (runs/20). Among
+the project's own checks, only the partial-load power ratio fails, which the
+architecture misses. `signoff/pending` lists each open item with its figure.
+Each figure below names the run in `runs/` that made it.
 
 **RTL freeze** is declared at commit `adc9708` (the last change to `rtl/`),
 after the full runs 16 and 17 (runs/17 records it). The outline that 54%
@@ -37,22 +34,22 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle, 900.09 Msym/s | runs/17 (`bench`, `goals`) |
-| Bench against the model | every beat | 14 of 14 bench items pass, every beat equal | runs/17 (`bench`) |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | runs/17 (`coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 95% in control; survivors in the verification plan (Known weaknesses) | runs/17 (`mutants`) |
-| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07 |
-| Setup slack, sign-off | 0 at every corner | -29.8 ps at SS (37 of 9,233 endpoints, -0.487 ns in all); +281.5 ps TT, +446.1 ps FF; shift mode +281.7 ps | runs/17 |
-| Hold slack, sign-off | 0 at every corner | +1.6 ps (FF) at worst | runs/17 |
-| Routing, DRC, LVS | no marker; no class beyond a stock block's | pass: no router violation, DRC clean on the 56 of 280 windows checked, LVS clean | runs/17 |
-| Cells | about 50,000; ceiling 100,000 | 100,723 synthesized, 120,621 placed | runs/17 |
-| Utilization at the floorplan | 54% | 53.99% (62.15% after routing) | runs/05, runs/17 |
-| Idle power | at most 15% of full load | 4.5% (final netlist, extracted wires, TT) | runs/17 |
-| Partial-load power | at most 60% of full load | 84.8% (final netlist, extracted wires, TT) | runs/17 |
-| SLVT share | at most 35% of cells | 21.93% | runs/17 |
-| Clock insertion and skew, SS | 350 ps, 80 ps | clk 273.1 to 312.9 ps, skew 39.8 ps; pclk 179.9 to 189.6 ps, skew 9.7 ps (extracted wires) | runs/17 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 4.05%, VDD 2.94% (runs/17); with the strap pair over the east SRAMs that the flow now adds, 1.94% and 2.53% worst in the project's own trial, not yet laid out | runs/17, runs/20 |
-| Scan shift, reset | every chain, no unknown control output | both pass on the final netlist | runs/17 |
+| Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle, 900.09 Msym/s | runs/19 (`bench`, `goals`) |
+| Bench against the model | every beat | 14 of 14 bench items pass, every beat equal | runs/19 (`bench`) |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | runs/19 (`coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 95% in control; survivors in the verification plan (Known weaknesses) | runs/19 (`mutants`) |
+| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07, runs/19 |
+| Setup slack, sign-off | 0 at every corner | +0.04 ps at SS, +298.2 ps TT, +450.4 ps FF; shift mode +281.7 ps | runs/19 |
+| Hold slack, sign-off | 0 at every corner | +1.6 ps (FF) at worst | runs/19 |
+| Routing, DRC, LVS | no marker; no class beyond a stock block's | pass: no router violation, DRC clean on the 56 of 280 windows checked, LVS clean | runs/19 |
+| Cells | about 50,000; ceiling 100,000 | 100,723 synthesized, 120,621 placed | runs/19 |
+| Utilization at the floorplan | 54% | 53.99% (62.15% after routing) | runs/05, runs/19 |
+| Idle power | at most 15% of full load | 4.5% (final netlist, extracted wires, TT) | runs/19 |
+| Partial-load power | at most 60% of full load | 84.8% (final netlist, extracted wires, TT) | runs/19 |
+| SLVT share | at most 35% of cells | 23.61% | runs/19 |
+| Clock insertion and skew, SS | 350 ps, 80 ps | clk 273.1 to 312.9 ps, skew 39.8 ps; pclk 179.9 to 189.6 ps, skew 9.7 ps (extracted wires) | runs/19 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 4.05%, VDD 2.94% (runs/19); with the strap pair over the east SRAMs that the flow now adds, 1.94% and 2.53% worst in the project's own trial, not yet laid out | runs/19, runs/20 |
+| Scan shift, reset | every chain, no unknown control output | both pass on the final netlist | runs/19 |
 
 The block is flat, so there is no hierarchy to time flat.
 
