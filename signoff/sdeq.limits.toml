@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 50,000 placed cells; this ceiling is twice that
+# planned size, corrected at the first synthesis: about 100,000 synthesized
+# cells at four feedforward taps (the first estimate was 50,000 placed cells)
 cells = 100000
 
 [limits]
@@ -82,3 +83,10 @@ min = 1.0
 figure = "throughput_msym_s"
 value = "bench_symbols_per_cycle * 1000.0 / period_ns"
 min = 900.0
+
+# outline fixed at RTL freeze: 3:2 die of 197.154 x 131.490 um from 54%
+# utilization of the measured cell and SRAM area
+[[goal]]
+figure = "die_area_um2"
+min = 25898.0
+max = 25950.0
