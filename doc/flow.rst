@@ -258,7 +258,8 @@ Checks
 ------
 
 ``make check_floorplan`` holds the placed database to the floorplan and scan
-targets: the utilization at the floorplan (54% within a point), the 3:2
+targets: the die and core equal to ``DIE_AREA`` and ``CORE_AREA`` to the
+database unit, the utilization at the floorplan (54% within a point), the 3:2
 outline, the macros' places, orientation and channels, every pin's edge, the
 routing layers, the supply pins on M8 and M9, and the eight chains traced
 from ``scan_in`` to ``scan_out``. It prints each check and fails on any miss.
@@ -267,7 +268,8 @@ from ``scan_in`` to ``scan_out``. It prints each check and fails on any miss.
 and runs the stage or check that must stop on it: an output without a delay, a
 constraint that names nothing, two overlapping macros, an open supply pin, and
 a placed database with a bank turned east and an output pin on the west edge,
-and a swap in the ECO stage between two masters of different sizes.
+a die setting that differs from the database, a core off the row grid, and a
+swap in the ECO stage between two masters of different sizes.
 
 ``make ci`` runs what CI runs: sign-off's lock, design, bench, coverage and
 mutant checks, the flow through placement, the fault runs, sign-off's early

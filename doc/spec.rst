@@ -469,7 +469,7 @@ Output delay           555 ps                        demapper farther away
 Clock insertion        at most 350 ps at SS
 Clock skew             at most 80 ps at SS
 Utilization            54% at the floorplan
-Outline                3:2, from the measured area   fixed at RTL freeze
+Outline                197.154 x 131.490 um die      fixed at RTL freeze
 =====================  ============================  =======================
 
 The clock enters at the southwest corner. A trunk on M6 and M7 with a

@@ -59,10 +59,14 @@ ABC_SCRIPT    = $(FLOW_HOME)/scripts/abc_area.script
 ADDER_MAP     =
 
 # floorplan
+# The outline was fixed at RTL freeze (adc9708) from 54% of the measured cell
+# and SRAM area, 3:2, with a 2.16 um margin (3.24 um at the sides), so that a
+# later RTL change moves the utilization and never the outline.
+DIE_AREA      = 0 0 197.154 131.490
+CORE_AREA     = 3.240 2.160 193.914 129.330
 CORE_UTILIZATION = 54
 ASPECT_WIDTH  = 3
 ASPECT_HEIGHT = 2
-CORE_MARGIN   = 2.16
 MACRO_CHANNEL = 10.8
 DESKEW_INSET  = 20
 BANK_COLUMN_GAP = 21.6

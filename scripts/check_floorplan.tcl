@@ -30,7 +30,7 @@ proc load_block {path} {
 }
 
 # the settings the flow ran with
-foreach name {CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT MACRO_CHANNEL MIN_ROUTING_LAYER
+foreach name {DIE_AREA CORE_AREA CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT MACRO_CHANNEL MIN_ROUTING_LAYER
               MAX_ROUTING_LAYER SCAN_CLK_CHAINS SCAN_PCLK_CHAINS SCAN_EXCLUDE SCAN_DB PLACED_DB} {
   if {![info exists ::env($name)]} {
     error "setting $name is not given"
@@ -65,7 +65,7 @@ set core [$floorplan getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
-  [format "%.2f%% of the core, target %s%%, taps add %.2f%%" $utilization \
+  [format "%.2f%% of the core, freeze target %s%%, taps add %.2f%%" $utilization \
      $::env(CORE_UTILIZATION) [expr {100.0 * $tap_area / $core_area}]]
 
 # outline
@@ -77,6 +77,15 @@ foreach {name box} [list core $core die $die] {
   verdict "outline/$name" [expr {abs($ratio / $target - 1) <= 0.01}] \
     [format "%.3f x %.3f um, %.4f wide to high" [um [$box dx]] [um [$box dy]] $ratio]
 }
+
+# outline fixed in the settings, to the database unit
+foreach {name box setting} [list die $die $::env(DIE_AREA) core $core $::env(CORE_AREA)] {
+  set expected [lmap value $setting {expr {round($value * $dbu)}}]
+  set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  verdict "outline/${name}_fixed" [expr {$actual eq $expected}] \
+    "[lmap value $actual {um $value}] um, settings give $setting"
+}
+
 set core_left [$core xMin]
 set core_right [$core xMax]
 set core_bottom [$core yMin]

@@ -67,6 +67,16 @@ run_case bad_floorplan "check: .*FAILED" \
   env SCAN_DB="$SCAN_DB" PLACED_DB="$folder/bad_floorplan.odb" \
   $openroad scripts/check_floorplan.tcl
 
+# an outline that moved from the fixed settings
+run_case moved_outline "outline/die_fixed: FAILED" \
+  env DIE_AREA="0 0 197.208 131.490" SCAN_DB="$SCAN_DB" PLACED_DB="$PLACED_DB" \
+  $openroad scripts/check_floorplan.tcl
+
+# a core off the row grid
+run_case core_off_grid "not a whole number" \
+  env CORE_AREA="3.240 2.200 193.914 129.330" INPUT="$SYNTH_NETLIST" OUTPUT="$folder/core_off_grid.odb" \
+  $openroad flow/scripts/floorplan.tcl
+
 # the routed-database ECO's footprint check on a swap between masters of two sizes
 run_case eco_footprint "differ in size" \
   env ECO_FAULT=1 ECO_PARASITICS=placement INPUT="$FLOORPLAN_DB" OUTPUT="$folder/eco_footprint.odb" \

@@ -28,34 +28,34 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.1f um2 (%d flops as scan twins), macros %.1f um2" \
         $cell_area $swapped $macro_area]
 
-# core at the target utilization, 3:2 and on the site and row grid
+# fixed outline, which must lie on the site and row grid
 set site [[[ord::get_db] findMaster $::env(TAP_CELL)] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio [expr {double($::env(ASPECT_WIDTH)) / $::env(ASPECT_HEIGHT)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $ratio) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $ratio) / $row_height) * $row_height}]
-
-# margins in the same ratio, so that the die is 3:2 too
-set margin_y $::env(CORE_MARGIN)
-set margin_x [expr {round($margin_y * $ratio / $site_width) * $site_width}]
-set die_width [format %.3f [expr {$core_width + 2 * $margin_x}]]
-set die_height [format %.3f [expr {$core_height + 2 * $margin_y}]]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
-        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+foreach {name value step} [list "core left" [expr {$core_left - $die_left}] $site_width \
+                                "core width" [expr {$core_right - $core_left}] $site_width \
+                                "core bottom" [expr {$core_bottom - $die_bottom}] $row_height \
+                                "core height" [expr {$core_top - $core_bottom}] $row_height] {
+  set steps [expr {$value / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "floorplan: $name $value um is not a whole number of $step um steps"
+  }
+}
+set die_width [format %.3f [expr {$die_right - $die_left}]]
+set die_height [format %.3f [expr {$die_top - $die_bottom}]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%% (freeze target %s%%)" \
+        $die_width $die_height $core_width $core_height \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 
 initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -die_area [list $die_left $die_bottom $die_right $die_top] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
-
-set core_left $margin_x
-set core_bottom $margin_y
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin_y + $core_height}]
 
 # Macro corners are snapped to a grid that both the rows and the M4 and M5
 # tracks divide, so every macro pin lands on a track.

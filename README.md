@@ -29,8 +29,11 @@ Each figure below names the run in `runs/` that made it.
 after the full runs 16 and 17 (runs/17 records it). The outline that 54%
 utilization gives from the measured cell area: cells 11,498.8 um2
 with each of the 4,232 flops counted as its scan twin, and SRAMs 1,591.7 um2 in a 3:2 core of 190.674 x 127.170 um
-(53.99%), and a die of 197.154 x 131.490 um, die_area_um2 25,923.78. A later
-RTL change needs a reason from a report, a review or a failing test.
+(53.99%), and a die of 197.154 x 131.490 um, die_area_um2 25,923.78. The
+floorplan takes this die and core from `DIE_AREA` and `CORE_AREA` in
+`flow/config.mk` and reports the utilization that results, so an RTL change
+moves the utilization and never the outline. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
