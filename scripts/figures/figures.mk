@@ -6,11 +6,12 @@ FIGURES_DIR ?= build/figures
 
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT      ?= 80
+PLACEMENT_LABEL       ?= $(DB)
 
 # The figures take 4 threads whatever THREADS gives the stages.
 FIGURES_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: clock-figures cell-figures
+.PHONY: clock-figures cell-figures placement-picture
 
 # Both targets read the files that they are named and build neither, so a
 # missing database or SPEF stops them. An empty SPEF_SS leaves the wires
@@ -26,3 +27,14 @@ cell-figures:
 	mkdir -p $(FIGURES_DIR) && rm -f $(FIGURES_DIR)/cells.txt
 	INPUT=$(DB) OUTPUT=$(FIGURES_DIR)/cells.txt SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
 	  $(FIGURES_OPENROAD) scripts/figures/cells.tcl 2>&1 | tee $(FIGURES_DIR)/cells.log
+
+# The placement picture is drawn from a dump of the database, in ImageMagick's
+# own vector format. The dump walks the database alone, so it takes one thread.
+placement-picture:
+	mkdir -p $(FIGURES_DIR) && rm -f $(FIGURES_DIR)/placement.txt $(FIGURES_DIR)/placement.mvg $(FIGURES_DIR)/placement.png
+	INPUT=$(DB) OUTPUT=$(FIGURES_DIR)/placement.txt openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/figures/placement_picture.tcl 2>&1 | tee $(FIGURES_DIR)/placement.log
+	python3 scripts/figures/placement_picture.py dump=$(FIGURES_DIR)/placement.txt \
+	  mvg=$(FIGURES_DIR)/placement.mvg label="$(PLACEMENT_LABEL)" 2>&1 | tee -a $(FIGURES_DIR)/placement.log
+	magick -limit thread 2 mvg:$(FIGURES_DIR)/placement.mvg -depth 8 $(FIGURES_DIR)/placement.png
+	@echo "placement: picture in $(FIGURES_DIR)/placement.png"

@@ -10,10 +10,13 @@ symbol by sign-error LMS from one joint error, and decisions are traced back
 through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 200 MHz.
 
-![Routed layout](runs/layout.png)
+![Placement](runs/placement.png)
 
-*The block after detailed routing and the ECO, before fill (runs/16):
-deskew SRAMs in the west, traceback banks in the east third, 197 x 131 um.*
+*The placed cells of run 19's final database, coloured by unit, with the six
+SRAMs and the pins by interface (`make placement-picture`). The deskew SRAMs
+are in the west, the traceback banks in the east third, and the trellis
+(`u_rsse`) fills the middle. The routed layout of run 16 is in
+`runs/layout.png`.*
 
 **Status: not signed off.** One `make signoff` from an empty build folder
 (runs/19, commit `5bb7cd9`, 6.2 hours at 8 threads) built the block from RTL
@@ -96,6 +99,7 @@ SIGNOFF PASS counts as signed off.
 | `make model-test` | the model's own tests |
 | `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
 | `make picture CHECK_DB=...` | a picture of a database's layout in `build/sdeq/reports/layout.png` |
+| `make placement-picture DB=...` | the placed cells coloured by unit, the SRAMs and the pins by interface, in `build/figures/placement.png` (needs ImageMagick's `magick`) |
 | `make scan-shift`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation, on `build/sdeq/final.v` |
 | `make clock-figures`, `make cell-figures` | clock insertion and skew at SS over every register and SRAM clock pin, and the cell counts, SLVT share, utilization and outline, on `build/sdeq/final.odb` |
 | `make -f scripts/power/power.mk power-check` | the bench's full-load, idle and partial-load runs on the final netlist, their power reports and the two load ratios against their limits |
