@@ -143,12 +143,16 @@ M9 one of 0.114 um, since the default arrays break the deck's cut spacing. The
 stage stops if any supply pin is left open or ``check_power_grid`` fails for
 VDD or VSS.
 
-The regular M9 pitch leaves its last pair (VSS at x = 180.36 um, VDD at
-183.56 um) 6 to 9 um west of the east SRAM column's supply pins, where each
-SRAM's 3 mW enters. One more pair of M9 straps, with M7 straps under them,
-stands at x = 187.96 um (VSS) and 191.16 um (VDD). In a trial on run 17's
-database it took the worst drop on those SRAMs from 3.93% to 1.40% on VSS
-(runs/20).
+Each SRAM column must have an M9 strap of each rail over its supply pins.
+The stage groups the SRAMs by the x extent of their ``VDD`` pins and adds,
+for each rail that the regular pitch misses, one M9 strap with an M7 strap
+under it, as near the column's middle as the regular straps allow. With the
+frozen floorplan this adds VDD at x = 25.16 um over the deskew SRAMs, and VSS
+at 187.88 um and VDD at 191.08 um over the east traceback banks. ``pdngen``
+drops a strap added within 2.0 um of another group's without a message, so
+the stage keeps 2.4 um and stops unless the straps built are those planned.
+In a trial on run 19's database the worst drop fell from 3.93% to 1.94%
+(runs/20, runs/22).
 
 Scan
 ----

@@ -50,8 +50,9 @@ Power and ground
 The supply pins are the ``VDD`` and ``VSS`` straps on M8 and M9. Signals
 route on M2 to M7 only, so you can run your own routing over the block on M8
 and M9 between the straps. The M9 straps stand every 21.6 um, VSS from
-x = 7.56 um and VDD from x = 10.76 um, and one more pair stands over the east
-SRAM column at x = 187.96 um (VSS) and 191.16 um (VDD). The block's budget
+x = 7.56 um and VDD from x = 10.76 um. Three more stand over the SRAMs'
+supply pins: VDD at x = 25.16 um over the deskew SRAMs, and VSS at 187.88 um
+and VDD at 191.08 um over the east traceback banks. The block's budget
 for static IR drop is 3% of the supply per rail, with 3 mW assumed for each
 SRAM macro. If your grid adds its own drop above the block, the two add.
 

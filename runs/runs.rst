@@ -169,3 +169,13 @@ what each run decided.
      - clean (56 of 280 windows)
      - 120,621
      - 13,383 (cells)
+   * - 22
+     - IR trial on run 19's final database, straps placed from the SRAMs' supply pins copied in
+     - static drop (trial, no database)
+     - not timed
+     -
+     -
+     -
+     -
+     - 120,621
+     - 13,383 (cells)
