@@ -63,6 +63,7 @@
       "+test=deskew",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=test_mode +test_mode=1",
       "+test=apb",
       "+test=taps",
       "+test=limits",

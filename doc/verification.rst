@@ -45,6 +45,11 @@ op    Command          Meaning
 The next command starts in the cycle after the previous one ends, so a command
 after a reset is an access in the first cycle after the reset ends.
 
+A run given ``+test_mode=1`` holds ``test_mode`` high from power-up to the end,
+so that both resets reach their registers straight from the pins. The bench
+then expects each reset to have acted after the first clock edge with its pin
+low, where the synchronizers take three.
+
 ``NAME.exp`` holds the expected ``m_axis_tdata`` of every output beat in order,
 one 32-bit hexadecimal word a line.
 
@@ -63,17 +68,23 @@ Run                    What it covers
                        traffic (no stale word may reach the filter)
 ``core_reset``         a core reset in an idle gap with branch B disabled and a non-default
                        configuration, a core reset in mid-traffic, a read in flight when a
-                       core reset comes and one issued during it, and an access in the first
-                       cycle after each reset
+                       core reset comes and one issued during it, an access in the first
+                       cycle after each reset, and twenty core resets of 4 to 7 cycles whose
+                       read, issued halfway, starts while the reset crosses to the APB side
 ``apb_reset``          an APB reset while APB is quiet and one in mid-traffic, the default
                        configuration taking effect, and an access in the first cycle after
+``test_mode``          run with ``+test_mode=1``: core resets of 16 cycles in an idle gap and
+                       straight after traffic (with a read in flight), and an APB reset in
+                       mid-traffic, all through the bypass
 ``apb``                every register: reset values, writes, readback, read-only and
                        unmapped addresses, ``COEF`` of every group
 ``taps``               tap enables and step sizes changed in gaps, ``APPLIED`` read back,
                        branch B disabled and enabled again in mid-traffic
 ``limits``             full-scale and clipped inputs, rounding of the combiner and of the
-                       updates, coefficient saturation, a severe channel at start-up and
-                       noise bursts (large errors)
+                       updates, coefficient saturation, a severe channel at start-up, noise
+                       bursts (large errors), and every level-2 candidate of the trellis
+                       reaching the output beyond the 10-bit range, in I and Q and in both
+                       signs
 ``mismatch``           beats on which the enabled branches disagree, ``MISMATCH`` and ``CLEAR``
 =====================  =====================================================================
 
@@ -84,6 +95,19 @@ Model tests
 coefficients at every ``FF_TAPS`` from 4 to 7, a single echo on feedback tap 2
 that the tap converges to, and the candidate spread of the add-compare-select,
 which the model asserts stays at most 2046 in every step of every case.
+
+The tests also play the ``limits`` case and check that each of the 16 level-2
+candidates ``z[q][s]`` becomes the sample of an output beat with its I part and
+with its Q part beyond the 10-bit range, in both signs (64 combinations). The
+``limits`` case as it stood before its last section reached 12 of them, and the
+test failed on it.
+
+For the last section, feedforward taps 1 and 2 are grown to their limit with a
+step exponent of 0 and the other taps and all feedback taps disabled. With
+adaptation then off, every candidate of a symbol equals the previous beat
+times the sum of those two taps, about 4 + 4j. The trellis follows the
+quadrants of the beats, so the two beats before a large one select the
+candidate that reaches the output.
 
 Scan and reset checks
 ---------------------
@@ -104,24 +128,75 @@ input and a never-reset control flop; each check failed on its fault.
 Known weaknesses
 ----------------
 
-The mutant check passes, and these mutants of its draw survived every run.
-Each needs a better test. The reasons below come from reading the RTL, not
-from a run.
+The mutant check drew the mutants below, which survived every run of the bench
+before the short core resets, the ``test_mode`` run and the last section of
+``limits`` were added. Each was then written by hand into a copy of the RTL
+and run with the new bench, built by Verilator as the sign-off command builds
+it. The function sign-off (``signoff run signoff/sdeq.toml --only
+lock,design,bench,coverage,mutants``, default draw) was run on the unchanged
+RTL with this bench. It caught 28 of 30 mutants over all modules and 20 of 20
+in control logic, and the two RAM mutants survived.
 
-==============================================  ===========================================
-Mutant                                          Why it survives
-==============================================  ===========================================
-``sdeq_status_cdc``: ``waiting_q`` inverted     the cases never start a core read while the
-after a read starts                             previous one is still crossing
-``sdeq_rsse``: sign bit of one candidate        not analysed yet; probably no case selects
-sample inverted                                 that candidate while its z is outside the
-                                                10-bit range
-``sdeq_reset_sync``: bypass of the core reset   the bench holds ``test_mode`` at 0; it is a
-stuck                                           scan-mode path, for the scan shift simulation
-``sdeq_ram_64x64``, ``sdeq_ram_128x64``: one    a write with the same data to the same
-write enable stuck at 1                         address, or with an empty mask, changes no
-                                                stored bit
-==============================================  ===========================================
+======================================  ==================================================
+Mutant                                  Test that kills it, or why it survives
+======================================  ==================================================
+``sdeq_status_cdc``, ``waiting_q``      Inverted after a read starts. Killed by
+                                        ``core_reset``. While a read crosses, the inverted
+                                        flag alternates every ``pclk`` cycle. If the APB
+                                        side sees the core go down an even number of
+                                        cycles after the read started, ``read_fail`` is
+                                        lost and the read ends without ``apb_pslverr``
+                                        once the core is back. The short core resets start
+                                        their read at that moment (17 of the 20 failed in
+                                        a hand run with the error limit raised). A read
+                                        cannot start while an earlier one still crosses,
+                                        because APB holds each read until it ends.
+``sdeq_rsse``, ``z[3][0]`` I part       ``z[13]`` inverted in the saturation of the
+                                        candidate with predecessor state 3 and state 0,
+                                        so that a saturated I part becomes 0 or -1 instead
+                                        of 511 or -512. Killed by ``limits``. That
+                                        candidate is output when the two decisions before
+                                        the symbol lie in quadrants 3 and 0, and the bit
+                                        matters only beyond the 10-bit range, which no
+                                        earlier case reached for it.
+``sdeq_reset_sync``, core reset         Bypass stuck at the reset. Killed by
+                                        ``test_mode``: the core stays in reset, and
+                                        ``tready`` never rises after power-up.
+``sdeq_ram_64x64``, ``u_deskew_b``      Write enable stuck at 1. Survives, and no test can
+                                        kill it. Outside a step the only address written
+                                        is the write pointer ``w``, which gets the port
+                                        sample of every cycle. Reads are of ``w - D`` with
+                                        ``D`` from 1 to 63, never of ``w``, and the next
+                                        step writes ``w`` before any read can reach it.
+``sdeq_ram_128x64``, ``u_bank3``        Write enable of traceback bank 3 stuck at 1.
+                                        Survives, and no test can kill it. As the new bank
+                                        it is written in a gap at the next address, with
+                                        the word that the next step writes there (the
+                                        trellis outputs change only on steps). As merging
+                                        or resting bank its decision field (bits 57:52) is
+                                        written at ``0 - index``, and the decode pass
+                                        rewrites addresses 127 to 1 before the bank is read
+                                        for output, while the field at address 0 is never
+                                        read. As decoding bank it is written in a gap with
+                                        the decision that the next step writes to the same
+                                        address. No extra write meets a read of its
+                                        address.
+======================================  ==================================================
+
+The sign-off command cannot prove the two RAM mutants equivalent, because its
+proof cuts the memories out. Both also passed a probe case that is not kept in
+``tests/cases``: 5,951 symbols (46 traceback phases) with a gap of 1 to 6
+cycles every 10 to 90 symbols, branch B switched off and on under random
+delays, and a core reset.
+
+Building the ``test_mode`` case showed a weakness of the design. In test mode the core
+reset lasts exactly as long as ``rst_n`` is low, and a core reset shorter than
+one ``pclk`` cycle can fall between two ``pclk`` edges. The APB side then never
+sees it, and the core waits for its configuration with ``tready`` low. A probe
+of 40 core resets of 4 ``clk`` cycles (the minimum in the specification) with
+``+test_mode=1`` stopped at the third in that state, while the same probe
+passed without test mode. The specification gives no longer minimum for test
+mode, so the ``test_mode`` case holds its core resets for 16 cycles.
 
 The scan and reset checks have these weaknesses, found by reading them:
 

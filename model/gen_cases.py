@@ -332,6 +332,53 @@ def core_resets(case):
         case.read(name)
     case.coefficient(1, 2)
 
+    # Resets of 4 to 7 cycles issue their read 2 or 3 cycles in, so it starts
+    # within a pclk cycle or two of the APB side seeing the core go down, and
+    # the gaps move it across the pclk phases.
+    case.comment('short core resets with a read issued halfway, as the reset crosses to APB')
+    for gap in range(1, 6):
+        for cycles in (4, 5, 6, 7):
+            case.idle(gap)
+            case.core_reset(cycles, read='STATUS', halfway=True)
+            case.wait_ready()
+            case.read('STATUS')
+
+
+def test_mode_resets(case):
+    # A test-mode core reset that is shorter than a pclk cycle can be missed by
+    # the APB side, which then never answers the core's request for its
+    # configuration, so these last 16 cycles.
+    stream = Stream(seed=1111)
+    case.wait_ready()
+    case.beats(stream.take(700))
+    case.idle(16)
+    case.check_count()
+    for name in ('STATUS', 'SYMBOLS'):
+        case.read(name)
+
+    case.comment('core reset in an idle gap, with tready high and the last beat on m_axis_tdata')
+    case.core_reset(16)
+    case.read('STATUS')
+    case.check_count()
+    case.wait_ready()
+    case.beats(stream.take(700))
+
+    case.comment('core reset straight after traffic, with a read in flight')
+    case.core_reset(16, read='SYMBOLS')
+    case.check_count()
+    case.wait_ready()
+    case.beats(stream.take(700))
+    case.check_count()
+
+    case.comment('APB reset in mid-traffic')
+    case.apb_reset(8)
+    case.read('CTRL')
+    case.beats(stream.take(600))
+    case.idle(16)
+    for name in ('STATUS', 'SYMBOLS', 'ERROR_AVG'):
+        case.read(name)
+    case.check_count()
+
 
 def apb_resets(case):
     stream = Stream(seed=606)
@@ -503,6 +550,58 @@ def numeric_limits(case):
         case.read(name)
     case.check_count()
 
+    case.comment('each trellis candidate output saturated, in both parts and both signs')
+    saturated_candidates(case)
+
+
+def nearest_input(core, target):
+    """Beat sample whose filter output with taps 1 and 2 alone is nearest to target."""
+    best = None
+    for value_i in range(-128, 128):
+        for value_q in range(-128, 128):
+            y = core.filter(0, [(0, 0), (value_i, value_q), (value_i, value_q), (0, 0)])
+            distance = abs(y[0] - target[0]) + abs(y[1] - target[1])
+            if best is None or distance < best[0]:
+                best = (distance, complex(value_i, value_q), y)
+    return best[1], best[2]
+
+
+def saturated_candidates(case):
+    # Grow feedforward taps 1 and 2 to their limit: a sample of 3 with a gain
+    # of at most 4 never reaches the level 16, so every error has one sign.
+    case.configure(CTRL=0x7, STEP=0x0000, TAP_EN=0x0006)
+    small = pack(complex(3, 0), complex(3, 0))
+    for _ in range(700):
+        case.beat(small, small)
+
+    # With adaptation off and no feedback, every candidate of a symbol equals
+    # the filtered previous beat, and the trellis follows the quadrants of the
+    # two beats before it, which select the candidate that is output.
+    case.configure(CTRL=0x3)
+    core = case.device.core
+    quadrants = [nearest_input(core, (48 * sign_i, 48 * sign_q))[0]
+                 for sign_q in (1, -1) for sign_i in (1, -1)]
+    extremes = []
+    for part in range(2):
+        for sign in (1, -1):
+            target = [48, 48]
+            target[part] = 640 * sign
+            value, y = nearest_input(core, target)
+            if sign * y[part] < 512:
+                raise RuntimeError('taps 1 and 2 reach only %d, not past the 10-bit range' % y[part])
+            extremes.append(value)
+    for older in quadrants:
+        for newer in quadrants:
+            for value in extremes:
+                for sample in (older, newer, value):
+                    word = pack(sample, sample)
+                    case.beat(word, word)
+
+    case.configure(CTRL=0xF, STEP=0x0606, TAP_EN=0x7F00 | ((1 << case.device.ff_taps) - 1))
+    case.beats(Stream(seed=915).take(600))
+    case.idle(16)
+    case.check_count()
+
 
 def mismatches(case):
     stream = Stream(seed=1010)
@@ -566,11 +665,12 @@ RUNS = (
     ('core_reset', 'core resets in an idle gap and in mid-traffic, reads against them', core_resets),
     ('apb_reset', 'APB resets with APB quiet and in mid-traffic, the default configuration taking effect',
      apb_resets),
+    ('test_mode', 'core and APB resets through the test-mode bypass, run with +test_mode=1', test_mode_resets),
     ('apb', 'every register: reset values, writes, readback, read-only and unmapped addresses, COEF',
      registers),
     ('taps', 'tap enables and step sizes changed in gaps, branch B disabled and enabled again', tap_changes),
-    ('limits', 'full-scale and clipped input, rounding, coefficient saturation, severe channel, noise bursts',
-     numeric_limits),
+    ('limits', 'full-scale and clipped input, rounding, coefficient saturation, severe channel, noise bursts, '
+     'saturated trellis candidates', numeric_limits),
     ('mismatch', 'beats on which the enabled branches disagree, MISMATCH and CLEAR', mismatches),
 )
 

@@ -132,6 +132,63 @@ class Spread(unittest.TestCase):
         self.assertTrue(wrong)
 
 
+class OriginCore(model.Core):
+    """Core that notes which level-2 candidate z[q][s] each output sample came from."""
+
+    def reset(self):
+        super().reset()
+        self.origin = [None] * 4
+        self.next_origin = [None] * 4
+        self.saturated = set()
+
+    def add_compare_select(self):
+        result = super().add_compare_select()
+        self.next_origin = [(self.pointer[survivor[2]], survivor[2]) for survivor in result]
+        return result
+
+    def best_state(self):
+        best = super().best_state()
+        symbol = self.stages[7]
+        if symbol is not None and self.origin[best] is not None:
+            for part, value in enumerate(self.survivor_z[best]):
+                if value > 511 or value < -512:
+                    self.saturated.add((symbol.n, self.origin[best], part, value > 0))
+        return best
+
+    def step(self, samples, enable, config):
+        beat = super().step(samples, enable, config)
+        self.origin = self.next_origin
+        return beat
+
+
+class SaturatedCandidates(unittest.TestCase):
+    def covered(self, path):
+        plain = model.Core
+        model.Core = OriginCore
+        try:
+            device, _ = model.run_stimulus(path, FF_TAPS)
+        finally:
+            model.Core = plain
+        last = device.core.symbols - model.OUTPUT_LAG
+        return {entry[1:] for entry in device.core.saturated if entry[0] < last}
+
+    def test_limits(self):
+        path = os.path.join(CASES, 'limits.stim')
+        if not os.path.exists(path):
+            self.skipTest('no %s' % path)
+        start = time.time()
+        covered = self.covered(path)
+        wanted = {((q, s), part, positive) for q in range(4) for s in range(4)
+                  for part in range(2) for positive in (False, True)}
+        missing = sorted(wanted - covered)
+        say('limits case: %d of %d candidate, part and sign combinations reach an output beat saturated, %.1f s'
+            % (len(wanted & covered), len(wanted), time.time() - start))
+        if missing:
+            say('  missing: %s' % ' '.join('z[%d][%d]%s%s' % (q, s, 'IQ'[part], '+' if positive else '-')
+                                           for (q, s), part, positive in missing))
+        self.assertEqual(missing, [])
+
+
 class Reproducible(unittest.TestCase):
     def generate(self, directory):
         command = [sys.executable, os.path.join(HERE, 'gen_cases.py'), '--ff-taps', str(FF_TAPS),

@@ -30,6 +30,7 @@ module sdeq_tb;
   reg pclk = 1'b0;
   reg rst_n = 1'b1;
   reg presetn = 1'b1;
+  reg test_mode = 1'b0;
   real period_ns = 1.111;
   real clk_rise_ns = -1.0;
   real pclk_rise_ns = -1.0;
@@ -76,7 +77,7 @@ module sdeq_tb;
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (8'd0),
     .scan_out        (scan_out)
@@ -125,6 +126,11 @@ module sdeq_tb;
   integer    rst_low_edges = 0;
   integer    preset_low_edges = 0;
   integer    preset_high_edges = 0;
+
+  // Through its synchronizer a reset reaches the registers on the third
+  // clock edge after the pin falls. In test mode the bypass takes it there
+  // on the first edge.
+  integer    reset_edges = 3;
 
   // core clock from +period_ns
   initial begin
@@ -209,7 +215,7 @@ module sdeq_tb;
     tready_seen = s_axis_a_tready;
     if (tready_seen === 1'b1 && (a_tvalid || b_tvalid))
       symbols = symbols + 1;
-    if (rst_low_edges >= 3)
+    if (rst_low_edges >= reset_edges)
       core_acted = 1'b1;
 
     if (core_acted && !finished) begin
@@ -223,7 +229,7 @@ module sdeq_tb;
         count_error;
       end
 
-      if (!rst_n && rst_low_edges >= 3 &&
+      if (!rst_n && rst_low_edges >= reset_edges &&
           (m_axis_tvalid !== 1'b0 || s_axis_a_tready !== 1'b0 || s_axis_b_tready !== 1'b0 ||
            m_axis_tdata !== 32'd0)) begin
         $display("sdeq_tb: ERROR at %0t: core reset cycle %0d: m_axis_tvalid %b, m_axis_tdata %h, tready %b/%b",
@@ -254,8 +260,12 @@ module sdeq_tb;
     end
 
     if (running && !finished && clk_cycles > deadline) begin
-      $display("sdeq_tb: ERROR at %0t: watchdog, command %0d (%0s) still running %0d clk cycles past its length",
-               $realtime, current_index, op_name(current_op), SLACK);
+      if (current_index < 0)
+        $display("sdeq_tb: ERROR at %0t: watchdog, tready still low %0d clk cycles into power-up",
+                 $realtime, SLACK);
+      else
+        $display("sdeq_tb: ERROR at %0t: watchdog, command %0d (%0s) still running %0d clk cycles past its length",
+                 $realtime, current_index, op_name(current_op), SLACK);
       errors = errors + 1;
       stop_run(1'b0);
     end
@@ -266,7 +276,7 @@ module sdeq_tb;
     pready_seen = apb_pready;
     pslverr_seen = apb_pslverr;
     prdata_seen = apb_prdata;
-    if (preset_low_edges >= 3)
+    if (preset_low_edges >= reset_edges)
       apb_acted = 1'b1;
 
     if (apb_acted && !finished) begin
@@ -275,7 +285,7 @@ module sdeq_tb;
                  $realtime, apb_pready, apb_pslverr);
         count_error;
       end
-      if (!presetn && preset_low_edges >= 3 && apb_pready !== 1'b0) begin
+      if (!presetn && preset_low_edges >= reset_edges && apb_pready !== 1'b0) begin
         $display("sdeq_tb: ERROR at %0t: apb_pready %b in APB reset cycle %0d",
                  $realtime, apb_pready, preset_low_edges);
         count_error;
@@ -410,7 +420,8 @@ module sdeq_tb;
         test_name = "";
       stim_file = {"tests/cases/", test_name, ".stim"};
       exp_file = {"tests/cases/", test_name, ".exp"};
-      $display("sdeq_tb: case %0s, clk %0.3f ns, pclk %0.1f ns", test_name, period_ns, 2.0 * PCLK_HALF);
+      $display("sdeq_tb: case %0s, clk %0.3f ns, pclk %0.1f ns, test_mode %b", test_name, period_ns,
+               2.0 * PCLK_HALF, test_mode);
 
       // mark every word unloaded, then read both files
       for (i = 0; i < STIM_WORDS; i = i + 1)
@@ -667,11 +678,18 @@ module sdeq_tb;
 
   // run the case
   integer command_index;
+  integer mode_value;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
+
+    // hold test_mode for the whole run, as on a tester
+    if ($value$plusargs("test_mode=%d", mode_value)) begin
+      test_mode = mode_value[0];
+      reset_edges = mode_value[0] ? 1 : 3;
+    end
     load_case;
     wait (!finished);
     power_up;
