@@ -222,3 +222,4 @@ print-%:
 # the project's checks on the final netlist and database
 include scripts/scan/scan.mk
 include scripts/figures/figures.mk
+include scripts/handoff/handoff.mk

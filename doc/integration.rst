@@ -9,15 +9,15 @@ the behaviour is in :doc:`spec`.
 Clocks and resets
 -----------------
 
-==========  =========  ============  ==================================================
-Pin         Edge       Clock         Notes
-==========  =========  ============  ==================================================
-``clk``     southwest  900 MHz       from the ADC clock divider; the tree starts at
-                                     the centre of the block, fed by a trunk from the pin
-``pclk``    north      200 MHz       asynchronous to ``clk``; any phase
-``rst_n``   south      async         at least 4 ``clk`` cycles low
-``presetn`` north      async         at least 4 ``pclk`` cycles low
-==========  =========  ============  ==================================================
+===========  =========  ============  ====================================================
+Pin          Edge       Clock         Notes
+===========  =========  ============  ====================================================
+``clk``      southwest  900 MHz       from the ADC clock divider; the tree starts at
+                                      the centre of the block, fed by a trunk from the pin
+``pclk``     north      200 MHz       asynchronous to ``clk``; any phase
+``rst_n``    south      async         at least 4 ``clk`` cycles low
+``presetn``  north      async         at least 4 ``pclk`` cycles low
+===========  =========  ============  ====================================================
 
 Both resets may be asserted and released at any time, independently. The block
 synchronizes them itself. Every crossing between ``clk`` and ``pclk`` inside the
@@ -73,3 +73,158 @@ configuration while no samples flow, and wait 64 ``clk`` cycles before the
 first sample so that it applies from that sample on. Output beats start 521
 accepted symbols after the first one. ``STATUS.LOCK`` rises once the error
 average falls below ``LOCK.LOCK_ON``.
+
+Views
+-----
+
+You receive the block as the files below, all made from one run's final
+database by ``make handoff`` into ``build/sdeq/handoff``. The target reads
+what ``make gds`` and the power flow (``make -f scripts/power/power.mk
+power-final``) left in the build folder and starts neither, so run both
+first. It stops if a power report is older than the final netlist, since the
+report then belongs to another run. ``SHA256SUMS`` lists a checksum of every
+file. ``make handoff-views`` writes only the LEF and the two timing views,
+which need no power reports. With ``make -j2`` the two corners are written
+side by side, each OpenROAD session on ``HANDOFF_THREADS`` threads (2 by
+default).
+
+======================================  ==============================================================
+File                                    Contents
+======================================  ==============================================================
+``sdeq.gds``                            the layout as ``make gds`` streamed it, top cell ``sdeq``
+``sdeq.lef``                            the abstract: outline, pins, supply straps and obstructions
+``sdeq_ss.lib``, ``sdeq_ff.lib``        timing views of functional operation at SS and FF
+``sdeq.v``                              the final netlist, without taps, fill and decaps
+``sdeq_ss.spef``, ``sdeq_ff.spef``      the extracted parasitics of that netlist
+``sdeq_func.sdc``, ``sdeq_shift.sdc``   the constraints of each sign-off mode, as signed off
+``power/*.power.txt``                   power at full load, idle and partial load
+``power/*.vcd.gz``                      the activity of each of the three windows
+``power/ratios.txt``, ``units.txt``     the idle and partial-load ratios, and power by unit
+======================================  ==============================================================
+
+Abstract
+~~~~~~~~
+
+The macro is of class ``BLOCK``, 197.154 by 131.49 um in run 19. Signal pins
+lie on the edges, on M4 at the west and east and on M5 at the north and south.
+``VDD`` and ``VSS`` are pins of use ``POWER`` and ``GROUND`` whose shapes are
+the block's M8 and M9 straps (in run 19, 9 straps on M9 and 6 on M8 for each
+net). Every other shape of the block up to M9 is an obstruction, merged by
+layer by ``write_abstract_lef``, the threshold-voltage layers included. The
+obstructions on M2 to M7 follow the block's own wires and leave gaps (M5 is
+about a third covered), so put a routing blockage on M1 to M7 over the block
+if your router would otherwise use them.
+
+Timing views
+~~~~~~~~~~~~
+
+Both views are written by OpenSTA's ``write_timing_model`` from the routed
+database with its extracted parasitics, in mode ``func``, one corner in each
+session. Read them as follows:
+
+- ``clk`` and ``pclk`` are clock pins. Every arc counts from the clock edge
+  at the pin and includes the block's clock tree, whose latency the pins also
+  carry as ``min_clock_tree_path`` and ``max_clock_tree_path``. Time the
+  views with propagated clocks: with an ideal clock, OpenSTA takes that
+  latency off the clock-to-output arcs (run 19, SS, ``m_axis_tvalid`` at
+  10 fF: 95.6 ps ideal against 374.2 ps propagated).
+- Inputs have a setup and a hold value for each edge. Because the internal
+  tree delays the capture, the hold values of the sample inputs are positive.
+- Outputs have clock-to-output tables over the load on the pin (1.44 to
+  92.16 fF). Both views give the latest arrival, also where you check hold.
+  In run 19 the block's earliest arrival at an output came up to 10.9 ps
+  earlier at FF (21.8 ps at SS, both at ``s_axis_a_tready``), so leave that
+  margin when you time hold at the top with the FF view.
+- ``rst_n`` and ``presetn`` have a recovery check against ``clk`` and
+  ``pclk`` and no removal check, as the block's constraints treat them.
+- ``test_mode`` and ``scan_en`` are held at 0 in this mode and have no arcs.
+  ``scan_in`` has setup arcs to the first flop of each chain and no hold
+  arcs, as the functional constraints bound it, and ``scan_out`` has
+  clock-to-output arcs.
+- The supplies are ``pg_pin`` groups, so a netlist without supply ports
+  links to the views.
+
+The views leave out the on-chip-variation derates and the clock uncertainty,
+which you apply at the top. They were written without ``set_driving_cell``,
+which ``write_timing_model`` would count into every arc (the clock pin's
+driver too), and without ``set_load``, because a port load read together with
+the SPEF was counted twice in the load tables (27 ps at 10 fF in a trial on
+run 19). No port path passes through an SRAM, so the views do not rest on the
+SRAMs' typical-only timing.
+
+The figures below are the range of each view's arcs over the ports of each
+group, from run 19, with the outputs at the loads of the block's own
+constraints.
+
+===================  ===================  ===================  ===================
+Ports                Arc                  SS (ps)              FF (ps)
+===================  ===================  ===================  ===================
+``s_axis_*`` in      setup                -125.2 to -44.6      -105.8 to -68.0
+``s_axis_*`` in      hold                 84.8 to 163.9        89.5 to 132.9
+``apb_*`` in         setup                -44.2 to 401.9       -34.6 to 203.9
+``apb_*`` in         hold                 -74.8 to 80.4        -23.2 to 55.8
+``rst_n``            recovery             -221.9               -143.2
+``presetn``          recovery             -88.8                -63.1
+``s_axis_*_tready``  clock-to-output      440.9 to 475.3       261.1 to 273.0
+``m_axis_*``         clock-to-output      369.3 to 401.8       222.5 to 235.8
+``apb_*`` out        clock-to-output      282.6 to 339.9       159.7 to 185.8
+``clk`` tree         latency, min to max  225.4 to 296.6       143.1 to 191.3
+``pclk`` tree        latency, min to max  107.8 to 137.2       69.8 to 83.3
+===================  ===================  ===================  ===================
+
+Parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform has one set of extraction rules, so ``sdeq_ss.spef`` and
+``sdeq_ff.spef`` hold the same extraction. Read the one that goes with the
+corner, with ``read_spef -path`` on the block's instance in a flat run.
+
+Each SDC file holds a sign-off mode's files in the order that
+``signoff/sdeq.toml`` gives them, each under a comment line naming it. They
+time the block alone. The port budgets count from the mean clock arrival at
+the block's registers by ``at_mean_arrival``, which the files take from the
+sign-off command's ``/opt/signoff/sdc.tcl``, and the clocks are propagated
+only once you set ``::clock_tree_built`` to 1 ahead of them.
+
+Power
+~~~~~
+
+The three reports are those of the power flow: the bench's workload, idle and
+partial-load runs on the final netlist, at TT with the SS extraction, each
+over its window. Each activity file is that window's VCD from the gate-level
+bench, gzipped, with the block's signals under the scope
+``trace_tb/shadow``. In run 19 the ratios were 4.5% (idle, limit 15%) and
+84.8% (partial load, limit 60%). The partial-load ratio misses its limit and
+stands as an open item of sign-off.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` loads the LEF into OpenROAD with the platform's
+technology LEF and cell LEFs, and both views into OpenROAD and OpenSTA with the
+cell Liberty files, and links a top level with one instance of the block. It
+then requires the following:
+
+- The LEF's signal pins and each view's ports match the netlist's ports in
+  name, direction and bus bits, and each view's buses run as the netlist's.
+- The LEF's ``VDD`` and ``VSS`` pins are exactly the database's M8 and M9
+  straps, and there are obstructions on M1 to M9.
+- Each view's setup, hold and recovery values agree with the block's own
+  figures within 0.5 ps, and its clock-to-output within 3 ps. The block's
+  figures come from the routed database and SPEF at the same corner, with the
+  functional SDC without its driving cells, and without derates and
+  uncertainty as in the views. The outputs are compared at the constraints'
+  loads.
+- ``rst_n`` and ``presetn`` have recovery arcs and no other.
+
+The clock-to-output tolerance covers the wire between the port's driver and
+the pin, which the view's load table leaves out. On run 19 the largest
+differences were 0.78 ps (SS) and 0.77 ps (FF) in clock-to-output and under
+0.01 ps in every check, over 232 setup, 216 hold, 2 recovery and 144
+clock-to-output arcs at each corner.
+
+``make handoff-faults`` spoils a copy of each view and requires the check to
+fail on it: the LEF without the pin ``s_axis_a_tvalid``, and the SS view with
+the setup arc of that pin moved by 20 ps. On run 19 both were caught. Note
+that OpenROAD linked the top level to the LEF without that pin, so only the
+comparison with the netlist found it.

@@ -341,16 +341,16 @@ Traceback
 Each symbol at stage 9 writes one 64-bit word, the word of symbol ``n``, into
 bank ``floor(n / 128) mod 4`` at address ``n mod 128``:
 
-=======  ================================================================
-Bits     Field
-=======  ================================================================
-8s+1:8s  pointer ``P_s`` of state ``s`` (s = 0 to 3)
-8s+7:8s+2  decision code ``H_s[0]`` of state ``s``
-41:32    equalized sample I
-51:42    equalized sample Q
-57:52    decoded decision, written back later under the write mask
-63:58    zero
-=======  ================================================================
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+8s+1:8s     pointer ``P_s`` of state ``s`` (s = 0 to 3)
+8s+7:8s+2   decision code ``H_s[0]`` of state ``s``
+41:32       equalized sample I
+51:42       equalized sample Q
+57:52       decoded decision, written back later under the write mask
+63:58       zero
+==========  ================================================================
 
 Phase ``P`` is the time in which the words of symbols ``128P`` to
 ``128P + 127`` are written. During phase ``P``:

@@ -1,0 +1,205 @@
+# Hand-off views of the hard macro
+
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK    ?= $(BUILD_DIR)/handoff_work
+HANDOFF_CHECK    = $(HANDOFF_WORK)/check
+HANDOFF_FAULTS   = $(HANDOFF_WORK)/faults
+POWER_DIR       ?= build/power
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+FINAL_NETLIST    = $(BUILD_DIR)/final.v
+FINAL_SPEF       = $(BUILD_DIR)/final.spef
+SUPPLIES         = VDD VSS
+POWER_WINDOWS    = full idle partial
+
+# the pin and the arc that handoff-faults spoil
+HANDOFF_FAULT_PIN ?= s_axis_a_tvalid
+HANDOFF_FAULT_ARC ?= s_axis_a_tvalid setup_rising 20
+
+HANDOFF_LEF   = $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_LIBS  = $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+HANDOFF_POWER = $(foreach window,$(POWER_WINDOWS),$(HANDOFF_DIR)/power/$(window).power.txt \
+  $(HANDOFF_DIR)/power/$(window).vcd.gz) $(HANDOFF_DIR)/power/ratios.txt $(HANDOFF_DIR)/power/units.txt
+HANDOFF_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
+  $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
+  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_POWER)
+HANDOFF_SDC_FILES = signoff/sdeq.toml $(wildcard constraints/*/*.sdc) scripts/handoff/mode_sdc.py
+
+.PHONY: handoff handoff-views handoff-check handoff-faults
+
+# The views are made from the final database, SPEF and GDS as the flow left
+# them, and from the power flow's reports on the same netlist. This target
+# starts neither: run make gds and the power flow first.
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DIR)"
+	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs du -h | sed 's/^/  /'
+
+# the abstract and the timing views alone, which need no power reports
+handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
+
+# Content stamps of the flow's files that each view reads. The stage rules
+# are not named here, so that the views never start the flow.
+$(STAMPS)/handoff_lef.sha: FORCE
+	@flow/scripts/stamp.sh $@ $(FINAL_DB) scripts/handoff/abstract.tcl -- $(SUPPLIES)
+
+$(STAMPS)/handoff_ss.sha: FORCE | $(HANDOFF_WORK)/view_func.sdc
+	@flow/scripts/stamp.sh $@ $(FINAL_DB) $(FINAL_SPEF) $(HANDOFF_WORK)/view_func.sdc $(SLOW_LIBS) $(MACRO_LIBS) \
+	  scripts/handoff/timing_model.tcl scripts/handoff/finish_liberty.py flow/scripts/common.tcl \
+	  -- $(ASYNC_INPUTS) $(SUPPLIES)
+
+$(STAMPS)/handoff_ff.sha: FORCE | $(HANDOFF_WORK)/view_func.sdc
+	@flow/scripts/stamp.sh $@ $(FINAL_DB) $(FINAL_SPEF) $(HANDOFF_WORK)/view_func.sdc $(FAST_LIBS) $(MACRO_LIBS) \
+	  scripts/handoff/timing_model.tcl scripts/handoff/finish_liberty.py flow/scripts/common.tcl \
+	  -- $(ASYNC_INPUTS) $(SUPPLIES)
+
+$(STAMPS)/handoff_gds.sha: FORCE
+	@flow/scripts/stamp.sh $@ $(FINAL_GDS)
+
+# each sign-off mode's SDC as one file
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SDC_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/handoff/mode_sdc.py signoff/sdeq.toml $* $@
+
+# The timing views' SDC: the functional one without driving cells and loads.
+# The block's own port figures keep the loads, to be compared at them.
+$(HANDOFF_WORK)/view_func.sdc: $(HANDOFF_SDC_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/handoff/mode_sdc.py signoff/sdeq.toml func $@ --without set_driving_cell set_load
+
+$(HANDOFF_WORK)/block_func.sdc: $(HANDOFF_SDC_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/handoff/mode_sdc.py signoff/sdeq.toml func $@ --without set_driving_cell
+
+# abstract
+$(HANDOFF_LEF): $(STAMPS)/handoff_lef.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "handoff: abstract of $(FINAL_DB)"
+	@start=$$SECONDS && INPUT=$(FINAL_DB) OUTPUT=$@ SUPPLIES="$(SUPPLIES)" $(HANDOFF_OPENROAD) scripts/handoff/abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }; \
+	  grep '^abstract' $(HANDOFF_WORK)/abstract.log && echo "handoff: abstract in $$((SECONDS - start)) s"
+
+# Timing views, each corner in a session of its own. The platform has one set
+# of extraction rules, so both corners read the same SPEF.
+$(HANDOFF_DIR)/$(DESIGN)_ss.lib: $(STAMPS)/handoff_ss.sha
+	@$(call timing_view,ss,$(SLOW_LIBS),SS)
+
+$(HANDOFF_DIR)/$(DESIGN)_ff.lib: $(STAMPS)/handoff_ff.sha
+	@$(call timing_view,ff,$(FAST_LIBS),FF)
+
+# $(call timing_view,TAG,CELL_LIBS,CORNER)
+timing_view = mkdir -p $(@D) $(HANDOFF_WORK) && echo "handoff: $(3) timing view" && start=$$SECONDS && \
+  LIBS="$(2) $(MACRO_LIBS)" INPUT=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(HANDOFF_WORK)/view_func.sdc \
+  LIBRARY=$(DESIGN)_$(1) OUTPUT=$(HANDOFF_WORK)/$(DESIGN)_$(1).raw.lib \
+  $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }; \
+  grep -E '^(Found|timing model)' $(HANDOFF_WORK)/timing_$(1).log; \
+  python3 scripts/handoff/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$(1).raw.lib $@ \
+    --power $(word 1,$(SUPPLIES)) --ground $(word 2,$(SUPPLIES)) --async-inputs $(ASYNC_INPUTS) \
+    --comment "$(DESIGN), mode func, $(3) corner, extracted parasitics" && \
+  echo "handoff: $(3) timing view in $$((SECONDS - start)) s"
+
+# layout, netlist and parasitics as the flow wrote them
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/handoff_gds.sha
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The power flow's reports are taken only if they are newer than the netlist,
+# since older ones belong to another run.
+$(HANDOFF_DIR)/power/%.txt: $(POWER_DIR)/%.txt $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	@if [ ! $< -nt $(FINAL_NETLIST) ]; then \
+	  echo "handoff: $< is older than $(FINAL_NETLIST); run the power flow on this netlist"; exit 1; fi
+	cp $< $@
+
+$(HANDOFF_DIR)/power/%.vcd.gz: $(POWER_DIR)/%.window.vcd $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	@if [ ! $< -nt $(FINAL_NETLIST) ]; then \
+	  echo "handoff: $< is older than $(FINAL_NETLIST); run the power flow on this netlist"; exit 1; fi
+	@start=$$SECONDS && gzip -1 -n -c $< > $@.part && mv $@.part $@ && \
+	  echo "handoff: $(@F) from $< in $$((SECONDS - start)) s"
+
+# Check the views against the handed-off netlist and against the block's own
+# timing at its ports, from the routed database at each corner.
+handoff-check: $(HANDOFF_CHECK)/lef.tsv $(HANDOFF_CHECK)/view_ss.tsv $(HANDOFF_CHECK)/view_ff.tsv
+	python3 -B scripts/handoff/check_views.py --design $(DESIGN) --ports $(HANDOFF_CHECK)/ports.tsv \
+	  --async-inputs $(ASYNC_INPUTS) --lef $(HANDOFF_CHECK)/lef.tsv --straps $(HANDOFF_CHECK)/straps.tsv \
+	  --corner SS $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_CHECK)/view_ss.tsv $(HANDOFF_CHECK)/block_ss.tsv \
+	  --corner FF $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_CHECK)/view_ff.tsv $(HANDOFF_CHECK)/block_ff.tsv \
+	  2>&1 | tee $(HANDOFF_CHECK)/views.log
+
+$(HANDOFF_CHECK)/ports.tsv: $(HANDOFF_DIR)/$(DESIGN).v scripts/handoff/ports.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/ports.py $< --module $(DESIGN) --ports $@ --wrapper $(HANDOFF_CHECK)/wrapper.v
+
+$(HANDOFF_CHECK)/lef.tsv: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_CHECK)/ports.tsv scripts/handoff/check_lef.tcl
+	@echo "handoff: loading $(HANDOFF_LEF) and the timing views in OpenROAD"
+	@$(call check_lef,$(HANDOFF_LEF),$@) || { tail -20 $(@:.tsv=.log); exit 1; }
+	@grep '^check lef' $(@:.tsv=.log)
+
+# $(call check_lef,LEF,OUTPUT)
+check_lef = LEF=$(1) VIEW_SS=$(HANDOFF_DIR)/$(DESIGN)_ss.lib VIEW_FF=$(HANDOFF_DIR)/$(DESIGN)_ff.lib \
+  WRAPPER=$(HANDOFF_CHECK)/wrapper.v OUTPUT=$(2) $(HANDOFF_OPENROAD) scripts/handoff/check_lef.tcl > $(2:.tsv=.log) 2>&1
+
+# The block's own figures follow its timing view, which is made again
+# whenever the database, the SPEF or the cell views change.
+$(HANDOFF_CHECK)/block_ss.tsv: $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/block_func.sdc scripts/handoff/block_ports.tcl
+	@$(call block_ports,ss,$(SLOW_LIBS),STRAPS=$(HANDOFF_CHECK)/straps.tsv SUPPLIES="$(SUPPLIES)")
+
+$(HANDOFF_CHECK)/block_ff.tsv: $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_WORK)/block_func.sdc scripts/handoff/block_ports.tcl
+	@$(call block_ports,ff,$(FAST_LIBS),)
+
+# $(call block_ports,TAG,CELL_LIBS,MORE_ENVIRONMENT)
+block_ports = mkdir -p $(@D) && echo "handoff: port timing of $(FINAL_DB) at $(1)" && start=$$SECONDS && \
+  LIBS="$(2) $(MACRO_LIBS)" INPUT=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(HANDOFF_WORK)/block_func.sdc \
+  OUTPUT=$@.part $(3) $(HANDOFF_OPENROAD) scripts/handoff/block_ports.tcl > $(@:.tsv=.log) 2>&1 \
+  || { tail -20 $(@:.tsv=.log); exit 1; }; \
+  grep '^block ports' $(@:.tsv=.log) && mv $@.part $@ && echo "handoff: port timing at $(1) in $$((SECONDS - start)) s"
+
+$(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_CHECK)/block_%.tsv $(HANDOFF_CHECK)/ports.tsv \
+  scripts/handoff/view_ports.tcl
+	@$(call view_ports,$<,$(HANDOFF_CHECK)/block_$*.tsv,$@,$(if $(filter ss,$*),$(SLOW_LIBS),$(FAST_LIBS)))
+
+# $(call view_ports,LIBERTY,BLOCK FIGURES,OUTPUT,CELL_LIBS)
+view_ports = echo "handoff: port timing of $(1) in OpenSTA" && \
+  LIBS="$(4) $(MACRO_LIBS)" VIEW=$(1) BLOCK=$(2) WRAPPER=$(HANDOFF_CHECK)/wrapper.v OUTPUT=$(3) \
+  sta -no_init -no_splash -exit scripts/handoff/view_ports.tcl > $(3:.tsv=.log) 2>&1 \
+  || { tail -20 $(3:.tsv=.log); exit 1; }; grep '^view ports' $(3:.tsv=.log)
+
+# A spoiled view must fail the check: the LEF without one pin, and the SS
+# view with one arc moved. Each reuses the block's figures, and the spoiled
+# LEF may also stop the link in OpenROAD after its pins are listed.
+handoff-faults: $(HANDOFF_CHECK)/lef.tsv $(HANDOFF_CHECK)/view_ss.tsv $(HANDOFF_CHECK)/view_ff.tsv
+	@mkdir -p $(HANDOFF_FAULTS) && rm -f $(HANDOFF_FAULTS)/*.tsv
+	python3 scripts/handoff/plant_fault.py lef-pin $(HANDOFF_LEF) $(HANDOFF_FAULTS)/pin.lef $(HANDOFF_FAULT_PIN)
+	@-$(call check_lef,$(HANDOFF_FAULTS)/pin.lef,$(HANDOFF_FAULTS)/pin_lef.tsv); grep '^check lef' $(HANDOFF_FAULTS)/pin_lef.log
+	@$(call must_fail_view,lef_pin,LEF has no port $(HANDOFF_FAULT_PIN),\
+	  --lef $(HANDOFF_FAULTS)/pin_lef.tsv $(call faults_corners,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,$(HANDOFF_CHECK)/view_ss.tsv))
+	python3 scripts/handoff/plant_fault.py liberty-arc $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_FAULTS)/arc_ss.lib \
+	  $(HANDOFF_FAULT_ARC)
+	@$(call view_ports,$(HANDOFF_FAULTS)/arc_ss.lib,$(HANDOFF_CHECK)/block_ss.tsv,$(HANDOFF_FAULTS)/arc_view_ss.tsv,$(SLOW_LIBS))
+	@$(call must_fail_view,liberty_arc,SS: setup $(word 1,$(HANDOFF_FAULT_ARC)),\
+	  --lef $(HANDOFF_CHECK)/lef.tsv $(call faults_corners,$(HANDOFF_FAULTS)/arc_ss.lib,$(HANDOFF_FAULTS)/arc_view_ss.tsv))
+
+# the corners' arguments with the SS view given: $(call faults_corners,SS LIBERTY,SS VIEW FIGURES)
+faults_corners = --corner SS $(1) $(2) $(HANDOFF_CHECK)/block_ss.tsv \
+  --corner FF $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_CHECK)/view_ff.tsv $(HANDOFF_CHECK)/block_ff.tsv
+
+# a check that must fail and name the fault: $(call must_fail_view,NAME,TEXT,ARGUMENTS)
+must_fail_view = if python3 -B scripts/handoff/check_views.py --design $(DESIGN) --ports $(HANDOFF_CHECK)/ports.tsv \
+    --async-inputs $(ASYNC_INPUTS) --straps $(HANDOFF_CHECK)/straps.tsv $(3) > $(HANDOFF_FAULTS)/$(1).log 2>&1; then \
+    echo "fault: $(1): MISSED, the check passed (log $(HANDOFF_FAULTS)/$(1).log)"; exit 1; \
+  elif grep -q -- '$(2)' $(HANDOFF_FAULTS)/$(1).log; then \
+    echo "fault: $(1): caught"; grep -- '$(2)' $(HANDOFF_FAULTS)/$(1).log | head -3 | sed 's/^/  /'; \
+  else \
+    echo "fault: $(1): FAILED for another reason (log $(HANDOFF_FAULTS)/$(1).log)"; \
+    tail -5 $(HANDOFF_FAULTS)/$(1).log; exit 1; \
+  fi
