@@ -277,4 +277,6 @@ swap in the ECO stage between two masters of different sizes.
 
 ``make ci`` runs what CI runs: sign-off's lock, design, bench, coverage and
 mutant checks, the flow through placement, the fault runs, sign-off's early
-checks on the placed database, and the floorplan check.
+checks on the placed database, and the floorplan check. The simulation steps
+run beside the flow, and the three checks of the placed database beside each
+other, each with its log in ``build/ci-logs``.

@@ -3,34 +3,55 @@
 set -uo pipefail
 
 build=${BUILD_DIR:-build/sdeq}
+logs=build/ci-logs
+mkdir -p "$logs"
 passed=0
 failed=0
+declare -A pid_of start_of
 
-# Run one step, and stop at the first failure with the count of steps.
-# step NAME COMMAND...
-step() {
+# Start one step in the background, its output in its own log.
+# launch NAME COMMAND...
+launch() {
   local name=$1
   shift
-  local start=$SECONDS
-  echo "ci: $name"
-  if "$@"; then
-    echo "ci: $name passed in $((SECONDS - start)) s"
-    passed=$((passed + 1))
-  else
-    echo "ci: $name FAILED after $((SECONDS - start)) s"
-    failed=$((failed + 1))
+  echo "ci: $name started (log $logs/$name.log)"
+  start_of[$name]=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1 &
+  pid_of[$name]=$!
+}
+
+# Wait for steps, count each, and stop after a failure with the count of steps.
+# collect NAME...
+collect() {
+  local name stop=0
+  for name in "$@"; do
+    if wait "${pid_of[$name]}"; then
+      echo "ci: $name passed in $((SECONDS - start_of[$name])) s"
+      passed=$((passed + 1))
+    else
+      echo "ci: $name FAILED after $((SECONDS - start_of[$name])) s, the end of its log:"
+      tail -20 "$logs/$name.log"
+      failed=$((failed + 1))
+      stop=1
+    fi
+  done
+  if [ "$stop" -ne 0 ]; then
     echo "$passed passed, $failed failed"
     exit 1
   fi
 }
 
-step "sign-off lock, design, bench, coverage and mutants" \
-  signoff run signoff/sdeq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
-step "model tests" make model-test
-step "flow through global placement" make global_place
-step "stage checks stop planted faults" make faults
-step "sign-off early checks on the placed database" \
-  signoff run signoff/sdeq.toml --early "$build/5_global_place.odb" --out build/signoff-ci-early
-step "floorplan and scan check" make check_floorplan
+# The flow takes longest, so the simulation steps run beside it.
+launch flow make global_place
+launch function signoff run signoff/sdeq.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-ci-function
+launch model make model-test
+collect function model flow
+
+# checks on the placed database
+launch faults make faults
+launch early signoff run signoff/sdeq.toml --early "$build/5_global_place.odb" --out build/signoff-ci-early
+launch floorplan make check_floorplan
+collect faults early floorplan
 
 echo "$passed passed, $failed failed"
