@@ -7,7 +7,7 @@ logs=build/ci-logs
 mkdir -p "$logs"
 passed=0
 failed=0
-declare -A pid_of start_of
+declare -A pid_of
 
 # Start one step in the background, its output in its own log.
 # launch NAME COMMAND...
@@ -15,8 +15,13 @@ launch() {
   local name=$1
   shift
   echo "ci: $name started (log $logs/$name.log)"
-  start_of[$name]=$SECONDS
-  "$@" > "$logs/$name.log" 2>&1 &
+  (
+    start=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "$logs/$name.seconds"
+    exit $status
+  ) &
   pid_of[$name]=$!
 }
 
@@ -26,10 +31,10 @@ collect() {
   local name stop=0
   for name in "$@"; do
     if wait "${pid_of[$name]}"; then
-      echo "ci: $name passed in $((SECONDS - start_of[$name])) s"
+      echo "ci: $name passed in $(cat "$logs/$name.seconds") s"
       passed=$((passed + 1))
     else
-      echo "ci: $name FAILED after $((SECONDS - start_of[$name])) s, the end of its log:"
+      echo "ci: $name FAILED after $(cat "$logs/$name.seconds" 2>/dev/null || echo '?') s, the end of its log:"
       tail -20 "$logs/$name.log"
       failed=$((failed + 1))
       stop=1
