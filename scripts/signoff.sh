@@ -32,14 +32,15 @@ own() {
 }
 
 # The project's own checks on the final database and netlist run beside the
-# sign-off command, one after another, since the power check alone takes
-# most of an hour.
+# sign-off command. The power check alone takes longer than the command, so
+# it runs beside the others.
+own power_ratios make -f scripts/power/power.mk power-check NETLIST="$build/final.v" SPEF="$build/final.spef" &
+power=$!
 (
   own scan_shift make scan-shift NETLIST="$build/final.v"
   own reset_sim make reset-sim NETLIST="$build/final.v"
   own clock_tree make clock-figures DB="$build/final.odb" SPEF_SS="$build/final.spef"
   own cells make cell-figures DB="$build/final.odb"
-  own power_ratios make -f scripts/power/power.mk power-check NETLIST="$build/final.v" SPEF="$build/final.spef"
 ) &
 checks=$!
 
@@ -55,7 +56,7 @@ signoff run signoff/sdeq.toml --out "$out" "${record[@]}" > "$own/signoff.log" 2
 verdict=$?
 tail -3 "$own/signoff.log"
 echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summary"
-wait $checks
+wait $checks $power
 
 echo
 cat "$summary"

@@ -214,8 +214,13 @@ write_db [file rootname $::env(OUTPUT)]_tree.odb
 
 # Setup first, from the worst endpoint, then hold at both corners. Setup
 # repair went on past 2,900 iterations here at about half a picosecond a
-# minute, so it is bounded.
+# minute, so it is bounded. Clock reconvergence pessimism removal took most
+# of each step's time, so the setup loop runs without it and sees each path
+# that much worse: on run 19's tree the same 1,200 steps took 215 s in place
+# of about 45 minutes, with the same moves.
+sta::set_crpr_enabled 0
 repair_timing -setup -repair_tns 0 -max_iterations 1200 -verbose
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set_channels hard
 detailed_placement

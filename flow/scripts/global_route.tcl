@@ -29,9 +29,12 @@ report_tns
 # clock tree stage did the bulk of the repair, and each iteration here is
 # slower, so both repairs are bounded. In the clock tree stage, hold repair
 # spent about 700 of its iterations on the 10 ps margin of one scan input.
+# The setup loop runs without pessimism removal, as in the clock tree stage.
 global_route -start_incremental
 repair_design
+sta::set_crpr_enabled 0
 repair_timing -setup -repair_tns 0 -max_iterations 400 -verbose
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 800 -verbose
 set_channels hard
 detailed_placement
