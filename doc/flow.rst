@@ -223,6 +223,11 @@ repairs slew, setup and hold again on the routed
 estimate before routing the changed nets once more. Both repairs are bounded
 there (400 setup and 800 hold iterations), as setup repair is after the tree
 (1,200), because its last iterations gained about half a picosecond a minute.
+Both setup loops run with clock reconvergence pessimism removal turned off,
+which took most of each iteration's time, and turn it on again at once. They
+then see each path up to about 20 ps worse but make the same moves, and on
+run 19's tree the 1,200 iterations took 215 s in place of 45 minutes
+(runs/24).
 The detailed router runs on M2 to M7 and stops after 30 iterations, so that a
 route that does not converge still leaves a database whose markers can be
 read. In run 16 it reached no violation in seven iterations, in 2 h 34 min at
