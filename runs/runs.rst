@@ -179,3 +179,13 @@ what each run decided.
      -
      - 120,621
      - 13,383 (cells)
+   * - 24
+     - timed reruns of placement, tree and global route on run 19's databases; setup loops without pessimism removal
+     - clock tree repair and global route (trial, no database)
+     - -74.4 (tree); -84.8 (global route, no ``pin_access``)
+     -
+     -
+     - 0
+     - not run
+     - 120,446
+     - not read
