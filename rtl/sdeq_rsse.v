@@ -33,6 +33,10 @@ module sdeq_rsse (
     wire [79:0]  candidate;
     reg          decisions_ready;
 
+    // copies for level 1 of the decisions and of the history's sign bits
+    wire [31:0]  decision_copy;
+    wire [39:0]  sign_copy;
+
     // survivors
     wire [47:0]  metric;
     wire [7:0]   pointer;
@@ -47,7 +51,9 @@ module sdeq_rsse (
 
     wire         level_one_clk;
     wire [3:0]   level_two_clk;
+    wire         decision_copy_clk;
     wire         survivor_clk;
+    wire         sign_copy_clk;
     wire         best_clk;
 
     genvar r, q, s, x, d, i;
@@ -56,7 +62,7 @@ module sdeq_rsse (
 
     generate
         for (r = 0; r < 4; r = r + 1) begin : g_level_one
-            wire [7:0]   previous = decision_low[8*r +: 8];
+            wire [7:0]   previous = decision_copy[8*r +: 8];
             wire [35:0]  tap2_i = multiples_tap_part_k[107:72];
             wire [35:0]  tap2_q = multiples_tap_part_k[143:108];
             wire [139:0] term_i;
@@ -64,19 +70,25 @@ module sdeq_rsse (
             wire [9:0]   one_i;
             wire [9:0]   one_q;
 
-            // negate the two products of each older tap, ones left apart
+            // Negate the two products of each older tap, ones left apart. The
+            // I sum takes the sign bits from their copy and the Q sum from the
+            // history, so that each register drives half of the terms.
             for (i = 3; i <= 7; i = i + 1) begin : g_tap
                 wire [5:0]  code = history[42*r+6*(i-3) +: 6];
+                wire [1:0]  sign = sign_copy[10*r+2*(i-3) +: 2];
+                wire [5:0]  code_i = {sign[1], code[4:3], sign[0], code[1:0]};
                 wire [35:0] part_i = multiples_tap_part_k[72*(i-1) +: 36];
                 wire [35:0] part_q = multiples_tap_part_k[72*(i-1)+36 +: 36];
+                wire [1:0]  size_i_of_i = code_i[1:0] ^ {2{code_i[2]}};
+                wire [1:0]  size_q_of_i = code_i[4:3] ^ {2{code_i[5]}};
                 wire [1:0]  size_i = code[1:0] ^ {2{code[2]}};
                 wire [1:0]  size_q = code[4:3] ^ {2{code[5]}};
 
-                assign term_i[28*(i-3) +: 28] = {flip(pick(part_q, size_q), code[5]),
-                                                 flip(pick(part_i, size_i), !code[2])};
+                assign term_i[28*(i-3) +: 28] = {flip(pick(part_q, size_q_of_i), code_i[5]),
+                                                 flip(pick(part_i, size_i_of_i), !code_i[2])};
                 assign term_q[28*(i-3) +: 28] = {flip(pick(part_q, size_i), !code[2]),
                                                  flip(pick(part_i, size_q), !code[5])};
-                assign one_i[2*(i-3) +: 2]    = {code[5], !code[2]};
+                assign one_i[2*(i-3) +: 2]    = {code_i[5], !code_i[2]};
                 assign one_q[2*(i-3) +: 2]    = {!code[2], !code[5]};
             end
 
@@ -246,6 +258,15 @@ module sdeq_rsse (
     endgenerate
 
     // Register the results of the predecessor that the new pointer of s names.
+    // The copy of the decisions for level 1 has a gate of its own, because
+    // synthesis would merge two registers with one clock and one input.
+    sdeq_clock_gate u_decision_copy_gate (
+        .clk       (clk),
+        .enable    (adv | rst),
+        .scan_en   (scan_en),
+        .gated_clk (decision_copy_clk)
+    );
+
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_selected
             wire [3:0]  from = winners[4*s +: 4];
@@ -253,6 +274,7 @@ module sdeq_rsse (
             reg  [7:0]  low_reg;
             reg  [3:0]  negative_reg;
             reg  [19:0] sample_reg;
+            reg  [7:0]  low_copy;
 
             sdeq_clock_gate u_gate (
                 .clk       (clk),
@@ -279,8 +301,18 @@ module sdeq_rsse (
                 end
             end
 
+            always @(posedge decision_copy_clk) begin
+                if (rst) begin
+                    low_copy <= 8'd0;
+                end else begin
+                    low_copy <= select8(from, {low_new[8*(12+s) +: 8], low_new[8*(8+s) +: 8],
+                                               low_new[8*(4+s) +: 8], low_new[8*s +: 8]});
+                end
+            end
+
             assign branch_metric[40*s +: 40] = metric_reg;
             assign decision_low[8*s +: 8]    = low_reg;
+            assign decision_copy[8*s +: 8]   = low_copy;
             assign error_negative[4*s +: 4]  = negative_reg;
             assign candidate[20*s +: 20]     = sample_reg;
         end
@@ -302,6 +334,14 @@ module sdeq_rsse (
         .enable    (adv | rst),
         .scan_en   (scan_en),
         .gated_clk (survivor_clk)
+    );
+
+    // the copy of the sign bits on a gate of its own, as for the decisions
+    sdeq_clock_gate u_sign_copy_gate (
+        .clk       (clk),
+        .enable    (adv | rst),
+        .scan_en   (scan_en),
+        .gated_clk (sign_copy_clk)
     );
 
     generate
@@ -329,6 +369,7 @@ module sdeq_rsse (
             reg  [1:0]  sign_q;
             reg  [19:0] sample_q_reg;
             reg  [9:0]  magnitude_q;
+            reg  [9:0]  sign_copy_q;
 
             for (s = 0; s < 4; s = s + 1) begin : g_offer
                 wire [7:0] low = decision_low[8*s +: 8];
@@ -379,6 +420,17 @@ module sdeq_rsse (
                 end
             end
 
+            // copy the sign bits of the five decisions that level 1 reads
+            always @(posedge sign_copy_clk) begin
+                if (rst) begin
+                    sign_copy_q <= 10'd0;
+                end else begin
+                    sign_copy_q <= {history_next[29], history_next[26], history_next[23], history_next[20],
+                                    history_next[17], history_next[14], history_next[11], history_next[8],
+                                    history_next[5], history_next[2]};
+                end
+            end
+
             assign metric[12*x+11:12*x]             = metric_q;
             assign pointer[2*x+1:2*x]               = pointer_q;
             assign history[42*x+41:42*x]            = history_q;
@@ -386,6 +438,7 @@ module sdeq_rsse (
             assign survivor_sign[2*x+1:2*x]         = sign_q;
             assign survivor_sample[20*x+19:20*x]    = sample_q_reg;
             assign survivor_magnitude[10*x+9:10*x]  = magnitude_q;
+            assign sign_copy[10*x+9:10*x]           = sign_copy_q;
         end
     endgenerate
 
