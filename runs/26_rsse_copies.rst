@@ -39,8 +39,8 @@ SLVT share                 7.4%        7.3%
 =========================  ==========  ==========
 
 The worst endpoint moved to ``u_rsse.g_level_two[2].start[16]``. The
-specification's placed-slack target (-55 ps before the tree) is met on this
-netlist for the first time.
+placed-slack gate of runs/07 (-55 ps before the tree) is met on this netlist
+for the first time.
 
 Not run: a layout of the new RTL past placement, and its power; the next
 ``make signoff`` from an empty build folder gives both.
