@@ -189,3 +189,23 @@ what each run decided.
      - not run
      - 120,446
      - not read
+   * - 25
+     - power split of run 19's final netlist by unit, RSSE register group, kind of cell and inserted cell; ten worst paths traced
+     - analysis (no run)
+     - +0.04
+     -
+     -
+     -
+     -
+     - 120,621
+     - 13,383 (cells)
+   * - 26
+     - 5b30d12 with copies of the RSSE's level-1 registers, separate clone, 4 threads
+     - detailed placement
+     - -36.9
+     - -6.9
+     - not run
+     - not run
+     - not run
+     - 117,916
+     - 14,725

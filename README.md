@@ -36,7 +36,10 @@ with each of the 4,232 flops counted as its scan twin, and SRAMs 1,591.7 um2 in 
 floorplan takes this die and core from `DIE_AREA` and `CORE_AREA` in
 `flow/config.mk` and reports the utilization that results, so an RTL change
 moves the utilization and never the outline. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. One has been made since:
+copies of the RSSE registers that drive level 1 (commit `6db101f`), after the
+worst-path analysis of runs/25, which took the placed setup slack from
+-71.1 to -36.9 ps (runs/26).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
