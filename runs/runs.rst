@@ -200,7 +200,7 @@ what each run decided.
      - 120,621
      - 13,383 (cells)
    * - 26
-     - 5b30d12 with copies of the RSSE's level-1 registers, separate clone, 4 threads
+     - a6ed677 with copies of the RSSE's level-1 registers, separate clone, 4 threads
      - detailed placement
      - -36.9
      - -6.9
