@@ -388,12 +388,14 @@ verdict scan/chains [expr {$traced == $chains && $chains == 8}] "$traced of $cha
 set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
 verdict scan/coverage [expr {$missing == 0}] "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
 
-# scan enable on every scan flop
+# Scan enable on every scan flop, through buffers only. The bound only stops
+# a loop: repair put up to 33 buffers in series on scan_en at run 26's RTL.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loose 0
+set deepest 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SE] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $scan_enable} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL" && $net ne $scan_enable} {incr depth} {
     set next "NULL"
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal] && [regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} {
@@ -405,8 +407,9 @@ foreach inst $scan_flops {
   if {$net ne $scan_enable} {
     incr loose
   }
+  set deepest [expr {max($deepest, $depth)}]
 }
-verdict scan/enable [expr {$loose == 0}] "$loose scan flops not on scan_en"
+verdict scan/enable [expr {$loose == 0}] "$loose scan flops not on scan_en, at most $deepest buffers in series"
 
 puts "check: $checks checks, $failures failed"
 if {$failures} {
