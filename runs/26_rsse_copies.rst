@@ -38,9 +38,15 @@ cell area                  14,632 um2  14,725 um2
 SLVT share                 7.4%        7.3%
 =========================  ==========  ==========
 
+Power at the placed stage, with the bench's windows on each placed netlist
+and wires estimated from placement (``scripts/power/power.mk``, TT): 43.49 mW
+of standard cells with the copies against 43.36 mW, and partial load 85.1%
+against 85.0%. The copies add 0.13 mW before any of the later repair that
+they may spare.
+
 The worst endpoint moved to ``u_rsse.g_level_two[2].start[16]``. The
 placed-slack gate of runs/07 (-55 ps before the tree) is met on this netlist
 for the first time.
 
-Not run: a layout of the new RTL past placement, and its power; the next
-``make signoff`` from an empty build folder gives both.
+Not run: a layout of the new RTL past placement; the next ``make signoff``
+from an empty build folder gives it.
