@@ -209,3 +209,23 @@ what each run decided.
      - not run
      - 117,916
      - 14,725
+   * - 23
+     - a6ed677 with d0384cb's power grid, grafted on run 19's clock tree database; make from global route, 8 threads
+     - GDS and the whole sign-off: SIGNOFF PASS
+     - +3.02
+     - 0
+     - +1.6
+     - 0
+     - clean (56 of 280 windows)
+     - 120,617
+     - 13,382 (cells)
+   * - 27
+     - .ci/run at 9b4af27, 53bd709 and 39412cf, 4 threads, steps side by side
+     - global placement
+     - -347.1 (9b4af27); -257.3 (53bd709, 39412cf)
+     -
+     - not run
+     - not run
+     - not run
+     - 100,723 (synthesis)
+     - not read

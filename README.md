@@ -18,15 +18,20 @@ are in the west, the traceback banks in the east third, and the trellis
 (`u_rsse`) fills the middle. The routed layout of run 16 is in
 `runs/layout.png`.*
 
-**Status: not signed off.** One `make signoff` from an empty build folder
-(runs/19, commit `5bb7cd9`, 6.2 hours at 8 threads) built the block from RTL
-to GDS and ran the whole sign-off in both modes. Setup and hold meet at every
-corner, setup at SS by 0.04 ps. The only miss of the sign-off command is
-static IR drop on VSS (4.05% against 3%, at the SRAMs of the east column),
-and the flow has since gained a strap pair over that column (runs/20). Among
-the project's own checks, only the partial-load power ratio fails, which the
-architecture misses. `signoff/pending` lists each open item with its figure.
-Each figure below names the run in `runs/` that made it.
+**Status: not signed off.** The sign-off command gave SIGNOFF PASS on run 23
+(runs/23): setup +3.0 ps at SS and hold +1.6 ps at FF, static drop 2.04% on
+VSS and 1.66% on VDD, routing, DRC, LVS and every other check in both modes.
+That run was grafted, not a `make signoff` from an empty build folder: it
+took run 19's clock tree database, added the straps that the power grid now
+places over the SRAMs' supply pins, and ran make from global route. The last
+`make signoff` from an empty build folder is run 19 (commit `5bb7cd9`, 6.2
+hours at 8 threads), which missed only the drop (VSS 4.05%). The RTL has
+since changed once (runs/26) and the flow at the tree and global route
+(runs/24), so the next `make signoff` from an empty build folder is the one
+that can sign the block off. Among the project's own checks only the
+partial-load power ratio fails (84.8% against 60%), which the architecture
+misses. `signoff/pending` lists each open item with its figure. Each figure
+below names the run in `runs/` that made it.
 
 **RTL freeze** is declared at commit `adc9708` (the last change to `rtl/`),
 after the full runs 16 and 17 (runs/17 records it). The outline that 54%
@@ -46,10 +51,10 @@ worst-path analysis of runs/25, which took the placed setup slack from
 | Throughput | 1 symbol per cycle (900 Msym/s) | 1.000 symbols per cycle, 900.09 Msym/s | runs/19 (`bench`, `goals`) |
 | Bench against the model | every beat | 14 of 14 bench items pass, every beat equal | runs/19 (`bench`) |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | runs/19 (`coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 95% in control; survivors in the verification plan (Known weaknesses) | runs/19 (`mutants`) |
-| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps) | -71.1 ps after detailed placement | runs/07, runs/19 |
-| Setup slack, sign-off | 0 at every corner | +0.04 ps at SS, +298.2 ps TT, +450.4 ps FF; shift mode +281.7 ps | runs/19 |
-| Hold slack, sign-off | 0 at every corner | +1.6 ps (FF) at worst | runs/19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 in control with the new tests; the two survivors are shown unobservable in the verification plan (Known weaknesses) | verification plan (function sign-off at 5b30d12) |
+| Setup slack, placed, before the tree | -55 ps (5% of 1,111 ps), a gate of the flow | -71.1 ps after detailed placement (runs/19); -36.9 ps with the RSSE copies (runs/26) | runs/07, runs/19, runs/26 |
+| Setup slack, sign-off | 0 at every corner | +3.0 ps at SS, +296.9 ps TT, +452.4 ps FF; shift mode +275.1 ps (runs/23); +0.04 ps at SS in runs/19 | runs/23, runs/19 |
+| Hold slack, sign-off | 0 at every corner | +1.6 ps (FF) at worst | runs/23, runs/19 |
 | Routing, DRC, LVS | no marker; no class beyond a stock block's | pass: no router violation, DRC clean on the 56 of 280 windows checked, LVS clean | runs/19 |
 | Cells | about 50,000; ceiling 100,000 | 100,723 synthesized, 120,621 placed | runs/19 |
 | Utilization at the floorplan | 54% | 53.99% (62.15% after routing) | runs/05, runs/19 |
@@ -57,7 +62,7 @@ worst-path analysis of runs/25, which took the placed setup slack from
 | Partial-load power | at most 60% of full load | 84.8% (final netlist, extracted wires, TT) | runs/19 |
 | SLVT share | at most 35% of cells | 23.61% | runs/19 |
 | Clock insertion and skew, SS | 350 ps, 80 ps | clk 273.1 to 312.9 ps, skew 39.8 ps; pclk 179.9 to 189.6 ps, skew 9.7 ps (extracted wires) | runs/19 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 4.05%, VDD 2.94% (runs/19); with the strap pair over the east SRAMs that the flow now adds, 1.94% and 2.53% worst in the project's own trial, not yet laid out | runs/19, runs/20 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 2.04%, VDD 1.66% (runs/23); VSS 4.05%, VDD 2.94% before the straps over the SRAMs (runs/19) | runs/23, runs/19 |
 | Scan shift, reset | every chain, no unknown control output | both pass on the final netlist | runs/19 |
 
 The block is flat, so there is no hierarchy to time flat.
