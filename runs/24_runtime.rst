@@ -25,7 +25,7 @@ global route                  2,890       ``pin_access`` 13 min, ``global_route`
 detailed route                9,016       pin access 13 min, then iterations of 39, 52,
                                           25, 12 and 5 minutes
 ECO                           1,560       19 rounds of about 80 s with an extraction
-sign-off and own checks       about 2,250 the power check 1,958 s, sign-off's ``ir`` 1,437 s
+sign-off and own checks       2,250       the power check 1,958 s, sign-off's ``ir`` 1,437 s
 ============================  ==========  ================================================
 
 The setup repair after the tree and after global route costs 15 times more
@@ -45,15 +45,15 @@ repair, the ECO and sign-off keep it. Neither loop reaches zero slack within
 its bound, so the pessimistic view does not make either loop run longer or
 fix more. On run 19's tree database:
 
-==========================  ===========  ===========
-1,200 setup steps           With CRPR    Without
-==========================  ===========  ===========
-time                        2,700 s (1)  215 s
-moves at step 1,200         884 resized, 883 resized,
-                            110 buffers, 110 buffers,
-                            221 swaps    220 swaps
-worst slack after (CRPR)    -77.14 ps    -74.41 ps
-==========================  ===========  ===========
+==========================  ============  ============
+1,200 setup steps           With CRPR     Without
+==========================  ============  ============
+time                        2,700 s (1)   215 s
+cells resized at step 1200  884           883
+buffers inserted            110           110
+pin swaps                   221           220
+worst slack after (CRPR)    -77.14 ps     -74.41 ps
+==========================  ============  ============
 
 (1) Run 19's stage at 8 threads took 59 minutes, of which the tree, the
 reports and the hold repair took about 14 in the timed rerun; that rerun

@@ -1,5 +1,5 @@
 Run 26: copies of the RSSE registers that drive level 1
-======================================================
+=======================================================
 
 Run 25 traced the ten worst setup paths of run 19. Seven of them start at a
 decision (``decision_low``) or at a sign bit of a survivor's history
