@@ -229,3 +229,13 @@ what each run decided.
      - not run
      - 100,723 (synthesis)
      - not read
+   * - 28
+     - a6ed677 placed in a separate clone, 4 threads: no kept placement repair; RSSE copies; feedback coefficients gated on a zero step
+     - detailed placement (power estimates)
+     - -122.5; -36.9; -52.9
+     - -64.3; -6.9; -11.9
+     - not run
+     - not run
+     - not run
+     - 101,805; 117,916; 117,098
+     - 13,374; 14,725; 14,570
