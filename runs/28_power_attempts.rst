@@ -16,7 +16,7 @@ Netlist                                 Full (mW)  Partial   Placed WNS  Kept
 baseline (a6ed677)                      43.363     85.0%     -71.06 ps
 1. placement keeps no repair buffers    40.623     83.5%     -122.49 ps  no
 2. RSSE copies for level 1 (runs/26)    43.492     85.1%     -36.89 ps   yes
-3. feedback coefficients gated on a     43.053     85.0%     -52.85 ps   not yet
+3. feedback coefficients gated on a     43.053     85.0%     -52.85 ps   no
    zero step
 ======================================  =========  ========  ==========  =========
 
@@ -28,12 +28,14 @@ baseline (a6ed677)                      43.363     85.0%     -71.06 ps
 2. The copies of run 26 add 72 registers and 0.13 mW, and halve the placed
    slack. Kept for timing.
 3. ``rtl/sdeq_fb_lms.v`` with each coefficient's I and Q part on a gate of
-   its own, written only when its step is not zero (a zero step leaves the
-   part as it is). The bench passed. It saved 0.31 mW (0.7%) and placed at
-   -52.85 ps. Run 25 had found that in the full window each coefficient bit
-   changes on 13% of the steps, so the saving is small. It lowers power
-   without costing placed slack, but it was measured on a6ed677 alone, not
-   together with the copies, and was not yet taken into the RTL.
+   its own, written only when its step is not zero. The bench passed and it
+   saved 0.31 mW, but the new gate-enable path met by only 16.5 ps with ideal
+   clocks and would miss by about 75 ps at run 19's clock arrivals, so it was
+   not kept. A narrower version that gates only the feedback multiples, loaded
+   in the step after a non-zero step is noted, saved 0.26 mW in ``u_fb_lms``
+   (9.7%), met its new path by 92.1 ps and passed the bench, coverage and
+   mutant checks; it placed at -65.1 ps and is kept in a patch that is not
+   yet in the RTL, for the next run to take with the copies.
 
 None of the three moves the ratio by more than 1.5 points. What limits it is
 the function itself: the trellis's level-1 arithmetic alone is 12.7 mW, more
