@@ -499,3 +499,16 @@ the clock power of its ungated parts, say ``kB``. The partial-load ratio is then
 (5/2)kB`` for ``A = B``. The idle target (15%) covers leakage, the clock trunk
 above the gates and the always-on flops. The measured split and both ratios
 are in the run records.
+
+The function sets a floor under S that lies far above this bound. The
+feedback filter and the reduced-state trellis decide every symbol at the full
+symbol rate whichever branches are enabled, so S does not fall with branch B,
+and the ratio is at least ``S / (A + B + S)`` however little branch B draws
+when disabled. In the layout of run 23 (power by unit in run 25) A and B drew
+about 8.2 and 8.5 mW and ``kB`` about 0.3 mW, so the 60% target needs S at
+most about 3.6 mW. The trellis's level-1 branch metrics alone, which the
+function needs for every state at every symbol, drew 12.7 mW there, and the
+shared units 32.4 mW, which puts the ratio at 66% or more before any power of
+branch A is counted. The partial-load target is therefore out of reach of this
+architecture at this trellis size: it needs either branches that draw several
+times more than the shared logic or a trellis with a fraction of its states.

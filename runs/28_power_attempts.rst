@@ -34,8 +34,9 @@ baseline (a6ed677)                      43.363     85.0%     -71.06 ps
    not kept. A narrower version that gates only the feedback multiples, loaded
    in the step after a non-zero step is noted, saved 0.26 mW in ``u_fb_lms``
    (9.7%), met its new path by 92.1 ps and passed the bench, coverage and
-   mutant checks; it placed at -65.1 ps and is kept in a patch that is not
-   yet in the RTL, for the next run to take with the copies.
+   mutant checks; it placed at -65.1 ps and is kept in
+   ``runs/28_multiples_gating.patch``, which is not in the RTL: the release
+   run was started on the RTL without it, and it waits for the next layout.
 
 None of the three moves the ratio by more than 1.5 points. What limits it is
 the function itself: the trellis's level-1 arithmetic alone is 12.7 mW, more
