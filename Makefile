@@ -11,6 +11,7 @@ include model/model.mk
 BUILD_DIR  ?= build/$(DESIGN)
 THREADS    ?= 8
 RECORD     ?= 0
+RELEASE    ?= 0
 STAMPS      = $(BUILD_DIR)/stamps
 LOG_DIR     = $(BUILD_DIR)/logs
 REPORT_DIR  = $(BUILD_DIR)/reports
@@ -208,7 +209,7 @@ ci:
 
 # Build to GDS, then run sign-off and the project's own checks on the result.
 signoff: $(FINAL_GDS)
-	BUILD_DIR=$(BUILD_DIR) RECORD=$(RECORD) scripts/signoff.sh
+	BUILD_DIR=$(BUILD_DIR) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -44,15 +44,35 @@ power=$!
 ) &
 checks=$!
 
+# The abstract and the two timing views, which the sign-off command's rebuilt
+# check holds equal to the committed ones in views/. A recorded run renews
+# views/ from them, as it renews runs/signoff.csv, for the release commit.
+echo "signoff: make handoff-views"
+start=$SECONDS
+if make -j2 handoff-views > "$own/handoff_views.log" 2>&1; then
+  echo "handoff_views pass ($((SECONDS - start)) s)" | tee -a "$summary"
+  if [ "${RECORD:-0}" = 1 ]; then
+    mkdir -p views
+    cp "$build/handoff/sdeq.lef" "$build/handoff/sdeq_ss.lib" "$build/handoff/sdeq_ff.lib" views/
+    echo "signoff: views/ renewed from $build/handoff"
+  fi
+else
+  echo "handoff_views FAIL ($((SECONDS - start)) s), see $own/handoff_views.log" | tee -a "$summary"
+  tail -5 "$own/handoff_views.log"
+fi
+
 # the sign-off command, every check in both modes at every corner; RECORD=1
-# renews runs/signoff.csv
+# renews runs/signoff.csv, and RELEASE=1 applies the release bars
 echo "signoff: signoff run signoff/sdeq.toml"
 start=$SECONDS
-record=()
+options=()
 if [ "${RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options+=(--record)
 fi
-signoff run signoff/sdeq.toml --out "$out" "${record[@]}" > "$own/signoff.log" 2>&1
+if [ "${RELEASE:-0}" = 1 ]; then
+  options+=(--release)
+fi
+signoff run signoff/sdeq.toml --out "$out" "${options[@]}" > "$own/signoff.log" 2>&1
 verdict=$?
 tail -3 "$own/signoff.log"
 echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summary"

@@ -118,3 +118,14 @@ reason = "the APB port takes each transfer in its setup phase and answers in the
 what = "unread_input"
 names = ["apb_pwdata[15]", "apb_pwdata[31]"]
 reason = "no writable register has a bit 15 or 31 (LOCK uses 14:0 and 30:16, TAP_EN 6:0 and 14:8)"
+
+# The views that chip integration receives, committed from the release run;
+# make handoff-views builds them again from the final database before the
+# sign-off command runs.
+[[rebuilt]]
+committed = "views/sdeq.lef"
+built = "build/sdeq/handoff/sdeq.lef"
+
+[[rebuilt]]
+committed = "views/sdeq_*.lib"
+built = "build/sdeq/handoff/sdeq_*.lib"
