@@ -11,7 +11,7 @@ PLACEMENT_LABEL       ?= $(DB)
 # The figures take 4 threads whatever THREADS gives the stages.
 FIGURES_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: clock-figures cell-figures placement-picture
+.PHONY: clock-figures cell-figures placement-picture port-figures
 
 # Both targets read the files that they are named and build neither, so a
 # missing database or SPEF stops them. An empty SPEF_SS leaves the wires
@@ -38,3 +38,14 @@ placement-picture:
 	  mvg=$(FIGURES_DIR)/placement.mvg label="$(PLACEMENT_LABEL)" 2>&1 | tee -a $(FIGURES_DIR)/placement.log
 	magick -limit thread 2 mvg:$(FIGURES_DIR)/placement.mvg -depth 8 $(FIGURES_DIR)/placement.png
 	@echo "placement: picture in $(FIGURES_DIR)/placement.png"
+
+# Worst setup and hold slack of the port paths by interface at SS and at FF,
+# one corner a session, with the functional sign-off SDC as the hand-off
+# writes it and the flow's extraction.
+port-figures: $(FIGURES_DIR)/port_slack_ss.txt $(FIGURES_DIR)/port_slack_ff.txt
+
+$(FIGURES_DIR)/port_slack_%.txt: $(BUILD_DIR)/handoff/$(DESIGN)_func.sdc FORCE
+	mkdir -p $(FIGURES_DIR) && rm -f $@
+	INPUT=$(DB) SPEF=$(SPEF_SS) SDC=$< OUTPUT=$@ CORNER_LIBS="$(if $(filter ss,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
+	  $(FIGURES_OPENROAD) scripts/figures/port_slack.tcl 2>&1 | tee $(@:.txt=.log)
+	@test -s $@

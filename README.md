@@ -110,6 +110,7 @@ SIGNOFF PASS counts as signed off.
 | `make placement-picture DB=...` | the placed cells coloured by unit, the SRAMs and the pins by interface, in `build/figures/placement.png` (needs ImageMagick's `magick`) |
 | `make scan-shift`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation, on `build/sdeq/final.v` |
 | `make clock-figures`, `make cell-figures` | clock insertion and skew at SS over every register and SRAM clock pin, and the cell counts, SLVT share, utilization and outline, on `build/sdeq/final.odb` |
+| `make port-figures` | the worst setup and hold slack of the port paths by interface, at SS and FF, with the functional sign-off SDC and the flow's extraction, in `build/figures/port_slack_*.txt` |
 | `make handoff` | the views for chip integration from the final database, into `build/sdeq/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, and the three power reports with their activity files |
 | `make handoff-check`, `make handoff-faults` | the views read as an integrator reads them, their ports against the netlist and their timing against the block's own; and the check shown to fail on a spoiled LEF and Liberty |
 | `make -f scripts/power/power.mk power-check` | the bench's full-load, idle and partial-load runs on the final netlist, their power reports and the two load ratios against their limits |
