@@ -120,6 +120,12 @@ ECO_ROUNDS           = 30
 ECO_SETUP_MARGIN     = 3
 ECO_HOLD_MARGIN      = 1
 
+# Hold paths still within 3 ps of failing after the swaps give a cell with at
+# least 25 ps of setup slack its slower twin. Run 29's detailed route left the
+# write address of one deskew SRAM 3.85 ps short of its 50 ps hold.
+ECO_HOLD_FIX_MARGIN  = 3
+ECO_HOLD_SETUP_GUARD = 25
+
 # Fill without decaps, which the router has not seen and which can break
 # spacing to its wires. The filler placer fills each threshold-voltage
 # flavour's gaps with fillers of that flavour (DPL-0050 with LVT alone).

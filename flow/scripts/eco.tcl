@@ -170,6 +170,29 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {!$count} break
 }
 
+# Hold paths that still fail within ECO_HOLD_FIX_MARGIN (ps) give one cell
+# each round its slower twin (slow_hold_paths). The SRAMs' pins need 50 ps of
+# hold, and the router's wires can take a few ps of what the tree's hold
+# repair left there.
+set slowed 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  lassign [slow_hold_paths $::env(ECO_HOLD_FIX_MARGIN) $::env(ECO_HOLD_SETUP_GUARD)] endpoints changed
+  foreach {inst master} $changed {
+    if {![dict exists $swapped $inst]} {
+      dict set swapped $inst $master
+    } elseif {[dict get $swapped $inst] eq [$inst getMaster]} {
+      dict unset swapped $inst
+    }
+  }
+  set count [expr {[llength $changed] / 2}]
+  incr slowed $count
+  load_parasitics
+  puts [format "eco: hold fix round %d, %d endpoints within %s ps, %d cells given a slower twin, worst hold %.2f ps" \
+          $round $endpoints $::env(ECO_HOLD_FIX_MARGIN) $count [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {!$count} break
+}
+puts "eco: $slowed cells given a slower twin on hold paths"
+
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
