@@ -62,20 +62,31 @@ else
 fi
 
 # the sign-off command, every check in both modes at every corner; RECORD=1
-# renews runs/signoff.csv, and RELEASE=1 applies the release bars
+# renews runs/signoff.csv
 echo "signoff: signoff run signoff/sdeq.toml"
 start=$SECONDS
-options=()
+record=()
 if [ "${RECORD:-0}" = 1 ]; then
-  options+=(--record)
+  record=(--record)
 fi
-if [ "${RELEASE:-0}" = 1 ]; then
-  options+=(--release)
-fi
-signoff run signoff/sdeq.toml --out "$out" "${options[@]}" > "$own/signoff.log" 2>&1
+signoff run signoff/sdeq.toml --out "$out" "${record[@]}" > "$own/signoff.log" 2>&1
 verdict=$?
 tail -3 "$own/signoff.log"
 echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summary"
+
+# RELEASE=1: the release bars in a run of their own, since a release
+# compares its figures with the record that the first run may have renewed
+if [ "${RELEASE:-0}" = 1 ]; then
+  echo "signoff: signoff run signoff/sdeq.toml --release"
+  start=$SECONDS
+  signoff run signoff/sdeq.toml --out "${out}_release" --release > "$own/release.log" 2>&1
+  release=$?
+  tail -3 "$own/release.log"
+  echo "signoff run --release: exit $release after $((SECONDS - start)) s" | tee -a "$summary"
+  if [ $release -ne 0 ]; then
+    verdict=$release
+  fi
+fi
 wait $checks $power
 
 echo
