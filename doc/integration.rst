@@ -44,6 +44,29 @@ Every sample input goes straight into a flip-flop at the west edge, and every
 budget the wires between the ADC interface, the block and the demapper
 against these figures.
 
+What the block leaves of its share is the worst slack of the paths from or to
+each group of ports, with these budgets, the drivers and loads above, the
+derates and the clock uncertainty of the functional constraints, and the
+flow's extraction (run 29, ``make port-figures``). Setup is read at SS and
+hold at FF, where each is tightest.
+
+=====================  =====  ==================  =================
+Ports                  Bits   Setup slack, SS     Hold slack, FF
+=====================  =====  ==================  =================
+``s_axis_*`` in        66     +388.8 ps           +16.0 ps
+``s_axis_*_tready``    2      +374.5 ps           +92.9 ps
+``m_axis_*``           33     +320.4 ps           +48.0 ps
+``apb_*`` in           47     +2,115.2 ps         +9.8 ps
+``apb_*`` out          34     +2,493.2 ps         +64.6 ps
+=====================  =====  ==================  =================
+
+Hold at the inputs is the tightest figure. The block meets it with the full
+8 ps clock uncertainty, by 9.8 ps at the APB inputs and 16.0 ps at the sample
+inputs. Flat timing of a top that holds blocks can read hold a few
+picoseconds worse than the block alone, so time these inputs flat, or give
+their wires a few picoseconds of hold margin at the top. In shift mode every port has 4 ns of budget, and the sign-off
+command's worst output path there left 5.567 ns at SS.
+
 Power and ground
 ----------------
 
@@ -55,6 +78,16 @@ supply pins: VDD at x = 25.16 um over the deskew SRAMs, and VSS at 187.88 um
 and VDD at 191.08 um over the east traceback banks. The block's budget
 for static IR drop is 3% of the supply per rail, with 3 mW assumed for each
 SRAM macro. If your grid adds its own drop above the block, the two add.
+
+The M9 straps run north to south over the full height of the core and the M8
+straps east to west over its full width. Join the block from above with your
+own M9 straps laid over the block's M9 straps, net for net, or with vias from
+your grid down to the block's M9 straps wherever they cross. The sign-off
+command fed each net over its M9 straps along their whole length, so a top
+that feeds the straps only at a few points adds drop of its own on the
+straps' M9, which is thin. In run 29 the block used 2.04% of the supply on
+VSS (at ``u_deskew_b``) and 1.61% on VDD, at the full-load workload with
+3 mW for each SRAM.
 
 Test
 ----
@@ -76,6 +109,13 @@ average falls below ``LOCK.LOCK_ON``.
 
 Views
 -----
+
+The views of release 1.0 were made by run 29: a ``make signoff`` from an
+empty build folder, whose ECO and later stages ran again on the same build
+after the ECO gained its hold fix, and ``make handoff`` on that build. The
+release commit is ``a93b6b6``. The LEF and the two Liberty files are committed in ``views/``, and the
+sign-off command's rebuilt check holds them equal to the ones that each
+``make signoff`` builds again.
 
 You receive the block as the files below, all made from one run's final
 database by ``make handoff`` into ``build/sdeq/handoff``. The target reads
@@ -105,11 +145,11 @@ File                                    Contents
 Abstract
 ~~~~~~~~
 
-The macro is of class ``BLOCK``, 197.154 by 131.49 um in run 19. Signal pins
+The macro is of class ``BLOCK``, 197.154 by 131.49 um, fixed in the flow's settings. Signal pins
 lie on the edges, on M4 at the west and east and on M5 at the north and south.
 ``VDD`` and ``VSS`` are pins of use ``POWER`` and ``GROUND`` whose shapes are
-the block's M8 and M9 straps (in run 19, 9 straps on M9 and 6 on M8 for each
-net). Every other shape of the block up to M9 is an obstruction, merged by
+the block's M8 and M9 straps (in run 29, 11 VDD and 10 VSS straps on M9 and 6 on
+M8 for each net). Every other shape of the block up to M9 is an obstruction, merged by
 layer by ``write_abstract_lef``, the threshold-voltage layers included. The
 obstructions on M2 to M7 follow the block's own wires and leave gaps (M5 is
 about a third covered), so put a routing blockage on M1 to M7 over the block
@@ -132,8 +172,8 @@ session. Read them as follows:
   tree delays the capture, the hold values of the sample inputs are positive.
 - Outputs have clock-to-output tables over the load on the pin (1.44 to
   92.16 fF). Both views give the latest arrival, also where you check hold.
-  In run 19 the block's earliest arrival at an output came up to 10.9 ps
-  earlier at FF (21.8 ps at SS, both at ``s_axis_a_tready``), so leave that
+  In run 29 the block's earliest arrival at an output came up to 10.03 ps
+  earlier at FF (20.07 ps at SS, both at ``m_axis_tdata[0]``), so leave that
   margin when you time hold at the top with the FF view.
 - ``rst_n`` and ``presetn`` have a recovery check against ``clk`` and
   ``pclk`` and no removal check, as the block's constraints treat them.
@@ -153,23 +193,23 @@ run 19). No port path passes through an SRAM, so the views do not rest on the
 SRAMs' typical-only timing.
 
 The figures below are the range of each view's arcs over the ports of each
-group, from run 19, with the outputs at the loads of the block's own
+group, from run 29, with the outputs at the loads of the block's own
 constraints.
 
 ===================  ===================  ===================  ===================
 Ports                Arc                  SS (ps)              FF (ps)
 ===================  ===================  ===================  ===================
-``s_axis_*`` in      setup                -125.2 to -44.6      -105.8 to -68.0
-``s_axis_*`` in      hold                 84.8 to 163.9        89.5 to 132.9
-``apb_*`` in         setup                -44.2 to 401.9       -34.6 to 203.9
-``apb_*`` in         hold                 -74.8 to 80.4        -23.2 to 55.8
-``rst_n``            recovery             -221.9               -143.2
-``presetn``          recovery             -88.8                -63.1
-``s_axis_*_tready``  clock-to-output      440.9 to 475.3       261.1 to 273.0
-``m_axis_*``         clock-to-output      369.3 to 401.8       222.5 to 235.8
-``apb_*`` out        clock-to-output      282.6 to 339.9       159.7 to 185.8
-``clk`` tree         latency, min to max  225.4 to 296.6       143.1 to 191.3
-``pclk`` tree        latency, min to max  107.8 to 137.2       69.8 to 83.3
+``s_axis_*`` in      setup                -125.4 to -66.2      -94.6 to -69.9
+``s_axis_*`` in      hold                 101.3 to 154.3       88.7 to 120.4
+``apb_*`` in         setup                -16.0 to 425.3       -23.6 to 212.5
+``apb_*`` in         hold                 -60.8 to 59.1        -14.5 to 45.1
+``rst_n``            recovery             -227.4               -146.4
+``presetn``          recovery             -97.4                -64.7
+``s_axis_*_tready``  clock-to-output      470.1 to 504.4       276.5 to 287.7
+``m_axis_*``         clock-to-output      378.4 to 451.1       229.7 to 258.7
+``apb_*`` out        clock-to-output      269.4 to 336.7       152.3 to 181.9
+``clk`` tree         latency, min to max  226.2 to 282.2       146.2 to 183.9
+``pclk`` tree        latency, min to max  105.4 to 134.9       67.7 to 82.1
 ===================  ===================  ===================  ===================
 
 Parasitics and constraints
@@ -193,8 +233,8 @@ The three reports are those of the power flow: the bench's workload, idle and
 partial-load runs on the final netlist, at TT with the SS extraction, each
 over its window. Each activity file is that window's VCD from the gate-level
 bench, gzipped, with the block's signals under the scope
-``trace_tb/shadow``. In run 19 the ratios were 4.5% (idle, limit 15%) and
-84.8% (partial load, limit 60%). The partial-load ratio misses its limit and
+``trace_tb/shadow``. In run 29 the ratios were 4.1% (idle, limit 15%) and
+84.7% (partial load, limit 60%). The partial-load ratio misses its limit and
 stands as an open item of sign-off.
 
 Checking the views
@@ -218,13 +258,52 @@ then requires the following:
 - ``rst_n`` and ``presetn`` have recovery arcs and no other.
 
 The clock-to-output tolerance covers the wire between the port's driver and
-the pin, which the view's load table leaves out. On run 19 the largest
-differences were 0.78 ps (SS) and 0.77 ps (FF) in clock-to-output and under
+the pin, which the view's load table leaves out. On run 29 the largest
+differences were 1.17 ps (SS) and 1.11 ps (FF) in clock-to-output and under
 0.01 ps in every check, over 232 setup, 216 hold, 2 recovery and 144
 clock-to-output arcs at each corner.
 
 ``make handoff-faults`` spoils a copy of each view and requires the check to
 fail on it: the LEF without the pin ``s_axis_a_tvalid``, and the SS view with
-the setup arc of that pin moved by 20 ps. On run 19 both were caught. Note
+the setup arc of that pin moved by 20 ps. On run 29 both were caught. Note
 that OpenROAD linked the top level to the LEF without that pin, so only the
 comparison with the netlist found it.
+
+Estimates
+---------
+
+The SRAM macros come with one timing and power view, at the typical corner.
+These figures rest on it and are estimates:
+
+- Timing of every path into or out of an SRAM at SS and FF. The constraints
+  derate the SRAMs' delays by 10% late and 10% early in place of corner views.
+  No port path passes through an SRAM, so the timing views do not depend on
+  this.
+- The SRAMs' share of power (about 29.8 mW at full load in run 25, at TT). The power
+  ratios are of the standard cells alone and leave the SRAMs out.
+- The static IR drop, which assumes 3 mW for each SRAM, as the specification
+  does, in place of a current drawn from a model.
+
+Open items
+----------
+
+Release 1.0 has these open items. The sign-off command's verdict and each
+figure are from run 29.
+
+- Partial-load power is 84.7% of full-load standard-cell power against
+  at most 60%. The units shared by both branches run at the full symbol rate
+  whichever branches are enabled, so the ratio cannot fall below about
+  66% with this trellis (:doc:`spec`, Power). Budget the block's power at
+  partial load as 40.9 mW of standard cells, not 60% of full load.
+- The LEF's obstructions on M2 to M7 follow the block's own wires and leave
+  gaps, so put a routing blockage over the block on M1 to M7 if your router
+  would otherwise use them. Whole-layer obstructions, as OpenROAD writes them
+  with ``-bloat_occupied_layers``, would also cover the signal pins on M4 and
+  M5, so the abstract keeps the detailed ones.
+- Each timing view holds the latest clock-to-output, also where you check
+  hold. Leave the margin given under Timing views.
+- The platform has one set of extraction rules, so the FF SPEF is a copy of
+  the SS one.
+- In test mode, a core reset shorter than one ``pclk`` cycle can be missed by
+  the APB side. Hold ``rst_n`` low for at least one ``pclk`` cycle in test
+  mode as in operation.

@@ -239,3 +239,13 @@ what each run decided.
      - not run
      - 101,805; 117,916; 117,098
      - 13,374; 14,725; 14,570
+   * - 29
+     - f536d25 in a fresh clone from an empty build folder, 8 threads; ECO onward again at 52361a5 on a copy of that build (hold fix)
+     - GDS and the whole sign-off: SIGNOFF PASS (recorded, and with the release bars)
+     - +3.14
+     - 0
+     - +3.06 (flow); +3.37 (sign-off, FF)
+     - 0
+     - clean (56 of 280 windows)
+     - 121,205
+     - 62.53% utilization
