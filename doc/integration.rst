@@ -47,7 +47,7 @@ against these figures.
 What the block leaves of its share is the worst slack of the paths from or to
 each group of ports, with these budgets, the drivers and loads above, the
 derates and the clock uncertainty of the functional constraints, and the
-flow's extraction (run 29, ``make port-figures``). Setup is read at SS and
+flow's extraction (run 30, ``make port-figures``). Setup is read at SS and
 hold at FF, where each is tightest.
 
 =====================  =====  ==================  =================
@@ -85,7 +85,7 @@ own M9 straps laid over the block's M9 straps, net for net, or with vias from
 your grid down to the block's M9 straps wherever they cross. The sign-off
 command fed each net over its M9 straps along their whole length, so a top
 that feeds the straps only at a few points adds drop of its own on the
-straps' M9, which is thin. In run 29 the block used 2.04% of the supply on
+straps' M9, which is thin. In run 30 the block used 2.04% of the supply on
 VSS (at ``u_deskew_b``) and 1.61% on VDD, at the full-load workload with
 3 mW for each SRAM.
 
@@ -110,10 +110,9 @@ average falls below ``LOCK.LOCK_ON``.
 Views
 -----
 
-The views of release 1.0 were made by run 29: a ``make signoff`` from an
-empty build folder, whose ECO and later stages ran again on the same build
-after the ECO gained its hold fix, and ``make handoff`` on that build. The
-release commit is ``a93b6b6``. The LEF and the two Liberty files are committed in ``views/``, and the
+The views of release 1.0 were made by run 30: a ``make signoff`` in a fresh
+clone of the release commit ``a93b6b6`` with an empty build folder, and
+``make handoff`` on that build. The LEF and the two Liberty files are committed in ``views/``, and the
 sign-off command's rebuilt check holds them equal to the ones that each
 ``make signoff`` builds again.
 
@@ -148,7 +147,7 @@ Abstract
 The macro is of class ``BLOCK``, 197.154 by 131.49 um, fixed in the flow's settings. Signal pins
 lie on the edges, on M4 at the west and east and on M5 at the north and south.
 ``VDD`` and ``VSS`` are pins of use ``POWER`` and ``GROUND`` whose shapes are
-the block's M8 and M9 straps (in run 29, 11 VDD and 10 VSS straps on M9 and 6 on
+the block's M8 and M9 straps (in run 30, 11 VDD and 10 VSS straps on M9 and 6 on
 M8 for each net). Every other shape of the block up to M9 is an obstruction, merged by
 layer by ``write_abstract_lef``, the threshold-voltage layers included. The
 obstructions on M2 to M7 follow the block's own wires and leave gaps (M5 is
@@ -172,7 +171,7 @@ session. Read them as follows:
   tree delays the capture, the hold values of the sample inputs are positive.
 - Outputs have clock-to-output tables over the load on the pin (1.44 to
   92.16 fF). Both views give the latest arrival, also where you check hold.
-  In run 29 the block's earliest arrival at an output came up to 10.03 ps
+  In run 30 the block's earliest arrival at an output came up to 10.03 ps
   earlier at FF (20.07 ps at SS, both at ``m_axis_tdata[0]``), so leave that
   margin when you time hold at the top with the FF view.
 - ``rst_n`` and ``presetn`` have a recovery check against ``clk`` and
@@ -193,7 +192,7 @@ run 19). No port path passes through an SRAM, so the views do not rest on the
 SRAMs' typical-only timing.
 
 The figures below are the range of each view's arcs over the ports of each
-group, from run 29, with the outputs at the loads of the block's own
+group, from run 30, with the outputs at the loads of the block's own
 constraints.
 
 ===================  ===================  ===================  ===================
@@ -233,7 +232,7 @@ The three reports are those of the power flow: the bench's workload, idle and
 partial-load runs on the final netlist, at TT with the SS extraction, each
 over its window. Each activity file is that window's VCD from the gate-level
 bench, gzipped, with the block's signals under the scope
-``trace_tb/shadow``. In run 29 the ratios were 4.1% (idle, limit 15%) and
+``trace_tb/shadow``. In run 30 the ratios were 4.1% (idle, limit 15%) and
 84.7% (partial load, limit 60%). The partial-load ratio misses its limit and
 stands as an open item of sign-off.
 
@@ -258,14 +257,14 @@ then requires the following:
 - ``rst_n`` and ``presetn`` have recovery arcs and no other.
 
 The clock-to-output tolerance covers the wire between the port's driver and
-the pin, which the view's load table leaves out. On run 29 the largest
+the pin, which the view's load table leaves out. On run 30 the largest
 differences were 1.17 ps (SS) and 1.11 ps (FF) in clock-to-output and under
-0.01 ps in every check, over 232 setup, 216 hold, 2 recovery and 144
+0.005 ps in every check, over 232 setup, 216 hold, 2 recovery and 144
 clock-to-output arcs at each corner.
 
 ``make handoff-faults`` spoils a copy of each view and requires the check to
 fail on it: the LEF without the pin ``s_axis_a_tvalid``, and the SS view with
-the setup arc of that pin moved by 20 ps. On run 29 both were caught. Note
+the setup arc of that pin moved by 20 ps. On run 30 both were caught. Note
 that OpenROAD linked the top level to the LEF without that pin, so only the
 comparison with the netlist found it.
 
@@ -279,7 +278,7 @@ These figures rest on it and are estimates:
   derate the SRAMs' delays by 10% late and 10% early in place of corner views.
   No port path passes through an SRAM, so the timing views do not depend on
   this.
-- The SRAMs' share of power (about 29.8 mW at full load in run 25, at TT). The power
+- The SRAMs' share of power (29.8 mW at full load in run 30, at TT). The power
   ratios are of the standard cells alone and leave the SRAMs out.
 - The static IR drop, which assumes 3 mW for each SRAM, as the specification
   does, in place of a current drawn from a model.
@@ -288,7 +287,7 @@ Open items
 ----------
 
 Release 1.0 has these open items. The sign-off command's verdict and each
-figure are from run 29.
+figure are from run 30.
 
 - Partial-load power is 84.7% of full-load standard-cell power against
   at most 60%. The units shared by both branches run at the full symbol rate

@@ -92,7 +92,7 @@ inverters), and took hold from -3.85 to +3.06 ps with setup unchanged at
 the run with the release bars printed ``SIGNOFF PASS`` with 30 passed in
 1,319 s. The sign-off figures::
 
-    setup, func     SS +3.139 ps   TT +314.9 ps   FF +474.3 ps
+    setup, func     SS +3.139 ps   TT +314.9 ps   FF +423.0 ps
     setup, shift    SS +319.3 ps
     hold, func      FF +3.369 ps   SS +14.5 ps    TT +8.7 ps
     output setup    SS +314.2 ps   (shift outputs 5.567 ns)

@@ -249,3 +249,13 @@ what each run decided.
      - clean (56 of 280 windows)
      - 121,205
      - 62.53% utilization
+   * - 30
+     - a93b6b6 (release 1.0) in a fresh clone from an empty build folder, 8 threads, another machine
+     - GDS and the whole sign-off: SIGNOFF PASS (recorded, and with the release bars); equal to run 29
+     - +3.14
+     - 0
+     - +3.06 (flow); +3.37 (sign-off, FF)
+     - 0
+     - clean (56 of 280 windows)
+     - 121,205
+     - 13,475.5 (cells)

@@ -12,20 +12,24 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ![Placement](runs/placement.png)
 
-*Placement of the final database, cells coloured by unit, the six SRAMs and the pins by interface (`make placement-picture`, run 19); the routed layout of run 17 is `runs/layout.png`.*
+*Placement of the final database, cells coloured by unit, the six SRAMs and the pins by interface (`make placement-picture`, run 30); the routed layout of run 30 is `runs/layout.png` (`make picture`).*
 
 ## Status
 
-**Release 1.0 (commit `a93b6b6`, run 29): not signed off at every target
+**Release 1.0 (commit `a93b6b6`, run 30): not signed off at every target
 of the specification.** One `make signoff RECORD=1 RELEASE=1 THREADS=8` from
-an empty build folder took the block from RTL to GDS in 3.6 hours, and the
+an empty build folder took the block from RTL to GDS in 3,832 s (1 h 4 min; the whole run, both
+sign-off runs and the own checks included, 1 h 18 min), and the
 sign-off command, with the release bars, printed:
 
     SIGNOFF PASS  (30 passed; frozen, antenna, levels and faults not applicable)
 
-The recorded run before it printed SIGNOFF PASS with 29 checks passed. The
-ECO and the later stages of this run were run again on the same build after
-the ECO gained its hold fix (runs/29).
+The recorded run before it printed SIGNOFF PASS with 29 checks passed.
+Run 30 reproduced run 29, whose ECO and later stages had run again on its
+build after the ECO gained its hold fix, exactly from the RTL: the views and
+`runs/signoff.csv` that it wrote equal those of the release commit byte for
+byte (runs/30). Commits after the release commit change only documents and
+run records.
 
 The partial-load power ratio, which the project's own power check measures
 because the sign-off command does not, misses: 84.7% of full-load
@@ -35,27 +39,27 @@ the ratio cannot fall below about 66% with this trellis (the
 specification's Power section states the bound). Three attempts on placed
 netlists moved it by 1.5 points at most (runs/28). It stands in
 `signoff/pending`. Every other target below is met. Each figure names the run
-in `runs/` that made it; the figures of run 29 are recorded in runs/29
+in `runs/` that made it; the figures of run 30 are recorded in runs/30
 and `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 symbol per cycle (900 Msym/s) | 900.09 Msym/s, 1 symbol per cycle | runs/29 (`bench`, `goals`) |
-| Bench against the model | every beat | 11 runs pass | runs/29 (`bench`) |
-| Coverage | 90% of lines and branches | lines 99.38%, branches 99.25% | runs/29 (`coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), control 20 of 20 | runs/29 (`mutants`) |
-| Setup slack, sign-off | 0 at every corner | func SS +3.139 ps, TT +314.9 ps, FF +474.3 ps; shift SS +319.3 ps | runs/29 (`slack`) |
-| Hold slack, sign-off | 0 at every corner, 8 ps uncertainty | FF +3.369 ps, SS +14.5 ps, TT +8.7 ps | runs/29 (`slack`) |
-| Routing, DRC, LVS | no marker | 0 router violations, DRC 0, LVS clean | runs/29 |
-| Cells | about 50,000; ceiling 100,000 synthesized | 101,264 synthesized, 121,205 placed | runs/29 |
-| Die area | goal 25,898 to 25,950 um2 | 25,923.78 um2 (197.154 x 131.490 um) | runs/29 (`goals`) |
-| Utilization at the floorplan | 54% | 53.99% from the fixed core (62.53% after routing) | runs/29 |
-| Idle power | at most 15% of full load | 4.06% | runs/29 (own check) |
-| Partial-load power | at most 60% of full load | **84.71% (misses)** | runs/29 (own check) |
-| SLVT share | at most 35% of cells | 17.27% (20,927 cells) | runs/29 (own check) |
-| Clock insertion and skew, SS | 350 ps, 80 ps | clk 306.5 ps, skew 36.6 ps; pclk 180.0 ps, skew 9.3 ps | runs/29 (own check) |
-| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 2.04%, VDD 1.61% | runs/29 (`ir`) |
-| Scan shift, reset | every chain, no unknown control output | 8 chains shift; reset passes | runs/29 (own checks) |
+| Throughput | 1 symbol per cycle (900 Msym/s) | 900.09 Msym/s, 1 symbol per cycle | runs/30 (`bench`, `goals`) |
+| Bench against the model | every beat | 11 runs pass | runs/30 (`bench`) |
+| Coverage | 90% of lines and branches | lines 99.38%, branches 99.25% | runs/30 (`coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), control 20 of 20 | runs/30 (`mutants`) |
+| Setup slack, sign-off | 0 at every corner | func SS +3.139 ps, TT +314.9 ps, FF +423.0 ps; shift SS +319.3 ps | runs/30 (`slack`) |
+| Hold slack, sign-off | 0 at every corner, 8 ps uncertainty | FF +3.369 ps, SS +14.5 ps, TT +8.7 ps | runs/30 (`slack`) |
+| Routing, DRC, LVS | no marker | 0 router violations, DRC 0, LVS clean | runs/30 |
+| Cells | about 50,000; ceiling 100,000 synthesized | 101,264 synthesized, 121,205 placed | runs/30 |
+| Die area | goal 25,898 to 25,950 um2 | 25,923.78 um2 (197.154 x 131.490 um) | runs/30 (`goals`) |
+| Utilization at the floorplan | 54% | 53.99% from the fixed core (62.53% after routing) | runs/30 |
+| Idle power | at most 15% of full load | 4.06% | runs/30 (own check) |
+| Partial-load power | at most 60% of full load | **84.71% (misses)** | runs/30 (own check) |
+| SLVT share | at most 35% of cells | 17.27% (20,927 cells) | runs/30 (own check) |
+| Clock insertion and skew, SS | 350 ps, 80 ps | clk 306.5 ps, skew 36.6 ps; pclk 180.0 ps, skew 9.3 ps | runs/30 (own check) |
+| Static IR drop | 3% per rail, 3 mW per SRAM | VSS 2.04% (`u_deskew_b`), VDD 1.61% | runs/30 (`ir`) |
+| Scan shift, reset | every chain, no unknown control output | 8 chains shift; reset passes | runs/30 (own checks) |
 
 The block is flat, so there is no hierarchy to time flat. Where the sign-off
 command does not measure a target, the project's own check in `make signoff`
@@ -69,15 +73,15 @@ partial-load power ratios. Each is listed under its own key in
 | Item | Value |
 |---|---|
 | Commit | `a93b6b6` |
-| Run | runs/29: `make signoff RECORD=1 RELEASE=1 THREADS=8` from an empty build folder, the ECO and later stages run again after the hold fix, then `make handoff` on the same build |
+| Run | runs/30: `make signoff RECORD=1 RELEASE=1 THREADS=8` in a fresh clone of the release commit with an empty build folder, then `make handoff` on the same build |
 | Sign-off command, recorded run | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable) |
 | Sign-off command, `--release` | SIGNOFF PASS, 30 passed (frozen, antenna, levels and faults not applicable) |
-| Views | `views/sdeq.lef`, `views/sdeq_ss.lib`, `views/sdeq_ff.lib`, held to the build by the rebuilt check; the rest in `build/sdeq/handoff` (doc/integration.rst, Views) |
+| Views | `views/sdeq.lef`, `views/sdeq_ss.lib`, `views/sdeq_ff.lib`, held to the build by the rebuilt check; the rest in `build/sdeq/handoff` (integration notes, Views) |
 
 The block is not signed off: the partial-load ratio of the specification
 misses. Open items, each with its figure and cause:
 
-- **Partial-load power ratio** (own power check, run 29): 84.71% of full-load
+- **Partial-load power ratio** (own power check, run 30): 84.71% of full-load
   standard-cell power against at most 60%. Cause: the shared units (the
   trellis, the error and the adaptation) run at the full symbol rate whichever
   branches are enabled and draw 31.568 of 48.220 mW; the ratio needs them at
@@ -90,20 +94,20 @@ misses. Open items, each with its figure and cause:
   and the mutant runs, both steps that the specification names for CI.
 - **LEF obstructions** on M2 to M7 follow the block's own wires and leave
   gaps. OpenROAD's `-bloat_occupied_layers` would cover the signal pins too,
-  so a top needs a routing blockage over the block (doc/integration.rst,
+  so a top needs a routing blockage over the block (integration notes,
   Abstract).
 - **Timing views** hold only the latest clock-to-output, also for hold: the
   earliest output arrival lies up to 20.07 ps (SS) and 10.03 ps (FF) before
-  the view's figure (run 29, `m_axis_tdata[0]`). A top leaves that margin.
+  the view's figure (run 30, `m_axis_tdata[0]`). A top leaves that margin.
 - **FF parasitics**: the platform has one set of extraction rules, so the FF
   SPEF is the SS extraction.
 - **Estimates**: timing into and out of the SRAMs at SS and FF, the SRAMs'
   power and the IR drop rest on the SRAMs' typical-only model.
 - **Scan enable**: hold repair strung buffer chains of up to 36 cells on
-  `scan_en`; shift mode meets by +319.3 ps at SS (run 29).
+  `scan_en`; shift mode meets by +319.3 ps at SS (run 30).
 - **Test-mode reset**: with `test_mode` at 1 the reset synchronizers are
   bypassed, and a core reset shorter than one `pclk` cycle can be missed on
-  the APB side (doc/verification.rst, Known weaknesses).
+  the APB side (verification plan, Known weaknesses).
 
 **RTL freeze** is declared at commit `adc9708`, after the full runs 16 and
 17 (runs/17). The die of 197.154 x 131.490 um (die_area_um2 25,923.78) and
