@@ -121,3 +121,14 @@ at FF with the flow's extraction)::
 
 ``runs/placement.png`` and ``runs/layout.png`` are this run's final
 database, drawn by ``make placement-picture`` and ``make picture``.
+
+CI on the same machine
+----------------------
+
+``.ci/run`` on a clean clone of commit ``c2a38e9`` (the release commit with
+run 29's records; nothing that CI reads has changed since), with an empty
+``HOME``, printed ``6 passed, 0 failed`` after 683 s: the flow through
+global placement 645 s, beside it the function steps 48 s and the model's
+tests 10 s, then the fault cases 11 s, ``signoff --early`` 38 s and the
+floorplan check 5 s. On run 29's machine the same steps took 28 to 31
+minutes (runs/27).

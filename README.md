@@ -89,9 +89,11 @@ misses. Open items, each with its figure and cause:
   ratio by 1.5 points at most; one of them, the gating of the feedback
   multiples, saves 0.26 mW and is kept as `runs/28_multiples_gating.patch`,
   not in the RTL. Listed in `signoff/pending`.
-- **CI time**: `.ci/run` takes 28 to 31 minutes at 4 threads (runs/27)
-  against an aim of 20; most of it is global placement of the full design
-  and the mutant runs, both steps that the specification names for CI.
+- **CI time**: `.ci/run` took 28 to 31 minutes at 4 threads on the machine
+  of run 29 (runs/27) against an aim of 20, and 683 s (11 min 23 s) on the
+  machine of run 30 (runs/30), so whether the aim is met depends on the
+  machine. Most of it is global placement of the full design, a step that
+  the specification names for CI.
 - **LEF obstructions** on M2 to M7 follow the block's own wires and leave
   gaps. OpenROAD's `-bloat_occupied_layers` would cover the signal pins too,
   so a top needs a routing blockage over the block (integration notes,
