@@ -44,7 +44,7 @@ power=$!
 ) &
 checks=$!
 
-# The abstract and the two timing views, which the sign-off command's rebuilt
+# The abstract and the timing views, which the sign-off command's rebuilt
 # check holds equal to the committed ones in views/. A recorded run renews
 # views/ from them, as it renews runs/signoff.csv, for the release commit.
 echo "signoff: make handoff-views"
@@ -53,7 +53,8 @@ if make -j2 handoff-views > "$own/handoff_views.log" 2>&1; then
   echo "handoff_views pass ($((SECONDS - start)) s)" | tee -a "$summary"
   if [ "${RECORD:-0}" = 1 ]; then
     mkdir -p views
-    cp "$build/handoff/sdeq.lef" "$build/handoff/sdeq_ss.lib" "$build/handoff/sdeq_ff.lib" views/
+    cp "$build/handoff/sdeq.lef" "$build/handoff/sdeq_ss.lib" "$build/handoff/sdeq_ss_early.lib" \
+      "$build/handoff/sdeq_ff.lib" "$build/handoff/sdeq_ff_early.lib" views/
     echo "signoff: views/ renewed from $build/handoff"
   fi
 else

@@ -62,9 +62,11 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
-# Outputs: the latest arrival at the port from each launching clock, with its
-# edge at time 0 on the clock port (both clocks rise at 0), and the port's load.
-# The earliest arrival is listed too, since a view gives only the latest.
+# Outputs: the latest and the earliest arrival at the port from each
+# launching clock, with its edge at time 0 on the clock port (both clocks rise
+# at 0), and the port's load. The earliest counts paths without a hold check
+# (scan_out), as the early view does.
+unset_path_exceptions -hold -to [all_outputs]
 set outputs 0
 foreach port [get_ports -filter "direction == output"] {
   set name [get_full_name $port]
@@ -72,10 +74,11 @@ foreach port [get_ports -filter "direction == output"] {
   puts $out [join [list load $name - - - [format %.3f $load] -] "\t"]
   foreach edge {rise fall} {
     foreach side {max min} {
+      set unconstrained [expr {$side eq "min" ? "-unconstrained" : ""}]
       set ends [find_timing_paths -${edge}_to $port -path_delay $side \
-                  -group_path_count 100 -endpoint_path_count 100]
+                  -group_path_count 100 -endpoint_path_count 100 {*}$unconstrained]
       foreach end $ends {
-        if {[$end is_unconstrained]} continue
+        if {$side eq "max" && [$end is_unconstrained]} continue
         set clock [get_property $end startpoint_clock]
         set clock [expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_name $clock]}]
         set check [expr {$side eq "max" ? "clock_to_output" : "earliest_output"}]

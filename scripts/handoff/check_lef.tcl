@@ -7,13 +7,17 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_lef $::env(LEF)
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(VIEW_SS)] {
-  read_liberty -corner slow $lib
+define_corners SS FF
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner SS $lib
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(VIEW_FF)] {
-  read_liberty -corner fast $lib
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner FF $lib
 }
+read_liberty -corner SS -max $::env(VIEW_SS)
+read_liberty -corner SS -min $::env(VIEW_SS_EARLY)
+read_liberty -corner FF -max $::env(VIEW_FF)
+read_liberty -corner FF -min $::env(VIEW_FF_EARLY)
 
 set master [[ord::get_db] findMaster $::env(DESIGN)]
 if {$master eq "NULL"} {
@@ -39,19 +43,67 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# obstructions by layer
+# the routing layers' pitch and spacing, for the pin openings
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  puts $out [join [list layer [$layer getName] [expr {[$layer getPitch] / double($dbu)}] \
+                     [expr {[$layer getSpacing] / double($dbu)}]] "\t"]
+}
+
+# every obstruction
 set obstructions [dict create]
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
-  dict incr obstructions [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+  set layer [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+  puts $out [join [list obstruction $layer \
+                     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] "\t"]
+  dict incr obstructions $layer
 }
-dict for {layer count} $obstructions {
-  puts $out [join [list obstruction $layer $count] "\t"]
-}
-close $out
 puts "check lef: [llength [$master getMTerms]] pins, $shapes pin shapes, obstructions on [dict size $obstructions] layers"
 
-# A top level with one instance of the block must link to both views.
+# A top level with one instance of the block must link to the views. A
+# spoiled abstract may stop the link, after the figures above are written.
+flush $out
 read_verilog $::env(WRAPPER)
 link_design $::env(DESIGN)_top
 puts "check lef: $::env(DESIGN)_top linked with the abstract and the timing views"
+
+# Time the outputs at each corner as view_ports.tcl does in OpenSTA: the
+# block's clocks and loads, propagated clocks and zero output delays.
+set clocks {}
+set reference [open $::env(BLOCK)]
+while {[gets $reference line] >= 0} {
+  lassign [split $line "\t"] kind port - - clock value
+  if {$kind eq "clock"} {
+    create_clock -name $clock -period $value [get_ports $port]
+    lappend clocks $clock
+  } elseif {$kind eq "load"} {
+    set_load $value [get_ports $port]
+  }
+}
+close $reference
+set_propagated_clock [get_clocks $clocks]
+foreach clock $clocks {
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}
+set arrivals 0
+foreach corner {SS FF} {
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        foreach end [find_timing_paths -corner $corner -${edge}_to $port -path_delay $side \
+                       -group_path_count 100 -endpoint_path_count 100] {
+          if {[$end is_unconstrained]} continue
+          set check [expr {$side eq "max" ? "clock_to_output" : "earliest_output"}]
+          puts $out [join [list arrival $corner [get_full_name $port] $edge $check \
+                             [get_name [get_property $end startpoint_clock]] \
+                             [format %.3f [expr {[[$end path] arrival] * 1e12}]]] "\t"]
+          incr arrivals
+        }
+      }
+    }
+  }
+}
+close $out
+puts "check lef: $arrivals output arrivals timed in OpenROAD"

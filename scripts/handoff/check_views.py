@@ -15,6 +15,9 @@ from ports import bits
 CHECK_TOLERANCE = 0.5
 OUTPUT_TOLERANCE = 3.0
 
+# OpenROAD and OpenSTA time the same views, so they must agree to rounding
+ARRIVAL_TOLERANCE = 0.01
+
 failures = []
 
 
@@ -117,13 +120,167 @@ def check_lef(path, straps_path, design, expected, supplies):
             print(f"views: LEF: {net} USE {use}, "
                   + ", ".join(f"{count[layer]} straps on {layer}" for layer in sorted(count)))
 
-    obstructions = {fields[1]: int(fields[2]) for fields in table if fields[0] == "obstruction"}
-    routing = [f"M{index}" for index in range(1, 10)]
-    for layer in routing:
-        if layer not in obstructions:
-            fail(f"LEF: no obstruction on {layer}")
-    print(f"views: LEF: obstructions on {len(obstructions)} layers, "
-          + ", ".join(f"{layer} {obstructions[layer]}" for layer in routing if layer in obstructions))
+    # Obstructions: M1 to M7 closed but for the pin openings, the straps free
+    size = (float(width), float(height))
+    pitches = {fields[1]: (float(fields[2]), float(fields[3])) for fields in table if fields[0] == "layer"}
+    obstructions = defaultdict(list)
+    for fields in table:
+        if fields[0] == "obstruction":
+            obstructions[fields[1]].append(tuple(float(value) for value in fields[2:6]))
+    pins = defaultdict(list)
+    for fields in table:
+        if fields[0] == "pin" and fields[1] not in supplies:
+            pins[fields[4]].append((fields[1],) + tuple(float(value) for value in fields[5:9]))
+    closed = [f"M{index}" for index in range(1, 8)]
+    for layer in closed:
+        if layer not in pitches:
+            fail(f"LEF: the technology has no routing layer {layer}")
+            continue
+        check_layer(layer, size, obstructions[layer], pins[layer], pitches[layer],
+                    [obstructions.get(f"M{int(layer[1:]) + step}") for step in (-1, 1)])
+    for layer in ("M8", "M9"):
+        over = [(net, shape) for net in supplies for shape in shapes[net] if shape[0] == layer
+                for box in obstructions.get(layer, []) if overlap(box, shape[1:]) > 0]
+        if over:
+            fail(f"LEF: {layer}: {len(over)} strap pin shapes lie under an obstruction, first {over[0][0]} {over[0][1]}")
+        else:
+            print(f"views: LEF: {layer}: {len(obstructions.get(layer, []))} obstructions, none over a strap")
+    others = sorted(set(obstructions) - set(closed) - {"M8", "M9"})
+    if others:
+        print(f"views: LEF: obstructions also on {', '.join(others)}")
+
+
+def overlap(first, second):
+    """The area that two boxes share."""
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def covered_area(box, covers):
+    """The area of box that the union of covers takes."""
+    clipped = [(max(box[0], c[0]), max(box[1], c[1]), min(box[2], c[2]), min(box[3], c[3])) for c in covers]
+    clipped = [c for c in clipped if c[2] > c[0] and c[3] > c[1]]
+    xs = sorted({value for c in clipped for value in (c[0], c[2])})
+    ys = sorted({value for c in clipped for value in (c[1], c[3])})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(c[0] <= x0 and c[2] >= x1 and c[1] <= y0 and c[3] >= y1 for c in clipped):
+                total += (x1 - x0) * (y1 - y0)
+    return total
+
+
+def check_layer(layer, size, boxes, pins, rules, neighbours):
+    """A layer's share of obstruction and pin openings, and each pin's reach."""
+    width, height = size
+    pitch, spacing = rules
+    for box in boxes:
+        if box[0] < -1e-6 or box[1] < -1e-6 or box[2] > width + 1e-6 or box[3] > height + 1e-6:
+            fail(f"LEF: {layer}: obstruction {box} leaves the outline")
+
+    # Each pin needs a corridor to the outline of the pin's width and the
+    # layer's spacing on each side, and may open at most one pitch around it.
+    corridors, limits = {}, {}
+    for name, x0, y0, x1, y1 in pins:
+        if x0 <= 1e-6:
+            corridor = (0.0, y0 - spacing, x1, y1 + spacing)
+        elif x1 >= width - 1e-6:
+            corridor = (x0, y0 - spacing, width, y1 + spacing)
+        elif y0 <= 1e-6:
+            corridor = (x0 - spacing, 0.0, x1 + spacing, y1)
+        elif y1 >= height - 1e-6:
+            corridor = (x0 - spacing, y0, x1 + spacing, height)
+        else:
+            fail(f"LEF: {layer}: pin {name} does not reach the outline")
+            continue
+        corridors[name] = tuple(max(0.0, min(limit, value)) for value, limit in
+                                zip(corridor, (width, height, width, height)))
+        limits[name] = (x0 - pitch, y0 - pitch, x1 + pitch, y1 + pitch)
+
+    # Cut the outline into cells at every edge and mark the obstructed ones
+    xs = {0.0, width}
+    ys = {0.0, height}
+    for box in boxes + [pin[1:] for pin in pins] + list(corridors.values()):
+        xs.update((min(max(box[0], 0.0), width), min(max(box[2], 0.0), width)))
+        ys.update((min(max(box[1], 0.0), height), min(max(box[3], 0.0), height)))
+    xs, ys = sorted(xs), sorted(ys)
+    column = {value: index for index, value in enumerate(xs)}
+    row = {value: index for index, value in enumerate(ys)}
+    grid = [bytearray(len(xs) - 1) for _ in range(len(ys) - 1)]
+    for box in boxes:
+        x0, x1 = column[min(max(box[0], 0.0), width)], column[min(max(box[2], 0.0), width)]
+        for index in range(row[min(max(box[1], 0.0), height)], row[min(max(box[3], 0.0), height)]):
+            grid[index][x0:x1] = b"\x01" * (x1 - x0)
+
+    def cells(box):
+        return [(j, i) for j in range(row[box[1]], row[box[3]]) for i in range(column[box[0]], column[box[2]])]
+
+    def area(j, i):
+        return (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+
+    # Group the open cells into regions, and give each region its pin
+    owner = {}
+    for name, *box in pins:
+        for cell in cells(tuple(box)):
+            if grid[cell[0]][cell[1]]:
+                fail(f"LEF: {layer}: pin {name} lies under an obstruction")
+                break
+            owner[cell] = name
+    seen = set()
+    opened, stray = 0.0, 0.0
+    for j in range(len(ys) - 1):
+        for i in range(len(xs) - 1):
+            if grid[j][i] or (j, i) in seen:
+                continue
+            region, stack = [], [(j, i)]
+            seen.add((j, i))
+            while stack:
+                cell = stack.pop()
+                region.append(cell)
+                for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                    near = (cell[0] + step[0], cell[1] + step[1])
+                    if 0 <= near[0] < len(ys) - 1 and 0 <= near[1] < len(xs) - 1 \
+                            and not grid[near[0]][near[1]] and near not in seen:
+                        seen.add(near)
+                        stack.append(near)
+            names = {owner[cell] for cell in region if cell in owner}
+            size_of = sum(area(*cell) for cell in region)
+            bounds = (min(xs[i] for _, i in region), min(ys[j] for j, _ in region),
+                      max(xs[i + 1] for _, i in region), max(ys[j + 1] for j, _ in region))
+            if len(names) != 1:
+                stray += size_of
+                where = f"{bounds[0]:.3f} {bounds[1]:.3f} {bounds[2]:.3f} {bounds[3]:.3f}"
+                if not names:
+                    fail(f"LEF: {layer}: {size_of:.4f} um2 at {where} is neither obstructed nor a pin opening")
+                else:
+                    fail(f"LEF: {layer}: one opening at {where} serves pins {', '.join(sorted(names))}")
+                continue
+            name = names.pop()
+            limit = limits[name]
+            if bounds[0] < limit[0] - 1e-6 or bounds[1] < limit[1] - 1e-6 \
+                    or bounds[2] > limit[2] + 1e-6 or bounds[3] > limit[3] + 1e-6:
+                fail(f"LEF: {layer}: the opening of pin {name} reaches more than one pitch past the pin")
+            region_cells = set(region)
+            if not all(cell in region_cells for cell in cells(corridors[name])):
+                fail(f"LEF: {layer}: pin {name} has no open path of its width and spacing to the outline")
+            opened += size_of
+
+    total = width * height
+    covered = sum(area(j, i) for j in range(len(ys) - 1) for i in range(len(xs) - 1) if grid[j][i])
+    share = 100.0 * (covered + opened) / total
+    print(f"views: LEF: {layer}: {len(boxes)} obstructions, {len(pins)} pin openings, "
+          f"{share:.4f}% obstructed or opened ({100.0 * stray / total:.4f}% open otherwise)")
+    if share < 100.0 - 1e-6:
+        fail(f"LEF: {layer}: only {share:.4f}% of the outline is obstructed or a pin opening")
+
+    # The layers below and above a pin stay closed over it
+    for neighbour in neighbours:
+        if neighbour is None:
+            continue
+        for name, *box in pins:
+            if covered_area(box, neighbour) < (box[2] - box[0]) * (box[3] - box[1]) - 1e-9:
+                fail(f"LEF: {layer}: pin {name} is not obstructed on the layer below or above")
 
 
 def liberty_groups(path):
@@ -160,31 +317,39 @@ def figures(path, checks, side=max):
     return found
 
 
-def check_corner(corner, view_path, liberty_path, block_path, expected, ports, resets):
-    view = rows(view_path, 4)
+def check_liberty(corner, liberty_path, block_path, ports):
+    """Bus ranges and clock pins of one view."""
     block = rows(block_path, 7)[1:]
-
-    # ports, bus ranges and clocks
-    pins = {fields[1]: fields[3] for fields in view if fields[0] == "pin"}
-    compare_pins(f"{corner} Liberty", pins, expected)
     buses, clock_pins = liberty_groups(liberty_path)
     for name, direction, msb, lsb in ports:
         if msb is None:
             continue
         if name not in buses:
-            fail(f"{corner} Liberty: {name} is no bus")
+            fail(f"{corner} Liberty: {name} is no bus in {liberty_path}")
         elif buses[name] != (msb, lsb):
             fail(f"{corner} Liberty: bus {name} runs {buses[name][0]} to {buses[name][1]}, the netlist {msb} to {lsb}")
     clock_ports = {fields[1] for fields in block if fields[0] == "clock"}
     if clock_pins != clock_ports:
         fail(f"{corner} Liberty: clock pins {sorted(clock_pins)}, the block's clocks enter at {sorted(clock_ports)}")
     else:
-        print(f"views: {corner} Liberty: {len(buses)} buses as in the netlist, clock pins {', '.join(sorted(clock_pins))}")
+        print(f"views: {corner} Liberty {liberty_path}: {len(buses)} buses as in the netlist, "
+              f"clock pins {', '.join(sorted(clock_pins))}")
 
-    # the view's arcs against the block's own figures
+
+def check_corner(corner, view_path, block_path, expected, ports, resets):
+    view = rows(view_path, 4)
+
+    # ports as OpenSTA linked them
+    pins = {fields[1]: fields[3] for fields in view if fields[0] == "pin"}
+    compare_pins(f"{corner} Liberty", pins, expected)
+
+    # the view's arcs against the block's own figures, the latest and the
+    # earliest clock-to-output each from its own view
     checks = ("setup", "hold", "recovery", "removal", "clock_to_output")
     own = figures(block_path, checks)
     arcs = figures(view_path, checks)
+    own.update(figures(block_path, ("earliest_output",), min))
+    arcs.update(figures(view_path, ("earliest_output",), min))
     for port, transition, check, clock in sorted(set(own) - set(arcs))[:10]:
         fail(f"{corner}: the block has {check} {port} {transition} on {clock} "
              f"({own[port, transition, check, clock]:.1f} ps), the view no arc")
@@ -195,12 +360,12 @@ def check_corner(corner, view_path, liberty_path, block_path, expected, ports, r
     for key in set(own) & set(arcs):
         port, transition, check, clock = key
         difference = arcs[key] - own[key]
-        tolerance = OUTPUT_TOLERANCE if check == "clock_to_output" else CHECK_TOLERANCE
+        tolerance = OUTPUT_TOLERANCE if check in ("clock_to_output", "earliest_output") else CHECK_TOLERANCE
         if abs(difference) > tolerance:
             fail(f"{corner}: {check} {port} {transition} on {clock}: view {arcs[key]:.2f} ps, block {own[key]:.2f} ps")
         if check not in worst or abs(difference) > abs(worst[check][0]):
             worst[check] = (difference, key)
-    for check in ("setup", "hold", "clock_to_output"):
+    for check in ("setup", "hold", "clock_to_output", "earliest_output"):
         if check not in worst:
             fail(f"{corner}: no {check} arc to compare")
 
@@ -217,16 +382,39 @@ def check_corner(corner, view_path, liberty_path, block_path, expected, ports, r
         print(f"views: {corner} {check}: {count} arcs, largest difference {difference:+.2f} ps "
               f"({port} {transition} on {clock})")
 
-    # Each view gives the latest arrival for hold at the top too, so say how
-    # much earlier the block's earliest arrival comes.
-    earliest = figures(block_path, ("earliest_output",), min)
+    # how far the earliest arrival comes before the latest
     gaps = [(arcs[port, transition, "clock_to_output", clock] - value, port, transition)
-            for (port, transition, _, clock), value in earliest.items()
-            if (port, transition, "clock_to_output", clock) in arcs]
+            for (port, transition, check, clock), value in arcs.items()
+            if check == "earliest_output" and (port, transition, "clock_to_output", clock) in arcs]
     if gaps:
         gap, port, transition = max(gaps)
-        print(f"views: {corner} note: the earliest arrival at an output is at most {gap:.2f} ps "
-              f"before the view's clock-to-output ({port} {transition}, {len(gaps)} outputs with a hold check)")
+        print(f"views: {corner}: the early view's arrivals come up to {gap:.2f} ps before the view's "
+              f"({port} {transition})")
+    return arcs
+
+
+def check_openroad(path, corners):
+    """The outputs as OpenROAD timed them against OpenSTA's figures."""
+    found = {}
+    for fields in rows(path, 3):
+        if fields[0] != "arrival":
+            continue
+        _, corner, port, transition, check, clock, value = fields[:7]
+        key = (port, transition, check, clock)
+        side = max if check == "clock_to_output" else min
+        found.setdefault(corner, {})
+        found[corner][key] = side(found[corner].get(key, float(value)), float(value))
+    for corner, arcs in corners.items():
+        expected = {key: value for key, value in arcs.items() if key[2] in ("clock_to_output", "earliest_output")}
+        timed = found.get(corner, {})
+        if set(timed) != set(expected):
+            fail(f"{corner}: OpenROAD timed {len(timed)} output arrivals, OpenSTA {len(expected)}")
+            continue
+        largest = max(abs(timed[key] - expected[key]) for key in expected)
+        if largest > ARRIVAL_TOLERANCE:
+            fail(f"{corner}: OpenROAD's output arrivals differ from OpenSTA's by up to {largest:.3f} ps")
+        print(f"views: {corner}: OpenROAD reads both views as OpenSTA does, {len(timed)} output arrivals "
+              f"within {largest:.3f} ps")
 
 
 def main():
@@ -236,17 +424,22 @@ def main():
     parser.add_argument("--lef", required=True, help="the abstract as OpenROAD read it, from check_lef.tcl")
     parser.add_argument("--straps", required=True, help="the database's M8 and M9 straps, from block_ports.tcl")
     parser.add_argument("--async-inputs", nargs="+", required=True, help="the asynchronous resets")
-    parser.add_argument("--corner", nargs=4, action="append", required=True,
-                        metavar=("NAME", "LIBERTY", "VIEW", "BLOCK"),
-                        help="a corner's view, its ports as OpenSTA read it, and the block's own figures")
+    parser.add_argument("--corner", nargs=5, action="append", required=True,
+                        metavar=("NAME", "LIBERTY", "EARLY", "VIEW", "BLOCK"),
+                        help="a corner's view and early view, their ports as OpenSTA read them, "
+                        "and the block's own figures")
     args = parser.parse_args()
 
     ports = read_ports(args.ports)
     expected = bits(ports)
     print(f"views: netlist: {len(ports)} ports, {len(expected)} bits")
     check_lef(args.lef, args.straps, args.design, expected, {"VDD": "POWER", "VSS": "GROUND"})
-    for name, liberty, view, block in args.corner:
-        check_corner(name, view, liberty, block, expected, ports, args.async_inputs)
+    corners = {}
+    for name, liberty, early, view, block in args.corner:
+        for path in (liberty, early):
+            check_liberty(name, path, block, ports)
+        corners[name] = check_corner(name, view, block, expected, ports, args.async_inputs)
+    check_openroad(args.lef, corners)
 
     if failures:
         print(f"views: FAILED with {len(failures)} findings")

@@ -12,12 +12,16 @@ FINAL_SPEF       = $(BUILD_DIR)/final.spef
 SUPPLIES         = VDD VSS
 POWER_WINDOWS    = full idle partial
 
-# the pin and the arc that handoff-faults spoil
+# the pin, the layer with its gap in um, the layer that loses an obstruction,
+# and the arc that handoff-faults spoil
 HANDOFF_FAULT_PIN ?= s_axis_a_tvalid
 HANDOFF_FAULT_ARC ?= s_axis_a_tvalid setup_rising 20
+HANDOFF_FAULT_GAP ?= M3 1.0
+HANDOFF_FAULT_DROP ?= M4
 
 HANDOFF_LEF   = $(HANDOFF_DIR)/$(DESIGN).lef
-HANDOFF_LIBS  = $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+HANDOFF_LIBS  = $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss_early.lib \
+  $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_DIR)/$(DESIGN)_ff_early.lib
 HANDOFF_POWER = $(foreach window,$(POWER_WINDOWS),$(HANDOFF_DIR)/power/$(window).power.txt \
   $(HANDOFF_DIR)/power/$(window).vcd.gz) $(HANDOFF_DIR)/power/ratios.txt $(HANDOFF_DIR)/power/units.txt
 HANDOFF_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
@@ -45,12 +49,14 @@ $(STAMPS)/handoff_lef.sha: FORCE
 
 $(STAMPS)/handoff_ss.sha: FORCE | $(HANDOFF_WORK)/view_func.sdc
 	@flow/scripts/stamp.sh $@ $(FINAL_DB) $(FINAL_SPEF) $(HANDOFF_WORK)/view_func.sdc $(SLOW_LIBS) $(MACRO_LIBS) \
-	  scripts/handoff/timing_model.tcl scripts/handoff/finish_liberty.py flow/scripts/common.tcl \
+	  scripts/handoff/timing_model.tcl scripts/handoff/finish_liberty.py scripts/handoff/early_view.py \
+  flow/scripts/common.tcl \
 	  -- $(ASYNC_INPUTS) $(SUPPLIES)
 
 $(STAMPS)/handoff_ff.sha: FORCE | $(HANDOFF_WORK)/view_func.sdc
 	@flow/scripts/stamp.sh $@ $(FINAL_DB) $(FINAL_SPEF) $(HANDOFF_WORK)/view_func.sdc $(FAST_LIBS) $(MACRO_LIBS) \
-	  scripts/handoff/timing_model.tcl scripts/handoff/finish_liberty.py flow/scripts/common.tcl \
+	  scripts/handoff/timing_model.tcl scripts/handoff/finish_liberty.py scripts/handoff/early_view.py \
+  flow/scripts/common.tcl \
 	  -- $(ASYNC_INPUTS) $(SUPPLIES)
 
 $(STAMPS)/handoff_gds.sha: FORCE
@@ -79,25 +85,28 @@ $(HANDOFF_LEF): $(STAMPS)/handoff_lef.sha
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }; \
 	  grep '^abstract' $(HANDOFF_WORK)/abstract.log && echo "handoff: abstract in $$((SECONDS - start)) s"
 
-# Timing views, each corner in a session of its own. The platform has one set
-# of extraction rules, so both corners read the same SPEF.
-$(HANDOFF_DIR)/$(DESIGN)_ss.lib: $(STAMPS)/handoff_ss.sha
+# Timing views, each corner in a session of its own, and beside each the
+# early view with the earliest clock-to-output, for a top's min delays. The
+# platform has one set of extraction rules, so both corners read the same SPEF.
+$(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss_early.lib &: $(STAMPS)/handoff_ss.sha
 	@$(call timing_view,ss,$(SLOW_LIBS),SS)
 
-$(HANDOFF_DIR)/$(DESIGN)_ff.lib: $(STAMPS)/handoff_ff.sha
+$(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_DIR)/$(DESIGN)_ff_early.lib &: $(STAMPS)/handoff_ff.sha
 	@$(call timing_view,ff,$(FAST_LIBS),FF)
 
 # $(call timing_view,TAG,CELL_LIBS,CORNER)
 timing_view = mkdir -p $(@D) $(HANDOFF_WORK) && echo "handoff: $(3) timing view" && start=$$SECONDS && \
   LIBS="$(2) $(MACRO_LIBS)" INPUT=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(HANDOFF_WORK)/view_func.sdc \
-  LIBRARY=$(DESIGN)_$(1) OUTPUT=$(HANDOFF_WORK)/$(DESIGN)_$(1).raw.lib \
+  LIBRARY=$(DESIGN)_$(1) OUTPUT=$(HANDOFF_WORK)/$(DESIGN)_$(1).raw.lib ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1).tsv \
   $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }; \
   grep -E '^(Found|timing model)' $(HANDOFF_WORK)/timing_$(1).log; \
-  python3 scripts/handoff/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$(1).raw.lib $@ \
+  python3 scripts/handoff/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$(1).raw.lib $(HANDOFF_DIR)/$(DESIGN)_$(1).lib \
     --power $(word 1,$(SUPPLIES)) --ground $(word 2,$(SUPPLIES)) --async-inputs $(ASYNC_INPUTS) \
     --comment "$(DESIGN), mode func, $(3) corner, extracted parasitics" && \
-  echo "handoff: $(3) timing view in $$((SECONDS - start)) s"
+  python3 scripts/handoff/early_view.py $(HANDOFF_DIR)/$(DESIGN)_$(1).lib $(HANDOFF_WORK)/arrivals_$(1).tsv \
+    $(HANDOFF_DIR)/$(DESIGN)_$(1)_early.lib && \
+  echo "handoff: $(3) timing views in $$((SECONDS - start)) s"
 
 # layout, netlist and parasitics as the flow wrote them
 $(HANDOFF_DIR)/$(DESIGN).gds: $(STAMPS)/handoff_gds.sha
@@ -132,22 +141,30 @@ $(HANDOFF_DIR)/power/%.vcd.gz: $(POWER_DIR)/%.window.vcd $(FINAL_NETLIST)
 handoff-check: $(HANDOFF_CHECK)/lef.tsv $(HANDOFF_CHECK)/view_ss.tsv $(HANDOFF_CHECK)/view_ff.tsv
 	python3 -B scripts/handoff/check_views.py --design $(DESIGN) --ports $(HANDOFF_CHECK)/ports.tsv \
 	  --async-inputs $(ASYNC_INPUTS) --lef $(HANDOFF_CHECK)/lef.tsv --straps $(HANDOFF_CHECK)/straps.tsv \
-	  --corner SS $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_CHECK)/view_ss.tsv $(HANDOFF_CHECK)/block_ss.tsv \
-	  --corner FF $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_CHECK)/view_ff.tsv $(HANDOFF_CHECK)/block_ff.tsv \
+	  $(call check_corners,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,$(HANDOFF_DIR)/$(DESIGN)_ss_early.lib,$(HANDOFF_CHECK)/view_ss.tsv) \
 	  2>&1 | tee $(HANDOFF_CHECK)/views.log
+
+# both corners' arguments, with the SS views given:
+# $(call check_corners,SS LIBERTY,SS EARLY LIBERTY,SS VIEW FIGURES)
+check_corners = --corner SS $(1) $(2) $(3) $(HANDOFF_CHECK)/block_ss.tsv \
+  --corner FF $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_DIR)/$(DESIGN)_ff_early.lib \
+    $(HANDOFF_CHECK)/view_ff.tsv $(HANDOFF_CHECK)/block_ff.tsv
 
 $(HANDOFF_CHECK)/ports.tsv: $(HANDOFF_DIR)/$(DESIGN).v scripts/handoff/ports.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff/ports.py $< --module $(DESIGN) --ports $@ --wrapper $(HANDOFF_CHECK)/wrapper.v
 
-$(HANDOFF_CHECK)/lef.tsv: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_CHECK)/ports.tsv scripts/handoff/check_lef.tcl
+$(HANDOFF_CHECK)/lef.tsv: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_CHECK)/ports.tsv $(HANDOFF_CHECK)/block_ss.tsv \
+  scripts/handoff/check_lef.tcl
 	@echo "handoff: loading $(HANDOFF_LEF) and the timing views in OpenROAD"
 	@$(call check_lef,$(HANDOFF_LEF),$@) || { tail -20 $(@:.tsv=.log); exit 1; }
 	@grep '^check lef' $(@:.tsv=.log)
 
 # $(call check_lef,LEF,OUTPUT)
-check_lef = LEF=$(1) VIEW_SS=$(HANDOFF_DIR)/$(DESIGN)_ss.lib VIEW_FF=$(HANDOFF_DIR)/$(DESIGN)_ff.lib \
-  WRAPPER=$(HANDOFF_CHECK)/wrapper.v OUTPUT=$(2) $(HANDOFF_OPENROAD) scripts/handoff/check_lef.tcl > $(2:.tsv=.log) 2>&1
+check_lef = LEF=$(1) VIEW_SS=$(HANDOFF_DIR)/$(DESIGN)_ss.lib VIEW_SS_EARLY=$(HANDOFF_DIR)/$(DESIGN)_ss_early.lib \
+  VIEW_FF=$(HANDOFF_DIR)/$(DESIGN)_ff.lib VIEW_FF_EARLY=$(HANDOFF_DIR)/$(DESIGN)_ff_early.lib \
+  BLOCK=$(HANDOFF_CHECK)/block_ss.tsv WRAPPER=$(HANDOFF_CHECK)/wrapper.v OUTPUT=$(2) \
+  $(HANDOFF_OPENROAD) scripts/handoff/check_lef.tcl > $(2:.tsv=.log) 2>&1
 
 # The block's own figures follow its timing view, which is made again
 # whenever the database, the SPEF or the cell views change.
@@ -164,34 +181,52 @@ block_ports = mkdir -p $(@D) && echo "handoff: port timing of $(FINAL_DB) at $(1
   || { tail -20 $(@:.tsv=.log); exit 1; }; \
   grep '^block ports' $(@:.tsv=.log) && mv $@.part $@ && echo "handoff: port timing at $(1) in $$((SECONDS - start)) s"
 
-$(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_CHECK)/block_%.tsv $(HANDOFF_CHECK)/ports.tsv \
-  scripts/handoff/view_ports.tcl
-	@$(call view_ports,$<,$(HANDOFF_CHECK)/block_$*.tsv,$@,$(if $(filter ss,$*),$(SLOW_LIBS),$(FAST_LIBS)))
+$(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%_early.lib \
+  $(HANDOFF_CHECK)/block_%.tsv $(HANDOFF_CHECK)/ports.tsv scripts/handoff/view_ports.tcl
+	@$(call view_ports,$<,$(HANDOFF_CHECK)/block_$*.tsv,$@,$(if $(filter ss,$*),$(SLOW_LIBS),$(FAST_LIBS)),$(word 2,$^))
 
-# $(call view_ports,LIBERTY,BLOCK FIGURES,OUTPUT,CELL_LIBS)
-view_ports = echo "handoff: port timing of $(1) in OpenSTA" && \
-  LIBS="$(4) $(MACRO_LIBS)" VIEW=$(1) BLOCK=$(2) WRAPPER=$(HANDOFF_CHECK)/wrapper.v OUTPUT=$(3) \
+# $(call view_ports,LIBERTY,BLOCK FIGURES,OUTPUT,CELL_LIBS,EARLY LIBERTY)
+view_ports = echo "handoff: port timing of $(1) and $(5) in OpenSTA" && \
+  LIBS="$(4) $(MACRO_LIBS)" VIEW=$(1) VIEW_EARLY=$(5) BLOCK=$(2) WRAPPER=$(HANDOFF_CHECK)/wrapper.v OUTPUT=$(3) \
   sta -no_init -no_splash -exit scripts/handoff/view_ports.tcl > $(3:.tsv=.log) 2>&1 \
   || { tail -20 $(3:.tsv=.log); exit 1; }; grep '^view ports' $(3:.tsv=.log)
 
-# A spoiled view must fail the check: the LEF without one pin, and the SS
-# view with one arc moved. Each reuses the block's figures, and the spoiled
-# LEF may also stop the link in OpenROAD after its pins are listed.
+# A spoiled view must fail the check. The LEF faults: one pin left out, a gap
+# in one layer, an obstruction beside a pin, one over a strap, and one band
+# obstruction left out so that an opening grows. The Liberty faults: the SS
+# view with one arc moved, and an SS early view that holds the latest
+# clock-to-output, which also parts OpenSTA's arrivals from OpenROAD's. Each
+# reuses the block's figures, and a spoiled LEF may also stop the link in
+# OpenROAD after its figures are written.
 handoff-faults: $(HANDOFF_CHECK)/lef.tsv $(HANDOFF_CHECK)/view_ss.tsv $(HANDOFF_CHECK)/view_ff.tsv
 	@mkdir -p $(HANDOFF_FAULTS) && rm -f $(HANDOFF_FAULTS)/*.tsv
-	python3 scripts/handoff/plant_fault.py lef-pin $(HANDOFF_LEF) $(HANDOFF_FAULTS)/pin.lef $(HANDOFF_FAULT_PIN)
-	@-$(call check_lef,$(HANDOFF_FAULTS)/pin.lef,$(HANDOFF_FAULTS)/pin_lef.tsv); grep '^check lef' $(HANDOFF_FAULTS)/pin_lef.log
-	@$(call must_fail_view,lef_pin,LEF has no port $(HANDOFF_FAULT_PIN),\
-	  --lef $(HANDOFF_FAULTS)/pin_lef.tsv $(call faults_corners,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,$(HANDOFF_CHECK)/view_ss.tsv))
+	@$(call lef_fault,pin,lef-pin $(HANDOFF_FAULT_PIN),LEF has no port $(HANDOFF_FAULT_PIN))
+	@$(call lef_fault,gap,lef-gap $(HANDOFF_FAULT_GAP),LEF: $(word 1,$(HANDOFF_FAULT_GAP)): only)
+	@$(call lef_fault,narrow,lef-narrow $(HANDOFF_FAULT_PIN),pin $(HANDOFF_FAULT_PIN) has no open path)
+	@$(call lef_fault,strap,lef-strap $(word 1,$(SUPPLIES)),strap pin shapes lie under an obstruction)
+	@$(call lef_fault,drop,lef-drop $(HANDOFF_FAULT_DROP),more than one pitch past the pin)
 	python3 scripts/handoff/plant_fault.py liberty-arc $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_FAULTS)/arc_ss.lib \
 	  $(HANDOFF_FAULT_ARC)
-	@$(call view_ports,$(HANDOFF_FAULTS)/arc_ss.lib,$(HANDOFF_CHECK)/block_ss.tsv,$(HANDOFF_FAULTS)/arc_view_ss.tsv,$(SLOW_LIBS))
+	@$(call view_ports,$(HANDOFF_FAULTS)/arc_ss.lib,$(HANDOFF_CHECK)/block_ss.tsv,$(HANDOFF_FAULTS)/arc_view_ss.tsv,$(SLOW_LIBS),$(HANDOFF_DIR)/$(DESIGN)_ss_early.lib)
 	@$(call must_fail_view,liberty_arc,SS: setup $(word 1,$(HANDOFF_FAULT_ARC)),\
-	  --lef $(HANDOFF_CHECK)/lef.tsv $(call faults_corners,$(HANDOFF_FAULTS)/arc_ss.lib,$(HANDOFF_FAULTS)/arc_view_ss.tsv))
+	  --lef $(HANDOFF_CHECK)/lef.tsv $(call check_corners,$(HANDOFF_FAULTS)/arc_ss.lib,\
+	    $(HANDOFF_DIR)/$(DESIGN)_ss_early.lib,$(HANDOFF_FAULTS)/arc_view_ss.tsv))
+	python3 scripts/handoff/plant_fault.py liberty-late $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_FAULTS)/late_ss_early.lib
+	@$(call view_ports,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,$(HANDOFF_CHECK)/block_ss.tsv,$(HANDOFF_FAULTS)/late_view_ss.tsv,$(SLOW_LIBS),$(HANDOFF_FAULTS)/late_ss_early.lib)
+	@$(call must_fail_view,liberty_late,SS: earliest_output,\
+	  --lef $(HANDOFF_CHECK)/lef.tsv $(call check_corners,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,\
+	    $(HANDOFF_FAULTS)/late_ss_early.lib,$(HANDOFF_FAULTS)/late_view_ss.tsv))
+	@$(call must_fail_view,liberty_late_openroad,arrivals differ from OpenSTA,\
+	  --lef $(HANDOFF_CHECK)/lef.tsv $(call check_corners,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,\
+	    $(HANDOFF_FAULTS)/late_ss_early.lib,$(HANDOFF_FAULTS)/late_view_ss.tsv))
 
-# the corners' arguments with the SS view given: $(call faults_corners,SS LIBERTY,SS VIEW FIGURES)
-faults_corners = --corner SS $(1) $(2) $(HANDOFF_CHECK)/block_ss.tsv \
-  --corner FF $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_CHECK)/view_ff.tsv $(HANDOFF_CHECK)/block_ff.tsv
+# a spoiled LEF, read by OpenROAD, that must fail: $(call lef_fault,NAME,PLANT COMMAND AND ARGUMENTS,TEXT)
+lef_fault = python3 scripts/handoff/plant_fault.py $(word 1,$(2)) $(HANDOFF_LEF) $(HANDOFF_FAULTS)/$(1).lef \
+    $(wordlist 2,9,$(2)) && \
+  { $(call check_lef,$(HANDOFF_FAULTS)/$(1).lef,$(HANDOFF_FAULTS)/$(1)_lef.tsv); \
+    grep '^check lef' $(HANDOFF_FAULTS)/$(1)_lef.log; } && \
+  $(call must_fail_view,lef_$(1),$(3),--lef $(HANDOFF_FAULTS)/$(1)_lef.tsv \
+    $(call check_corners,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,$(HANDOFF_DIR)/$(DESIGN)_ss_early.lib,$(HANDOFF_CHECK)/view_ss.tsv))
 
 # a check that must fail and name the fault: $(call must_fail_view,NAME,TEXT,ARGUMENTS)
 must_fail_view = if python3 -B scripts/handoff/check_views.py --design $(DESIGN) --ports $(HANDOFF_CHECK)/ports.tsv \

@@ -27,6 +27,103 @@ def lef_pin(source, out, pin):
     print(f"plant_fault: {out} is {source} without pin {pin} (lines {start + 1} to {end + 1})")
 
 
+def lef_gap(source, out, layer, gap):
+    lines = open(source).read().splitlines(keepends=True)
+    start = next((index for index, line in enumerate(lines) if line.strip() == "OBS"), None)
+    if start is None:
+        sys.exit(f"plant_fault: {source} has no OBS section")
+    layer_line = next((index for index in range(start, len(lines)) if lines[index].strip() == f"LAYER {layer} ;"), None)
+    if layer_line is None:
+        sys.exit(f"plant_fault: {source} has no obstruction on {layer}")
+    match = re.match(r"^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", lines[layer_line + 1])
+    if not match:
+        sys.exit(f"plant_fault: the first {layer} obstruction of {source} is not a RECT")
+    indent = match.group(1)
+    x0, y0, x1, y1 = (float(value) for value in match.group(2, 3, 4, 5))
+    middle = (x0 + x1) / 2
+
+    # cut a gap across the rectangle's middle
+    lines[layer_line + 1] = (f"{indent}RECT {x0:.3f} {y0:.3f} {middle - gap / 2:.3f} {y1:.3f} ;\n"
+                             f"{indent}RECT {middle + gap / 2:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;\n")
+    with open(out, "w") as handle:
+        handle.writelines(lines)
+    print(f"plant_fault: {out} is {source} with a {gap} um gap in its first {layer} obstruction at x = {middle:.3f}")
+
+
+def lef_shapes(lines, name):
+    """[(layer, x0, y0, x1, y1)] of the RECTs in the PIN or OBS group called name."""
+    opening = "OBS" if name == "OBS" else f"PIN {name}"
+    closing = "END" if name == "OBS" else f"END {name}"
+    start = next((index for index, line in enumerate(lines) if line.strip() == opening), None)
+    if start is None:
+        sys.exit(f"plant_fault: no {opening}")
+    shapes, layer = [], None
+    for index in range(start + 1, len(lines)):
+        text = lines[index].strip()
+        if text == closing:
+            return start, index, shapes
+        if text.startswith("LAYER "):
+            layer = text.split()[1]
+        elif text.startswith("RECT "):
+            shapes.append((index, layer) + tuple(float(value) for value in text.split()[1:5]))
+    sys.exit(f"plant_fault: {opening} is never closed")
+
+
+def add_obstruction(lines, layer, box):
+    """lines with one more obstruction on layer."""
+    start, _, _ = lef_shapes(lines, "OBS")
+    rect = "      RECT " + " ".join(f"{value:.3f}" for value in box) + " ;\n"
+    return lines[:start + 1] + [f"    LAYER {layer} ;\n", rect] + lines[start + 1:]
+
+
+def lef_narrow(source, out, pin, width, height):
+    lines = open(source).read().splitlines(keepends=True)
+    _, _, shapes = lef_shapes(lines, pin)
+    _, layer, x0, y0, x1, y1 = shapes[0]
+
+    # close the strip beside the pin that its wire needs for spacing
+    if x0 <= 0 or x1 >= width:
+        box = (x0, y1, x1, y1 + (y1 - y0))
+    else:
+        box = (x1, y0, x1 + (x1 - x0), y1)
+    with open(out, "w") as handle:
+        handle.writelines(add_obstruction(lines, layer, box))
+    print(f"plant_fault: {out} is {source} with an obstruction on {layer} beside pin {pin}")
+
+
+def lef_strap(source, out, net):
+    lines = open(source).read().splitlines(keepends=True)
+    _, _, shapes = lef_shapes(lines, net)
+    _, layer, *box = shapes[0]
+    with open(out, "w") as handle:
+        handle.writelines(add_obstruction(lines, layer, box))
+    print(f"plant_fault: {out} is {source} with an obstruction over a {net} strap on {layer}")
+
+
+def lef_drop(source, out, layer):
+    lines = open(source).read().splitlines(keepends=True)
+    _, _, shapes = lef_shapes(lines, "OBS")
+    on_layer = [shape for shape in shapes if shape[1] == layer]
+    if len(on_layer) < 2:
+        sys.exit(f"plant_fault: {source} has fewer than two obstructions on {layer}")
+
+    # drop the second, the first along an edge beside the pin openings
+    index = on_layer[1][0]
+    with open(out, "w") as handle:
+        handle.writelines(lines[:index] + lines[index + 1:])
+    print(f"plant_fault: {out} is {source} without the {layer} obstruction on line {index + 1}")
+
+
+def liberty_late(source, out):
+    text = open(source).read()
+    text, count = re.subn(r"^(\s*library\s*\()([^)]+)(\))", r"\1\2_early\3", text, count=1, flags=re.M)
+    if not count:
+        sys.exit(f"plant_fault: {source} has no library group")
+    with open(out, "w") as handle:
+        handle.write(text)
+    print(f"plant_fault: {out} is {source} named as an early view, with the latest clock-to-output")
+
+
 def liberty_arc(source, out, pin, kind, shift):
     lines = open(source).read().splitlines(keepends=True)
     start = next((index for index, line in enumerate(lines)
@@ -66,9 +163,42 @@ def main():
     arc.add_argument("pin")
     arc.add_argument("kind", help="its timing_type, for example setup_rising")
     arc.add_argument("shift", type=float, help="ps added to every value")
+    gap = commands.add_parser("lef-gap", help="a LEF with a gap in one layer's obstruction")
+    gap.add_argument("source")
+    gap.add_argument("out")
+    gap.add_argument("layer")
+    gap.add_argument("gap", type=float, help="its width in um")
+    narrow = commands.add_parser("lef-narrow", help="a LEF with an obstruction beside one pin")
+    narrow.add_argument("source")
+    narrow.add_argument("out")
+    narrow.add_argument("pin")
+    strap = commands.add_parser("lef-strap", help="a LEF with an obstruction over one supply strap")
+    strap.add_argument("source")
+    strap.add_argument("out")
+    strap.add_argument("net")
+    drop = commands.add_parser("lef-drop", help="a LEF without one obstruction beside the pin openings")
+    drop.add_argument("source")
+    drop.add_argument("out")
+    drop.add_argument("layer")
+    late = commands.add_parser("liberty-late", help="an early view that holds the latest clock-to-output")
+    late.add_argument("source", help="the view with the latest clock-to-output")
+    late.add_argument("out")
     args = parser.parse_args()
     if args.command == "lef-pin":
         lef_pin(args.source, args.out, args.pin)
+    elif args.command == "lef-gap":
+        lef_gap(args.source, args.out, args.layer, args.gap)
+    elif args.command == "lef-narrow":
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(args.source).read(), re.M)
+        if not size:
+            sys.exit(f"plant_fault: {args.source} gives no SIZE")
+        lef_narrow(args.source, args.out, args.pin, float(size.group(1)), float(size.group(2)))
+    elif args.command == "lef-strap":
+        lef_strap(args.source, args.out, args.net)
+    elif args.command == "lef-drop":
+        lef_drop(args.source, args.out, args.layer)
+    elif args.command == "liberty-late":
+        liberty_late(args.source, args.out)
     else:
         liberty_arc(args.source, args.out, args.pin, args.kind, args.shift)
 

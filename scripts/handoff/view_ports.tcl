@@ -3,11 +3,14 @@
 # Liberty warning 1212 off, as the platform's list does in OpenROAD
 suppress_msg 1212
 
-# the corner's cell views and the block's view, around a top level that
-# passes every port through
-foreach lib [concat $::env(LIBS) $::env(VIEW)] {
+# the corner's cell views and the block's two views, around a top level
+# that passes every port through: the view for max delays, the early view
+# for min delays
+foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+read_liberty -max $::env(VIEW)
+read_liberty -min $::env(VIEW_EARLY)
 read_verilog $::env(WRAPPER)
 link_design $::env(DESIGN)_top
 
@@ -74,18 +77,21 @@ foreach port $data_inputs {
   }
 }
 
-# clock-to-output at the block's loads
+# latest and earliest clock-to-output at the block's loads
 set outputs 0
 foreach port [all_outputs] {
   set name [get_full_name $port]
   foreach edge {rise fall} {
-    set ends [find_timing_paths -${edge}_to $port -path_delay max \
-                -group_path_count 100 -endpoint_path_count 100]
-    foreach end $ends {
-      if {[$end is_unconstrained]} continue
-      puts $out [join [list output $name $edge clock_to_output [get_name [get_property $end startpoint_clock]] \
-                         [format %.3f [expr {[[$end path] arrival] * 1e12}]] -] "\t"]
-      incr outputs
+    foreach side {max min} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay $side \
+                  -group_path_count 100 -endpoint_path_count 100]
+      foreach end $ends {
+        if {[$end is_unconstrained]} continue
+        set check [expr {$side eq "max" ? "clock_to_output" : "earliest_output"}]
+        puts $out [join [list output $name $edge $check [get_name [get_property $end startpoint_clock]] \
+                           [format %.3f [expr {[[$end path] arrival] * 1e12}]] -] "\t"]
+        incr outputs
+      }
     }
   }
 }
