@@ -199,6 +199,8 @@ proc inside_strap {layer x0 y0 x1 y1} {
 }
 
 set upper {}
+set decoder [odb::dbWireDecoder]
+set wire_layers [dict create]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -221,19 +223,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
                       $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
       set layer [[$decoder getLayer] getName]
+      dict incr wire_layers $layer
       if {$layer in {M8 M9}} {
         set bbox [$wire getBBox]
         lappend upper [list $layer [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
       }
     }
   }
-  odb::delete_dbWireDecoder $decoder
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -246,6 +247,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "abstract: signal wire paths and vias by layer:\
+  [join [lmap layer [lsort [dict keys $wire_layers]] {format "%s %d" $layer [dict get $wire_layers $layer]}] {, }]"
 foreach shape $upper {
   lassign $shape layer x0 y0 x1 y1
   dict lappend obstructions $layer [list $x0 $y0 $x1 $y1]
