@@ -7,11 +7,12 @@ FIGURES_DIR ?= build/figures
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT      ?= 80
 PLACEMENT_LABEL       ?= $(DB)
+ROUTED_LABEL          ?= $(DB)
 
 # The figures take 4 threads whatever THREADS gives the stages.
 FIGURES_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: clock-figures cell-figures placement-picture port-figures
+.PHONY: clock-figures cell-figures placement-picture routed-picture port-figures
 
 # Both targets read the files that they are named and build neither, so a
 # missing database or SPEF stops them. An empty SPEF_SS leaves the wires
@@ -38,6 +39,19 @@ placement-picture:
 	  mvg=$(FIGURES_DIR)/placement.mvg label="$(PLACEMENT_LABEL)" 2>&1 | tee -a $(FIGURES_DIR)/placement.log
 	magick -limit thread 2 mvg:$(FIGURES_DIR)/placement.mvg -depth 8 $(FIGURES_DIR)/placement.png
 	@echo "placement: picture in $(FIGURES_DIR)/placement.png"
+
+# The routed picture is drawn the same way, from the signal wires, the upper
+# supply straps and the SRAMs. The translucent wires blend into some ten
+# thousand colours, so the picture is cut to a palette of 256 without dither,
+# which shrinks the PNG to about a third with no visible change.
+routed-picture:
+	mkdir -p $(FIGURES_DIR) && rm -f $(FIGURES_DIR)/routed.txt $(FIGURES_DIR)/routed.mvg $(FIGURES_DIR)/routed.png
+	INPUT=$(DB) OUTPUT=$(FIGURES_DIR)/routed.txt openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/figures/routed_picture.tcl 2>&1 | tee $(FIGURES_DIR)/routed.log
+	python3 scripts/figures/routed_picture.py dump=$(FIGURES_DIR)/routed.txt \
+	  mvg=$(FIGURES_DIR)/routed.mvg label="$(ROUTED_LABEL)" 2>&1 | tee -a $(FIGURES_DIR)/routed.log
+	magick -limit thread 2 mvg:$(FIGURES_DIR)/routed.mvg +dither -colors 256 -depth 8 PNG8:$(FIGURES_DIR)/routed.png
+	@echo "routed: picture in $(FIGURES_DIR)/routed.png"
 
 # Worst setup and hold slack of the port paths by interface at SS and at FF,
 # one corner a session, with the functional sign-off SDC as the hand-off
