@@ -110,11 +110,10 @@ average falls below ``LOCK.LOCK_ON``.
 Views
 -----
 
-The views of release 1.0 were made by run 30: a ``make signoff`` in a fresh
-clone of the release commit ``a93b6b6`` with an empty build folder, and
-``make handoff`` on that build. The LEF and the two Liberty files are committed in ``views/``, and the
-sign-off command's rebuilt check holds them equal to the ones that each
-``make signoff`` builds again.
+The views of release 1.0.1 were made by run 31 on a layout equal to
+release 1.0's (run 30). The LEF and the four Liberty files are committed in
+``views/``, and the sign-off command's rebuilt check holds them equal to the
+ones that each ``make signoff`` builds again.
 
 You receive the block as the files below, all made from one run's final
 database by ``make handoff`` into ``build/sdeq/handoff``. The target reads
@@ -122,8 +121,8 @@ what ``make gds`` and the power flow (``make -f scripts/power/power.mk
 power-final``) left in the build folder and starts neither, so run both
 first. It stops if a power report is older than the final netlist, since the
 report then belongs to another run. ``SHA256SUMS`` lists a checksum of every
-file. ``make handoff-views`` writes only the LEF and the two timing views,
-which need no power reports. With ``make -j2`` the two corners are written
+file. ``make handoff-views`` writes only the LEF and the timing views, which
+need no power reports. With ``make -j2`` the two corners are written
 side by side, each OpenROAD session on ``HANDOFF_THREADS`` threads (2 by
 default).
 
@@ -132,7 +131,8 @@ File                                    Contents
 ======================================  ==============================================================
 ``sdeq.gds``                            the layout as ``make gds`` streamed it, top cell ``sdeq``
 ``sdeq.lef``                            the abstract: outline, pins, supply straps and obstructions
-``sdeq_ss.lib``, ``sdeq_ff.lib``        timing views of functional operation at SS and FF
+``sdeq_ss.lib``, ``sdeq_ff.lib``        timing views of functional operation at SS and FF, latest arrivals
+``sdeq_*_early.lib``                    the same views with the earliest clock-to-output, for min delays
 ``sdeq.v``                              the final netlist, without taps, fill and decaps
 ``sdeq_ss.spef``, ``sdeq_ff.spef``      the extracted parasitics of that netlist
 ``sdeq_func.sdc``, ``sdeq_shift.sdc``   the constraints of each sign-off mode, as signed off
@@ -144,22 +144,65 @@ File                                    Contents
 Abstract
 ~~~~~~~~
 
-The macro is of class ``BLOCK``, 197.154 by 131.49 um, fixed in the flow's settings. Signal pins
-lie on the edges, on M4 at the west and east and on M5 at the north and south.
-``VDD`` and ``VSS`` are pins of use ``POWER`` and ``GROUND`` whose shapes are
-the block's M8 and M9 straps (in run 30, 11 VDD and 10 VSS straps on M9 and 6 on
-M8 for each net). Every other shape of the block up to M9 is an obstruction, merged by
-layer by ``write_abstract_lef``, the threshold-voltage layers included. The
-obstructions on M2 to M7 follow the block's own wires and leave gaps (M5 is
-about a third covered), so put a routing blockage on M1 to M7 over the block
-if your router would otherwise use them.
+The macro is of class ``BLOCK``, 197.154 by 131.49 um, fixed in the flow's
+settings. Signal pins lie on the edges, on M4 at the west and east (101 pins)
+and on M5 at the north and south (103 pins). ``VDD`` and ``VSS`` are pins of
+use ``POWER`` and ``GROUND`` whose shapes are the block's M8 and M9 straps
+(11 VDD and 10 VSS straps on M9 and 6 on M8 for each net).
+
+``scripts/handoff/abstract.tcl`` writes the abstract from the final database
+by query, so that it protects the block by itself:
+
+- M1 to M7 are obstructed over the whole outline, except for one pin-access
+  opening at each signal pin on the pin's own layer. The layers below and
+  above a pin stay obstructed over it, so a top router reaches each pin on
+  its layer from outside the outline.
+- An opening is the pin grown by 0.040 um on each side and by 0.048 um past
+  its inner end. These are the layer's end-of-line window and its
+  end-of-line keep-out, the room that a top-level wire ending on the pin
+  needs. No other wire fits in an opening.
+- M8 and M9 carry nothing but the straps, so they have no obstruction, and
+  you can route between the straps on both layers. The script checks every
+  supply shape, via, signal wire and macro shape on M8 and M9, and would
+  obstruct any shape found outside a strap.
+- The cut layers and the threshold-voltage layers are not written. Each cut
+  layer lies between two obstructed layers or under the straps, and the
+  threshold-voltage shapes lie inside the core, which keeps 3.24 um from the
+  outline at the west and east and 2.16 um at the south and north.
+
+M1 to M3, M6 and M7 have one obstruction each. On M4 and M5 the edges with
+pins are cut into strips between the openings, so M4 has 104 rectangles and
+M5 has 124, one for each space between two pins and one behind each
+shallower opening.
 
 Timing views
 ~~~~~~~~~~~~
 
-Both views are written by OpenSTA's ``write_timing_model`` from the routed
-database with its extracted parasitics, in mode ``func``, one corner in each
-session. Read them as follows:
+Each corner has two views, written from the routed database with its
+extracted parasitics, in mode ``func``, one corner in each session.
+``sdeq_ss.lib`` and ``sdeq_ff.lib`` come from OpenSTA's
+``write_timing_model`` and give the latest clock-to-output.
+``write_timing_model`` cannot write the earliest one: it takes every output
+arrival at its latest, whatever analysis it serves. So
+``scripts/handoff/early_view.py`` writes ``sdeq_ss_early.lib`` and
+``sdeq_ff_early.lib`` beside them, the same views under the library names
+``sdeq_ss_early`` and ``sdeq_ff_early``, whose clock-to-output tables hold
+the earliest arrival. Each table is moved by the earliest arrival less the
+latest, both timed in the session that wrote the view, and keeps its load
+dependence, which is that of the output's driver.
+
+Read the view as the corner's library for max delays and the early view as
+its library for min delays. In OpenSTA and OpenROAD::
+
+    define_corners ss ff
+    read_liberty -corner ss -max sdeq_ss.lib
+    read_liberty -corner ss -min sdeq_ss_early.lib
+    read_liberty -corner ff -max sdeq_ff.lib
+    read_liberty -corner ff -min sdeq_ff_early.lib
+
+Setup at the top then takes the latest arrival at each output, and hold the
+earliest, with no margin to add. Both files hold the same input checks, and
+the early view's are the ones that min analysis reads. Read as follows:
 
 - ``clk`` and ``pclk`` are clock pins. Every arc counts from the clock edge
   at the pin and includes the block's clock tree, whose latency the pins also
@@ -170,10 +213,11 @@ session. Read them as follows:
 - Inputs have a setup and a hold value for each edge. Because the internal
   tree delays the capture, the hold values of the sample inputs are positive.
 - Outputs have clock-to-output tables over the load on the pin (1.44 to
-  92.16 fF). Both views give the latest arrival, also where you check hold.
-  In run 30 the block's earliest arrival at an output came up to 10.03 ps
-  earlier at FF (20.07 ps at SS, both at ``m_axis_tdata[0]``), so leave that
-  margin when you time hold at the top with the FF view.
+  92.16 fF), the latest arrival in the view and the earliest in the early
+  view. The earliest comes up to 10.66 ps before the latest at FF and
+  20.76 ps at SS on the data and APB outputs, and up to 32.24 ps on
+  ``scan_out`` (run 31). The earliest also counts the paths to ``scan_out``,
+  which the functional constraints check for setup only.
 - ``rst_n`` and ``presetn`` have a recovery check against ``clk`` and
   ``pclk`` and no removal check, as the block's constraints treat them.
 - ``test_mode`` and ``scan_en`` are held at 0 in this mode and have no arcs.
@@ -192,8 +236,8 @@ run 19). No port path passes through an SRAM, so the views do not rest on the
 SRAMs' typical-only timing.
 
 The figures below are the range of each view's arcs over the ports of each
-group, from run 30, with the outputs at the loads of the block's own
-constraints.
+group, from run 31, with the outputs at the loads of the block's own
+constraints. The latest figures equal run 30's.
 
 ===================  ===================  ===================  ===================
 Ports                Arc                  SS (ps)              FF (ps)
@@ -205,8 +249,13 @@ Ports                Arc                  SS (ps)              FF (ps)
 ``rst_n``            recovery             -227.4               -146.4
 ``presetn``          recovery             -97.4                -64.7
 ``s_axis_*_tready``  clock-to-output      470.1 to 504.4       276.5 to 287.7
+``s_axis_*_tready``  earliest             451.0 to 484.1       266.5 to 277.9
 ``m_axis_*``         clock-to-output      378.4 to 451.1       229.7 to 258.7
+``m_axis_*``         earliest             358.2 to 430.8       219.2 to 248.5
 ``apb_*`` out        clock-to-output      269.4 to 336.7       152.3 to 181.9
+``apb_*`` out        earliest             257.5 to 323.3       146.3 to 175.3
+``scan_out``         clock-to-output      404.4 to 633.1       229.8 to 373.3
+``scan_out``         earliest             389.2 to 602.5       222.0 to 356.2
 ``clk`` tree         latency, min to max  226.2 to 282.2       146.2 to 183.9
 ``pclk`` tree        latency, min to max  105.4 to 134.9       67.7 to 82.1
 ===================  ===================  ===================  ===================
@@ -240,33 +289,56 @@ Checking the views
 ~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` loads the LEF into OpenROAD with the platform's
-technology LEF and cell LEFs, and both views into OpenROAD and OpenSTA with the
-cell Liberty files, and links a top level with one instance of the block. It
-then requires the following:
+technology LEF and cell LEFs, and the views into OpenROAD and OpenSTA with
+the cell Liberty files, each early view as its corner's min library, and links
+a top level with one instance of the block. It then requires the following:
 
 - The LEF's signal pins and each view's ports match the netlist's ports in
   name, direction and bus bits, and each view's buses run as the netlist's.
 - The LEF's ``VDD`` and ``VSS`` pins are exactly the database's M8 and M9
-  straps, and there are obstructions on M1 to M9.
+  straps, and no obstruction lies over them.
+- On each of M1 to M7, the obstructions and the pin openings cover the whole
+  outline. Every open region holds exactly one pin, reaches no more than one
+  track pitch past it, and leaves the pin a path to the outline of its width
+  and the layer's spacing on each side. The layers below and above each pin
+  are obstructed over it.
 - Each view's setup, hold and recovery values agree with the block's own
-  figures within 0.5 ps, and its clock-to-output within 3 ps. The block's
-  figures come from the routed database and SPEF at the same corner, with the
-  functional SDC without its driving cells, and without derates and
-  uncertainty as in the views. The outputs are compared at the constraints'
-  loads.
+  figures within 0.5 ps, and its latest and earliest clock-to-output within
+  3 ps. The block's figures come from the routed database and SPEF at the
+  same corner, with the functional SDC without its driving cells, and without
+  derates and uncertainty as in the views. The outputs are compared at the
+  constraints' loads.
+- OpenROAD, reading both views at each corner, times every output's latest
+  and earliest arrival as OpenSTA does, within 0.01 ps.
 - ``rst_n`` and ``presetn`` have recovery arcs and no other.
 
 The clock-to-output tolerance covers the wire between the port's driver and
-the pin, which the view's load table leaves out. On run 30 the largest
-differences were 1.17 ps (SS) and 1.11 ps (FF) in clock-to-output and under
-0.005 ps in every check, over 232 setup, 216 hold, 2 recovery and 144
-clock-to-output arcs at each corner.
+the pin, which the view's load table leaves out. On run 31 the largest
+differences were 1.17 ps (SS) and 1.11 ps (FF) in the latest clock-to-output,
+1.17 ps and 1.12 ps in the earliest, and under 0.005 ps in every check, over
+232 setup, 216 hold, 2 recovery and 144 latest and 144 earliest
+clock-to-output arcs at each corner. OpenROAD's 288 output arrivals at each
+corner equalled OpenSTA's to 0.001 ps. On M1 to M7 the abstract covered
+100% of the outline, with 101 openings on M4 and 103 on M5.
 
-``make handoff-faults`` spoils a copy of each view and requires the check to
-fail on it: the LEF without the pin ``s_axis_a_tvalid``, and the SS view with
-the setup arc of that pin moved by 20 ps. On run 30 both were caught. Note
-that OpenROAD linked the top level to the LEF without that pin, so only the
-comparison with the netlist found it.
+``make handoff-faults`` spoils a copy of a view and requires the check to
+fail on it, with the finding that names the fault:
+
+=====================================================  ==================================================
+Spoiled view                                           Finding
+=====================================================  ==================================================
+LEF without the pin ``s_axis_a_tvalid``                the LEF has no such port
+LEF with a 1 um gap across the M3 obstruction          M3 is not wholly obstructed or opened
+LEF with an obstruction beside ``s_axis_a_tvalid``     the pin has no open path to the outline
+LEF with an obstruction over a ``VDD`` strap           a strap lies under an obstruction
+LEF without the first M4 strip at the west edge        an opening reaches more than a pitch past its pin
+SS view, setup of ``s_axis_a_tvalid`` moved by 20 ps   setup differs from the block's
+SS early view holding the latest clock-to-output       earliest arrivals differ from the block's, and
+                                                       OpenROAD's arrivals from OpenSTA's
+=====================================================  ==================================================
+
+On run 31 every fault was caught. Note that OpenROAD linked the top level to the LEF without the
+pin, so only the comparison with the netlist found it.
 
 Estimates
 ---------
@@ -286,23 +358,20 @@ These figures rest on it and are estimates:
 Open items
 ----------
 
-Release 1.0 has these open items. The sign-off command's verdict and each
-figure are from run 30.
+Release 1.0.1 has these open items. The sign-off command's verdict and each
+figure are from run 30, and run 31 gave the same.
 
 - Partial-load power is 84.7% of full-load standard-cell power against
   at most 60%. The units shared by both branches run at the full symbol rate
   whichever branches are enabled, so the ratio cannot fall below about
   66% with this trellis (:doc:`spec`, Power). Budget the block's power at
   partial load as 40.9 mW of standard cells, not 60% of full load.
-- The LEF's obstructions on M2 to M7 follow the block's own wires and leave
-  gaps, so put a routing blockage over the block on M1 to M7 if your router
-  would otherwise use them. Whole-layer obstructions, as OpenROAD writes them
-  with ``-bloat_occupied_layers``, would also cover the signal pins on M4 and
-  M5, so the abstract keeps the detailed ones.
-- Each timing view holds the latest clock-to-output, also where you check
-  hold. Leave the margin given under Timing views.
 - The platform has one set of extraction rules, so the FF SPEF is a copy of
   the SS one.
+- The figures that rest on the SRAMs' typical-only model are estimates (see
+  Estimates): the timing of the SRAM paths at SS and FF, with 10% derates in
+  place of corner views, the SRAMs' 29.8 mW at full load, and the IR drop,
+  with 3 mW assumed for each SRAM.
 - In test mode, a core reset shorter than one ``pclk`` cycle can be missed by
   the APB side. Hold ``rst_n`` low for at least one ``pclk`` cycle in test
   mode as in operation.

@@ -259,3 +259,13 @@ what each run decided.
      - clean (56 of 280 windows)
      - 121,205
      - 13,475.5 (cells)
+   * - 31
+     - ce4559b stages, 909b3ce views and sign-off; as run 30
+     - GDS and the whole sign-off: SIGNOFF PASS (recorded, and with the release bars); layout equal to run 30, new abstract and early views
+     - +3.14
+     - 0
+     - +3.06 (flow); +3.37 (sign-off, FF)
+     - 0
+     - clean (56 of 280 windows)
+     - 121,205
+     - 13,475.5 (cells)

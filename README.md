@@ -12,9 +12,15 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ![Placement](runs/placement.png)
 
-*Placement of the final database, cells coloured by unit, the six SRAMs and the pins by interface (`make placement-picture`, run 30); the routed layout of run 30 is `runs/layout.png` (`make picture`).*
+*Placement of the final database, cells coloured by unit, the six SRAMs and the pins by interface (`make placement-picture`, run 30); the routed wiring of run 31, whose layout is run 30's, is `runs/layout.png` (`make routed-picture`).*
 
 ## Status
+
+**Release 1.0.1 (commit `909b3ce`, run 31)** carries release 1.0's
+layout with a new abstract and early timing views (see Release 1.0.1 below).
+Its layout figures equal run 30's, the sign-off command printed SIGNOFF PASS
+for it, and it is not signed off at every target for the same reason as
+release 1.0.
 
 **Release 1.0 (commit `a93b6b6`, run 30): not signed off at every target
 of the specification.** One `make signoff RECORD=1 RELEASE=1 THREADS=8` from
@@ -111,6 +117,63 @@ misses. Open items, each with its figure and cause:
   bypassed, and a core reset shorter than one `pclk` cycle can be missed on
   the APB side (verification plan, Known weaknesses).
 
+## Release 1.0.1
+
+Release 1.0.1 changes the views and nothing else. Its stages and their
+inputs are release 1.0's, and run 31 gave release 1.0's layout figures.
+
+| Item | Value |
+|---|---|
+| Commit | `909b3ce` |
+| Run | runs/31: `make gds THREADS=8` from an empty build folder in a fresh checkout of `ce4559b`, whose stage inputs equal the release commit's, then `make signoff RECORD=1 RELEASE=1 THREADS=8` and `make handoff` on that build at the release commit |
+| Sign-off command, recorded run | SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults and record not applicable) |
+| Sign-off command, `--release` | SIGNOFF PASS, 30 passed (frozen, antenna, levels and faults not applicable) |
+| Layout | equal to run 30: the ECO's log, the detailed route's violations by iteration and every figure of `runs/signoff.csv`; GDS and final netlist checksums in runs/31 |
+| Views | `views/sdeq.lef`, `views/sdeq_ss.lib`, `views/sdeq_ss_early.lib`, `views/sdeq_ff.lib`, `views/sdeq_ff_early.lib`, held to the build by the rebuilt check |
+
+What changed in the views:
+
+- **Abstract**: written by query from the final database
+  (`scripts/handoff/abstract.tcl`). M1 to M7 are obstructed over the whole
+  outline but for one pin-access opening at each signal pin, on the pin's own
+  layer; M8 and M9 carry only the supply straps, as pins. The LEF has
+  1,938 lines against 127,233 in release 1.0, and a top needs no routing
+  blockage over the block.
+- **Timing views**: each corner gains an early view (`sdeq_ss_early.lib`,
+  `sdeq_ff_early.lib`) with the earliest clock-to-output, which a top reads as
+  the corner's min library (`read_liberty -min`). Setup at the top takes the
+  latest arrival and hold the earliest, with no margin to leave. The views of
+  1.0 stand unchanged as the max libraries.
+- **Checks**: `make handoff-check` also measures each layer's coverage, each
+  pin's reach and the straps' freedom in the LEF, compares the earliest and
+  latest clock-to-output of every output with the block's own at SS and FF,
+  and requires OpenROAD to time both views as OpenSTA does. `make
+  handoff-faults` shows each new check failing on a spoiled view.
+- **Routed picture**: `runs/layout.png` shows the wiring on M2 to M7 with
+  the SRAMs outlined and the straps thin (`make routed-picture`).
+
+Open items, each with its figure (run 31):
+
+- **Partial-load power ratio** (own power check): 84.71% of full-load
+  standard-cell power against at most 60%, as in release 1.0; the shared
+  units draw 31.568 of 48.220 mW. Listed in `signoff/pending`.
+- **CI time**: 28 to 31 minutes at 4 threads on a machine like run 31's
+  (runs/27), 683 s on run 30's, against an aim of 20 minutes; not measured
+  again for this release.
+- **FF parasitics**: the platform has one set of extraction rules, so the FF
+  SPEF is the SS extraction.
+- **Estimates**: timing into and out of the SRAMs at SS and FF, the SRAMs'
+  power (29.8 mW at TT) and the IR drop rest on the SRAMs' typical-only
+  model.
+- **Scan enable**: hold repair strung buffer chains of up to 36 cells on
+  `scan_en`.
+- **Test-mode reset**: a core reset shorter than one `pclk` cycle can be
+  missed on the APB side with `test_mode` at 1.
+- **Release run**: run 31 ran the stages from the commit before the release
+  commit (the same stage inputs) and the sign-off part at the release commit,
+  on one build, rather than one `make signoff` from a clean checkout of the
+  release commit (runs/31). Its layout figures equal run 30's.
+
 **RTL freeze** is declared at commit `adc9708`, after the full runs 16 and
 17 (runs/17). The die of 197.154 x 131.490 um (die_area_um2 25,923.78) and
 its core are fixed settings in `flow/config.mk`, so an RTL change moves the
@@ -154,11 +217,12 @@ SIGNOFF PASS counts as signed off.
 | `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
 | `make picture CHECK_DB=...` | a picture of a database's layout in `build/sdeq/reports/layout.png` |
 | `make placement-picture DB=...` | the placed cells coloured by unit, the SRAMs and the pins by interface, in `build/figures/placement.png` (needs ImageMagick's `magick`) |
+| `make routed-picture DB=...` | the signal wires on M2 to M7 by layer, the M8 and M9 straps and the SRAMs, in `build/figures/routed.png` (needs `magick`) |
 | `make scan-shift`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation, on `build/sdeq/final.v` |
 | `make clock-figures`, `make cell-figures` | clock insertion and skew at SS over every register and SRAM clock pin, and the cell counts, SLVT share, utilization and outline, on `build/sdeq/final.odb` |
 | `make port-figures` | the worst setup and hold slack of the port paths by interface, at SS and FF, with the functional sign-off SDC and the flow's extraction, in `build/figures/port_slack_*.txt` |
-| `make handoff` | the views for chip integration from the final database, into `build/sdeq/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, and the three power reports with their activity files |
-| `make handoff-check`, `make handoff-faults` | the views read as an integrator reads them, their ports against the netlist and their timing against the block's own; and the check shown to fail on a spoiled LEF and Liberty |
+| `make handoff` | the views for chip integration from the final database, into `build/sdeq/handoff`: GDS, LEF abstract, Liberty at SS and FF with an early view of each, netlist, SPEF, the SDC of each mode, and the three power reports with their activity files |
+| `make handoff-check`, `make handoff-faults` | the views read as an integrator reads them: their ports against the netlist, the abstract's obstructions and pin openings layer by layer, their latest and earliest timing against the block's own, and OpenROAD's reading against OpenSTA's; and the check shown to fail on eight spoiled views |
 | `make -f scripts/power/power.mk power-check` | the bench's full-load, idle and partial-load runs on the final netlist, their power reports and the two load ratios against their limits |
 
 The project's own checks in `make signoff` cover what the sign-off command
