@@ -157,9 +157,11 @@ Open items, each with its figure (run 31):
 - **Partial-load power ratio** (own power check): 84.71% of full-load
   standard-cell power against at most 60%, as in release 1.0; the shared
   units draw 31.568 of 48.220 mW. Listed in `signoff/pending`.
-- **CI time**: 28 to 31 minutes at 4 threads on a machine like run 31's
-  (runs/27), 683 s on run 30's, against an aim of 20 minutes; not measured
-  again for this release.
+- **CI time**: `.ci/run` on a clean clone of the record commit `fc3b3ad`,
+  with an empty `HOME`, on run 31's machine printed `6 passed, 0 failed`
+  after about 1,590 s (flow through global placement 1,467 s, then
+  `signoff --early` 118 s), against an aim of 20 minutes; 683 s on run 30's
+  machine.
 - **FF parasitics**: the platform has one set of extraction rules, so the FF
   SPEF is the SS extraction.
 - **Estimates**: timing into and out of the SRAMs at SS and FF, the SRAMs'
