@@ -232,3 +232,4 @@ print-%:
 include scripts/scan/scan.mk
 include scripts/figures/figures.mk
 include scripts/handoff/handoff.mk
+include eco/eco.mk

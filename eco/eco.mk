@@ -1,0 +1,128 @@
+# Release 1.2: the saturation-count ECO on release 1.1's final database
+
+ECO_BUILD  = build/sdeq_eco
+ECO_SRC    = $(ECO_BUILD)/src
+ECO_PATCH  = eco/clip_count.patch
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_INPUTS = design.json $(sort $(wildcard rtl/*.v tb/*.v model/*.py model/*.mk tests/cases/*))
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/design.json
+
+$(ECO_STAMPS)/sources.sha: FORCE
+	@flow/scripts/stamp.sh $@ $(ECO_INPUTS) $(ECO_PATCH)
+
+# Copy the released sources and apply the patch to the copy; the patched
+# design.json names the files of the copy.
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_INPUTS) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	@echo "eco-sources: $(ECO_PATCH) applied in $(ECO_SRC)"
+
+# The stage, on release 1.1's final database
+ECO_START   = $(FINAL_DB)
+ECO_SYNTH   = $(ECO_BUILD)/1_synth.v
+ECO_PLAN    = $(ECO_BUILD)/2_plan.txt
+ECO_PATCHED = $(ECO_BUILD)/3_patch.odb
+ECO_ROUTED  = $(ECO_BUILD)/4_route.odb
+ECO_TIMED   = $(ECO_BUILD)/5_eco.odb
+ECO_FINAL   = $(ECO_BUILD)/final.odb
+ECO_GDS     = $(ECO_BUILD)/final.gds
+ECO_LOGS    = $(ECO_BUILD)/logs
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_RTL     = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; \
+  print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+ECO_DELAY_CELL = $(BUFFER_CELL)
+
+export ECO_DELAY_CELL
+
+# run an ECO step: $(call eco_run,SCRIPT,LOG,INPUT,OUTPUT,ENVIRONMENT)
+eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && start=$$SECONDS && \
+  $(5) INPUT=$(3) OUTPUT=$(4) REPORT_DIR=$(ECO_REPORTS) $(OPENROAD) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log > /dev/null && \
+  echo "$(2): $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/$(2).log
+
+.PHONY: eco-synth eco-plan eco-patch eco-route eco-timing eco-final eco-gds
+
+eco-synth: $(ECO_SYNTH)
+eco-plan: $(ECO_PLAN)
+eco-patch: $(ECO_PATCHED)
+eco-route: $(ECO_ROUTED)
+eco-timing: $(ECO_TIMED)
+eco-final: $(ECO_FINAL)
+eco-gds: $(ECO_GDS)
+
+$(ECO_STAMPS)/synth.sha: FORCE | $(ECO_SRC)/design.json
+	@flow/scripts/stamp.sh $@ $(ECO_RTL) flow/scripts/synth.tcl $(SYNTH_LIBS) $(MACRO_LIBS) \
+	  -- $(DESIGN) $(FF_TAPS) $(SYNTH_DONT_USE) $(CLOCK_PERIOD) $(ABC_SCRIPT) $(ADDER_MAP) $(TIE_HI) $(TIE_LO) $(BUFFER_CELL)
+
+$(ECO_STAMPS)/plan.sha: FORCE | $(ECO_SYNTH) $(SYNTH_NETLIST)
+	@flow/scripts/stamp.sh $@ $(SYNTH_NETLIST) $(ECO_SYNTH) eco/scripts/derive.py eco/scripts/netlist.py eco/scripts/liberty.py
+
+$(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
+	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
+	  -- $(ECO_DELAY_CELL) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
+
+$(ECO_STAMPS)/route.sha: FORCE | $(ECO_PATCHED)
+	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) flow/scripts/detail_route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
+
+$(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
+	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
+	  -- $(ECO_PARASITICS) $(ECO_SLVT_MAX_PERCENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_RECOVER_SLACKS) \
+	  $(ECO_HOLD_FIX_MARGIN) $(ECO_HOLD_SETUP_GUARD) $(SLVT_MAX_PERCENT) $(COMMON_SETTINGS)
+
+$(ECO_STAMPS)/final.sha: FORCE | $(ECO_TIMED)
+	@flow/scripts/stamp.sh $@ $(ECO_TIMED) flow/scripts/final.tcl eco/scripts/links.tcl $(LOAD) $(SDC) \
+	  -- $(FILL_CELLS) $(PHYSICAL_CELLS) $(COMMON_SETTINGS)
+
+$(ECO_STAMPS)/gds.sha: FORCE | $(ECO_FINAL)
+	@flow/scripts/stamp.sh $@ $(ECO_BUILD)/final.def flow/scripts/def_split_ends.py $(KLAYOUT_TECH) $(LEFS) $(GDS_FILES) \
+	  -- $(GDS_ALLOW_EMPTY)
+
+# synthesize the patched RTL with the release's settings
+$(ECO_SYNTH): $(ECO_STAMPS)/synth.sha
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	start=$$SECONDS && NETLIST=$@ BUILD_DIR=$(ECO_BUILD) REPORT_DIR=$(ECO_REPORTS) RTL_FILES='$(ECO_RTL)' \
+	  TMPDIR=/tmp yosys -c flow/scripts/synth.tcl 2>&1 | tee $(ECO_LOGS)/1_synth.log > /dev/null && \
+	  echo "1_synth: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/1_synth.log
+
+# match registers by name and derive the cones to copy
+$(ECO_PLAN): $(ECO_STAMPS)/plan.sha
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	start=$$SECONDS && python3 -B eco/scripts/derive.py $(SYNTH_NETLIST) $(ECO_SYNTH) --liberty $(SYNTH_LIBS) \
+	  --plan $@.tmp --report $(ECO_REPORTS)/derive.txt 2>&1 | tee $(ECO_LOGS)/2_plan.log && \
+	  mv $@.tmp $@ && echo "2_plan: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/2_plan.log
+
+# copy the cones, place, clock and stitch the new cells, and route globally
+$(ECO_PATCHED): $(ECO_STAMPS)/patch.sha
+	$(call eco_run,eco/scripts/patch.tcl,3_patch,$(ECO_START),$@,\
+	  ECO_PLAN=$(ECO_PLAN) ECO_REPORT=$(ECO_REPORTS)/patch.txt ECO_LINKS=$(ECO_REPORTS)/scan_links.txt)
+
+$(ECO_ROUTED): $(ECO_STAMPS)/route.sha
+	$(call eco_run,flow/scripts/detail_route.tcl,4_route,$(ECO_PATCHED),$@)
+
+# the release's timing ECO, with its margins
+$(ECO_TIMED): $(ECO_STAMPS)/timing.sha
+	$(call eco_run,flow/scripts/eco.tcl,5_eco,$(ECO_ROUTED),$(ECO_BUILD)/5_eco.swaps,ECO_SWAPS=$(ECO_BUILD)/5_eco.swaps)
+	$(call eco_run,flow/scripts/eco_apply.tcl,5_eco_apply,$(ECO_ROUTED),$@,ECO_SWAPS=$(ECO_BUILD)/5_eco.swaps)
+
+# fill, netlist, DEF and extraction, then hold at FF on the new scan links
+$(ECO_FINAL): $(ECO_STAMPS)/final.sha
+	$(call eco_run,flow/scripts/final.tcl,6_final,$(ECO_TIMED),$@)
+	$(call eco_run,eco/scripts/links.tcl,6_links,$@,$(ECO_REPORTS)/scan_link_hold.txt,ECO_LINKS=$(ECO_REPORTS)/scan_links.txt)
+	@cat $(ECO_REPORTS)/scan_link_hold.txt
+
+$(ECO_GDS): $(ECO_STAMPS)/gds.sha
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(LEFS) --reference-dir $(ECO_BUILD)
+	python3 flow/scripts/def_split_ends.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_stream.def
+	start=$$SECONDS && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(ECO_BUILD)/final_stream.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_LOGS)/7_gds.log && \
+	  echo "7_gds: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/7_gds.log
+	@if grep -q "Joining path" $(ECO_LOGS)/7_gds.log; then \
+	  echo "gds: KLayout joined wire ends, which loses metal (see $(ECO_LOGS)/7_gds.log)"; \
+	  rm -f $@; exit 1; fi

@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+# Functional patch from two synthesized netlists
+
+import argparse
+import random
+import re
+import subprocess
+import sys
+
+import liberty
+from netlist import ConeHash, Netlist, TIE, is_output
+
+PATTERNS = 1 << 16
+EXHAUSTIVE_LEAVES = 16
+
+
+def cone(netlist, bit):
+    """The combinational cells and the leaf keys behind one bit."""
+    hashes = ConeHash(netlist)
+    cells = []
+    leaves = set()
+    seen = set()
+    stack = [bit]
+    while stack:
+        top = stack.pop()
+        if top in seen:
+            continue
+        seen.add(top)
+        key = hashes.key(top)
+        if top not in netlist.driver or netlist.is_leaf_cell(netlist.driver[top][0]):
+            leaves.add(key)
+            continue
+        name, _ = netlist.driver[top]
+        cells.append(name)
+        for pin, source in netlist.cells[name][1].items():
+            if not is_output(pin):
+                stack.append(source)
+    return cells, leaves
+
+
+def simulate(netlist, hashes, functions, bit, leaf_values, mask):
+    values = {}
+
+    def value(top):
+        if top in values:
+            return values[top]
+        order = [top]
+        while order:
+            current = order[-1]
+            if current in values:
+                order.pop()
+                continue
+            key = hashes.key(current)
+            if current.startswith("CONST"):
+                values[current] = mask if current == "CONST1" else 0
+            elif key.startswith("TIE:"):
+                values[current] = mask if key == "TIE:1" else 0
+            elif key in leaf_values:
+                values[current] = leaf_values[key]
+            else:
+                name, pin = netlist.driver[current]
+                master, pins = netlist.cells[name]
+                inputs = {p: b for p, b in pins.items() if not is_output(p)}
+                missing = [b for b in inputs.values() if b not in values]
+                if missing:
+                    order.extend(missing)
+                    continue
+                function = functions[master][pin]
+                values[current] = liberty.evaluate(
+                    function, {p: values[b] for p, b in inputs.items()}, mask)
+            order.pop()
+        return values[top]
+
+    return value(bit)
+
+
+def smt_terms(netlist, hashes, functions, bit, prefix, lines, leaf_names):
+    """Define the cone of a bit in SMT-LIB; returns the bit's term."""
+    names = {}
+    order = [bit]
+    while order:
+        current = order[-1]
+        if current in names:
+            order.pop()
+            continue
+        key = hashes.key(current)
+        if current.startswith("CONST") or key.startswith("TIE:"):
+            names[current] = "true" if current == "CONST1" or key == "TIE:1" else "false"
+        elif current not in netlist.driver or netlist.is_leaf_cell(netlist.driver[current][0]):
+            if key not in leaf_names:
+                leaf_names[key] = f"leaf{len(leaf_names)}"
+                lines.append(f"(declare-const {leaf_names[key]} Bool)")
+            names[current] = leaf_names[key]
+        else:
+            name, pin = netlist.driver[current]
+            master, pins = netlist.cells[name]
+            inputs = {p: b for p, b in pins.items() if not is_output(p)}
+            missing = [b for b in inputs.values() if b not in names]
+            if missing:
+                order.extend(missing)
+                continue
+            term = liberty.to_smt(functions[master][pin], {p: names[b] for p, b in inputs.items()})
+            names[current] = f"{prefix}{len(names)}"
+            lines.append(f"(define-fun {names[current]} () Bool {term})")
+        order.pop()
+    return names[bit]
+
+
+def prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit):
+    """True when no leaf values tell the two cones apart, by an SMT solver."""
+    lines = ["(set-logic QF_UF)"]
+    leaf_names = {}
+    a = smt_terms(new, new_hash, functions, new_bit, "n", lines, leaf_names)
+    b = smt_terms(old, old_hash, functions, old_bit, "o", lines, leaf_names)
+    lines += [f"(assert (distinct {a} {b}))", "(check-sat)"]
+    result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(lines), capture_output=True, text=True)
+    answer = result.stdout.strip()
+    if answer not in ("sat", "unsat"):
+        return None
+    return answer == "unsat"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("old")
+    parser.add_argument("new")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    print(f"derive: reading {args.old} and {args.new}")
+    old = Netlist(args.old)
+    new = Netlist(args.new)
+    old_hash = ConeHash(old)
+    new_hash = ConeHash(new)
+    functions = liberty.read_functions(args.liberty)
+    report = open(args.report, "w")
+
+    # registers, clock gates and macros, matched by name
+    new_leaves = sorted(n for n in new.cells if new.is_leaf_cell(n) and not TIE.match(new.cells[n][0]))
+    old_leaves = {n for n in old.cells if old.is_leaf_cell(n) and not TIE.match(old.cells[n][0])}
+    added = [n for n in new_leaves if n not in old_leaves]
+    removed = sorted(old_leaves - set(new_leaves))
+    print(f"derive: {len(new_leaves)} registers, clock gates and macros; {len(added)} new, {len(removed)} gone")
+    if removed:
+        for name in removed:
+            print(f"derive: {name} is in the release and not in the patched netlist")
+        sys.exit("derive: a register was removed or renamed, which this stage does not handle")
+
+    # compare each input pin of the matched ones: by structure, then by simulation
+    rng = random.Random(1)
+    changed = []
+    simulated = 0
+    undecided = 0
+    for name in new_leaves:
+        if name in added:
+            continue
+        master, pins = new.cells[name]
+        old_pins = old.cells[name][1]
+        for pin, bit in sorted(pins.items()):
+            if is_output(pin) or pin in ("CLK", "SE", "SI", "rclk", "wclk"):
+                continue
+            if pin not in old_pins:
+                sys.exit(f"derive: {name} has a new pin {pin}")
+            if new_hash.key(bit) == old_hash.key(old_pins[pin]):
+                continue
+            _, new_keys = cone(new, bit)
+            _, old_keys = cone(old, old_pins[pin])
+            keys = sorted(new_keys | old_keys)
+            if len(keys) <= EXHAUSTIVE_LEAVES:
+                count = 1 << len(keys)
+                mask = (1 << count) - 1
+                leaf_values = {}
+                for index, key in enumerate(keys):
+                    pattern = 0
+                    for p in range(count):
+                        if (p >> index) & 1:
+                            pattern |= 1 << p
+                    leaf_values[key] = pattern
+                method = "exhaustive"
+            else:
+                count = PATTERNS
+                mask = (1 << count) - 1
+                leaf_values = {key: rng.getrandbits(count) for key in keys}
+                method = "random"
+            simulated += 1
+            a = simulate(new, new_hash, functions, bit, leaf_values, mask)
+            b = simulate(old, old_hash, functions, old_pins[pin], leaf_values, mask)
+            if a != b:
+                changed.append((name, pin))
+                report.write(f"changed {name} {pin} (told apart by {method} simulation, {len(keys)} leaves)\n")
+                continue
+            if method == "exhaustive":
+                report.write(f"same {name} {pin} (exhaustive simulation, {len(keys)} leaves)\n")
+                continue
+            proved = prove_equal(old, old_hash, new, new_hash, functions, old_pins[pin], bit)
+            if proved:
+                report.write(f"same {name} {pin} (proved by z3, {len(keys)} leaves)\n")
+            elif proved is None:
+                changed.append((name, pin))
+                undecided += 1
+                report.write(f"changed {name} {pin} (undecided by z3, copied, {len(keys)} leaves)\n")
+            else:
+                changed.append((name, pin))
+                report.write(f"changed {name} {pin} (told apart by z3, {len(keys)} leaves)\n")
+    print(f"derive: {simulated} restructured inputs compared, {len(changed)} changed, {undecided} undecided and copied")
+
+    # old nets by structural key, for reuse of logic that the release has
+    old_driver_of_key = {}
+    for bit, (name, pin) in old.driver.items():
+        key = old_hash.key(bit)
+        old_driver_of_key.setdefault(key, []).append((name, pin))
+    for port in old.inputs:
+        old_driver_of_key.setdefault(old_hash.key(port), []).insert(0, ("PORT", port))
+
+    plan = open(args.plan, "w")
+    net_ref = {}
+    copied = {}
+    counter = [0]
+
+    def unit(name):
+        return name.split(".")[0] if "." in name else "top"
+
+    def copy_name(name):
+        return re.sub(r"(^|\.)([^.]+)$", r"\1eco_\2", name)
+
+    def reference(bit):
+        """How the database reaches the value of a new-netlist bit."""
+        if bit in net_ref:
+            return net_ref[bit]
+        key = new_hash.key(bit)
+        if bit.startswith("CONST") or key.startswith("TIE:"):
+            ref = "tie " + ("1" if bit == "CONST1" or key == "TIE:1" else "0")
+        elif key.startswith("PORT:"):
+            ref = "port " + key[5:]
+        elif key.startswith("UNDRIVEN:"):
+            sys.exit(f"derive: {bit} has no driver in the patched netlist")
+        elif key.startswith("LEAF:"):
+            name, pin = key[5:].rsplit(":", 1)
+            if name in added:
+                ref = f"new {name}.{pin}"
+            else:
+                ref = f"db {name} {pin}"
+        elif key in old_driver_of_key:
+            candidates = [c for c in old_driver_of_key[key] if c[0] != "PORT"]
+            ref = "db " + " | ".join(f"{n} {p}" for n, p in candidates)
+        else:
+            name, pin = new.driver[bit]
+            if name not in copied:
+                master, pins = new.cells[name]
+                copied[name] = copy_name(name)
+                plan.write(f"cell {copied[name]} {master}\n")
+                for p, b in sorted(pins.items()):
+                    if is_output(p):
+                        continue
+                    plan.write(f"connect {copied[name]} {p} {reference(b)}\n")
+            ref = f"new {copied[name]}.{pin}"
+        net_ref[bit] = ref
+        return ref
+
+    # the new registers and clock gates, then every changed input
+    for name in added:
+        master, pins = new.cells[name]
+        plan.write(f"register {name} {master}\n")
+    for name in added:
+        master, pins = new.cells[name]
+        for pin, bit in sorted(pins.items()):
+            if is_output(pin):
+                continue
+            if pin in ("CLK",):
+                key = new_hash.key(bit)
+                if key.startswith("PORT:"):
+                    plan.write(f"clock {name} port {key[5:]}\n")
+                elif key.startswith("LEAF:"):
+                    gate = key[5:].rsplit(":", 1)[0]
+                    plan.write(f"clock {name} gate {gate}\n")
+                else:
+                    sys.exit(f"derive: the clock of {name} is neither a port nor a clock gate")
+                continue
+            plan.write(f"connect {name} {pin} {reference(bit)}\n")
+    for name, pin in changed:
+        plan.write(f"reconnect {name} {pin} {reference(new.cells[name][1][pin])}\n")
+    plan.close()
+    print(f"derive: {len(added)} registers and gates added, {len(copied)} cells copied, {len(changed)} inputs reconnected")
+    report.write(f"added {len(added)}\ncopied {len(copied)}\nreconnected {len(changed)}\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,384 @@
+# Functional ECO on the released database
+
+source flow/scripts/load.tcl
+source eco/scripts/patch_procs.tcl
+check_macros
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+
+set new_nets [dict create]
+set tie_nets [dict create]
+set added {}
+set removed {}
+set touched [dict create]
+set report [open $::env(ECO_REPORT) w]
+
+# take out the fill and hold every cell in place
+remove_fillers
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+puts "eco: [dict size $start_status] cells in the released database"
+
+# start incremental global routing on the released guides
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(GRT_ADJUSTMENT)
+set_layers
+global_route -start_incremental
+
+# read the plan
+set file [open $::env(ECO_PLAN)]
+set lines [split [read $file] "\n"]
+close $file
+set registers {}
+set clocks {}
+set connects {}
+set reconnects {}
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {![llength $words]} continue
+  switch -- [lindex $words 0] {
+    register {
+      lassign $words - name master
+      set twin [scan_twin $master]
+      if {[string match ICG* $master]} {
+        set twin $master
+      } elseif {$twin eq ""} {
+        error "eco: $name ($master) has no scan twin"
+      }
+      new_inst $name $twin
+      lappend registers $name
+    }
+    cell {
+      lassign $words - name master
+      new_inst $name $master
+    }
+    connect {
+      lappend connects [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]]
+    }
+    reconnect {
+      lappend reconnects [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]]
+    }
+    clock {
+      lappend clocks [lrange $words 1 end]
+    }
+    default {
+      error "eco: cannot read the plan line '$line'"
+    }
+  }
+}
+puts "eco: [llength $added] cells created, [llength $connects] pins to connect, [llength $reconnects] to reconnect"
+
+# connect the copied cones and the new registers' inputs
+foreach entry $connects {
+  lassign $entry name pin ref
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  if {$pin eq "SE"} continue
+  set net [plan_net $ref $name]
+  $iterm connect $net
+  dict set touched [$net getName] $net
+}
+
+# move the changed inputs of released registers and gates to the new cones
+set old_nets {}
+foreach entry $reconnects {
+  lassign $entry name pin ref
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: the database has no $name to reconnect"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set net [plan_net $ref $name]
+  $iterm disconnect
+  $iterm connect $net
+  lappend old_nets $old
+  dict set touched [$old getName] $old
+  dict set touched [$net getName] $net
+  puts $report "reconnected $name/$pin from [$old getName] to [$net getName]"
+}
+
+# remove what the old cones no longer drive
+sweep $old_nets
+puts "eco: [llength $removed] cells removed that drove nothing"
+foreach entry $removed {
+  puts $report "removed [lindex $entry 0] [lindex $entry 1]"
+}
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] eq "NULL"} {
+    dict unset touched $name
+  }
+}
+
+# Place each new cell at the centre of its connections, a few times over so
+# that cells of the copied cones settle between their placed ends.
+foreach inst $added {
+  $inst setPlacementStatus NONE
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $added {
+    set centre [neighbour_centre $inst]
+    if {$centre eq ""} continue
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    error "eco: [$inst getName] has no placed connection to place it by"
+  }
+}
+
+# Hang each new register on a clock leaf: a port's ungated tree near its
+# unit's own sinks, or the leaves behind its clock gate.
+foreach entry $clocks {
+  lassign $entry name kind source
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  if {$kind eq "port"} {
+    set leaves {}
+    foreach net [clock_leaves [[$block findBTerm $source] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [unit_of [[$iterm getInst] getName]] eq [unit_of $name]} {
+          lappend leaves $net
+          break
+        }
+      }
+    }
+  } else {
+    set gate [$block findInst $source]
+    if {$gate eq "NULL"} {
+      error "eco: no clock gate $source for $name"
+    }
+    set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
+    if {![llength $leaves]} {
+      set leaves [list [[$gate findITerm GCLK] getNet]]
+    }
+  }
+  set leaf [nearest_leaf $leaves $x $y]
+  [$inst findITerm CLK] connect $leaf
+  dict set touched [$leaf getName] $leaf
+  puts $report "clock $name on [$leaf getName]"
+}
+
+# Stitch the new registers into the chains. A register goes in front of
+# the nearest register on its own leaf; registers on a leaf of their own go
+# in front of the nearest register on the leaf that clocks their gate, with
+# a delay cell on each link between leaves, since the timing ECO cannot slow
+# a bare wire.
+proc scan_regs_on {net exclude} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]] &&
+        [$inst getName] ni $exclude} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc nearest_inst {insts x y} {
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc delay_link {net name near} {
+  global block added touched
+  set cell [new_inst $name $::env(ECO_DELAY_CELL)]
+  [$cell findITerm A] connect $net
+  lassign [$near getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  return [[$cell findITerm Y] getNet]
+}
+
+set groups [dict create]
+set scan_new {}
+foreach name $registers {
+  set inst [$block findInst $name]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    lappend scan_new $name
+  }
+}
+set links {}
+set delay_index 0
+foreach leaf_name [dict keys $groups] {
+  set group [dict get $groups $leaf_name]
+  set leaf [$block findNet $leaf_name]
+  set first [lindex $group 0]
+  lassign [$first getLocation] x y
+  set peers [scan_regs_on $leaf $scan_new]
+  set own_leaf [expr {[llength $peers] > 0}]
+  if {!$own_leaf} {
+    # the leaf behind a new gate: take the gate's own clock leaf
+    set gate ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    set peers [scan_regs_on [[$gate findITerm CLK] getNet] $scan_new]
+    if {![llength $peers]} {
+      # the gate hangs on a net of gates alone: take the unit's registers on the same port
+      set root [[$gate findITerm CLK] getNet]
+      while {[llength [$root getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$root getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        set root [[$driver findITerm A] getNet]
+      }
+      foreach net [clock_leaves $root] {
+        foreach inst [scan_regs_on $net $scan_new] {
+          if {[unit_of [$inst getName]] eq [unit_of [$gate getName]]} {
+            lappend peers $inst
+          }
+        }
+      }
+    }
+    if {![llength $peers]} {
+      error "eco: no scan register near [$gate getName]"
+    }
+  }
+  set next [nearest_inst $peers $x $y]
+
+  # order the group along a nearest-neighbour path from the register next to it
+  set ordered {}
+  set left $group
+  lassign [$next getLocation] px py
+  while {[llength $left]} {
+    set pick [nearest_inst $left $px $py]
+    lappend ordered $pick
+    set left [lsearch -all -inline -not -exact $left $pick]
+    lassign [$pick getLocation] px py
+  }
+  set ordered [lreverse $ordered]
+
+  # splice: the chain's old link into next now enters the group
+  set into [[$next findITerm SI] getNet]
+  set enable [[$next findITerm SE] getNet]
+  if {!$own_leaf} {
+    set into [delay_link $into "[unit_of [$first getName]].eco_scan_delay$delay_index" [lindex $ordered 0]]
+    incr delay_index
+  }
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $into
+    [$inst findITerm SE] connect $enable
+    set into [[$inst findITerm QN] getNet]
+  }
+  set last [lindex $ordered end]
+  if {!$own_leaf} {
+    set into [delay_link $into "[unit_of [$first getName]].eco_scan_delay$delay_index" $last]
+    incr delay_index
+  }
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $into
+  dict set touched [$into getName] $into
+  dict set touched [$enable getName] $enable
+  set previous ""
+  foreach inst [concat $ordered [list $next]] {
+    lappend links [$inst getName]
+  }
+  puts $report "scan: [llength $ordered] registers on [$leaf_name] in front of [$next getName]"
+}
+
+# the new clock gates' test enable, from the enable net of a gate beside them
+foreach name $registers {
+  set inst [$block findInst $name]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set gates {}
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [string match ICG* [[$other getMaster] getName]]} {
+      lappend gates $other
+    }
+  }
+  if {![llength $gates]} {
+    error "eco: no clock gate beside $name to share its test enable"
+  }
+  set enable [[[nearest_inst $gates $x $y] findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable
+  dict set touched [$enable getName] $enable
+}
+
+# every new pin must be connected
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is left open"
+    }
+  }
+}
+
+# legalize the new cells alone
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_channels hard
+detailed_placement
+set_channels soft
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+global_connect
+
+# reroute the touched nets
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+puts "eco: [dict size $touched] nets to route again"
+puts $report "nets rerouted [dict size $touched]"
+puts $report "cells added [llength $added]"
+puts $report "cells removed [llength $removed]"
+foreach inst $added {
+  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+close $report
+
+# the scan links for the hold report
+set file [open $::env(ECO_LINKS) w]
+foreach name $links {
+  puts $file $name
+}
+close $file
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,212 @@
+# Functional ECO helpers
+
+# the net that a plan reference names
+proc plan_net {ref user} {
+  global block new_nets tie_nets
+  set words [regexp -all -inline {\S+} $ref]
+  switch -- [lindex $words 0] {
+    new {
+      set key [lindex $words 1]
+      if {![dict exists $new_nets $key]} {
+        error "eco: the plan uses $key before it creates it"
+      }
+      return [dict get $new_nets $key]
+    }
+    db {
+      foreach {name pin} [lsearch -all -inline -not -exact [lrange $words 1 end] |] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        return [$iterm getNet]
+      }
+      error "eco: none of '[lrange $words 1 end]' is in the database"
+    }
+    port {
+      set bterm [$block findBTerm [lindex $words 1]]
+      if {$bterm eq "NULL"} {
+        error "eco: no port [lindex $words 1]"
+      }
+      return [$bterm getNet]
+    }
+    tie {
+      set value [lindex $words 1]
+      if {![dict exists $tie_nets $value]} {
+        set master [expr {$value ? [lindex $::env(TIE_HI) 0] : [lindex $::env(TIE_LO) 0]}]
+        set pin [expr {$value ? [lindex $::env(TIE_HI) 1] : [lindex $::env(TIE_LO) 1]}]
+        set tie [new_inst "[unit_of $user].eco_tie$value" $master]
+        set net [odb::dbNet_create $block "[unit_of $user].eco_tie${value}_net"]
+        [$tie findITerm $pin] connect $net
+        dict set tie_nets $value $net
+      }
+      return [dict get $tie_nets $value]
+    }
+  }
+  error "eco: cannot read the reference '$ref'"
+}
+
+# the unit of an instance name, its first level
+proc unit_of {name} {
+  return [lindex [split $name .] 0]
+}
+
+# create an instance of the ECO, and a net on each output
+proc new_inst {name master_name} {
+  global block new_nets added
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: the database already has an instance $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [odb::dbNet_create $block "[unit_of $name].eco_net_[llength [dict keys $new_nets]]"]
+    $iterm connect $net
+    dict set new_nets "$name.$pin" $net
+  }
+  lappend added $inst
+  return $inst
+}
+
+# Remove the cells that drive nothing, from the given nets backwards.
+# Only combinational cells and ties go; registers, clock gates, macros
+# and ports stay.
+proc sweep {nets} {
+  global block removed
+  set queue $nets
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[catch {$net getName}]} continue
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG|fakeregfile|TAPCELL|FILLER|DECAP)} $master] || [[$driver getMaster] isBlock]} continue
+    set live 0
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set other [$iterm getNet]
+      if {[llength [$other getBTerms]] || [llength [$other getITerms]] > 1} {
+        set live 1
+      }
+    }
+    if {$live} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set dead [$iterm getNet]
+        $iterm disconnect
+        odb::dbNet_destroy $dead
+      }
+    }
+    lappend removed [list [$driver getName] $master]
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      lappend queue $input
+    }
+  }
+}
+
+# The nets of a clock tree that clock registers or clock gates: from a net,
+# through the tree's buffers, never through a clock gate.
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
+        incr sinks
+      } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The leaf nearest to a point, each sink on it counting as a micrometre
+proc nearest_leaf {leaves x y} {
+  global dbu
+  set best ""
+  set best_cost 0
+  foreach net $leaves {
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] dx dy
+    set cost [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu) + $sinks}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clock leaf found"
+  }
+  return $best
+}
+
+# the centre of an instance's placed neighbours, over its nets
+proc neighbour_centre {inst} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} continue
+      lassign [$peer getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [list [expr {int($xs / $count)}] [expr {int($ys / $count)}]]
+}
