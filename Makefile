@@ -215,8 +215,18 @@ $(BUILD_DIR)/%.est.spef: $(BUILD_DIR)/%.odb scripts/power/estimate.tcl
 ci:
 	scripts/ci.sh
 
-# Build to GDS, then run sign-off and the project's own checks on the result.
-signoff: $(FINAL_GDS)
+# the ECO of release 1.2 on release 1.1's final database
+include eco/eco.mk
+
+# Build release 1.1 to GDS and the ECO on it, then run sign-off and the
+# project's own checks on the ECO's database.
+signoff: $(FINAL_GDS) $(ECO_GDS)
+	BUILD_DIR=$(ECO_BUILD) CONFIG=signoff/sdeq_eco.toml SCAN_DIR=$(ECO_BUILD)/scan \
+	  FIGURES_DIR=$(ECO_BUILD)/figures POWER_DIR=$(ECO_BUILD)/power \
+	  RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
+
+# sign-off of release 1.1 alone, on its own build
+signoff-release-1.1: $(FINAL_GDS)
 	BUILD_DIR=$(BUILD_DIR) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
 
 clean:
@@ -232,4 +242,3 @@ print-%:
 include scripts/scan/scan.mk
 include scripts/figures/figures.mk
 include scripts/handoff/handoff.mk
-include eco/eco.mk

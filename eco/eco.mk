@@ -58,8 +58,8 @@ $(ECO_STAMPS)/synth.sha: FORCE | $(ECO_SRC)/design.json
 	@flow/scripts/stamp.sh $@ $(ECO_RTL) flow/scripts/synth.tcl $(SYNTH_LIBS) $(MACRO_LIBS) \
 	  -- $(DESIGN) $(FF_TAPS) $(SYNTH_DONT_USE) $(CLOCK_PERIOD) $(ABC_SCRIPT) $(ADDER_MAP) $(TIE_HI) $(TIE_LO) $(BUFFER_CELL)
 
-$(ECO_STAMPS)/plan.sha: FORCE | $(ECO_SYNTH) $(SYNTH_NETLIST)
-	@flow/scripts/stamp.sh $@ $(SYNTH_NETLIST) $(ECO_SYNTH) eco/scripts/derive.py eco/scripts/netlist.py eco/scripts/liberty.py
+$(ECO_STAMPS)/plan.sha: FORCE | $(ECO_SYNTH) $(SYNTH_NETLIST) $(ECO_START)
+	@flow/scripts/stamp.sh $@ $(SYNTH_NETLIST) $(ECO_SYNTH) $(BUILD_DIR)/final.v eco/scripts/derive.py eco/scripts/netlist.py eco/scripts/liberty.py
 
 $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
@@ -92,7 +92,7 @@ $(ECO_SYNTH): $(ECO_STAMPS)/synth.sha
 $(ECO_PLAN): $(ECO_STAMPS)/plan.sha
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	start=$$SECONDS && python3 -B eco/scripts/derive.py $(SYNTH_NETLIST) $(ECO_SYNTH) --liberty $(SYNTH_LIBS) \
-	  --plan $@.tmp --report $(ECO_REPORTS)/derive.txt 2>&1 | tee $(ECO_LOGS)/2_plan.log && \
+	  --existing $(BUILD_DIR)/final.v --plan $@.tmp --report $(ECO_REPORTS)/derive.txt 2>&1 | tee $(ECO_LOGS)/2_plan.log && \
 	  mv $@.tmp $@ && echo "2_plan: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/2_plan.log
 
 # copy the cones, place, clock and stitch the new cells, and route globally

@@ -3,8 +3,10 @@
 set -uo pipefail
 
 build=${BUILD_DIR:-build/sdeq}
-out=build/signoff/sdeq
-own=build/signoff/own
+config=${CONFIG:-signoff/sdeq.toml}
+name=$(basename "$config" .toml)
+out=build/signoff/$name
+own=build/signoff/own_$name
 mkdir -p "$own"
 summary=$own/summary.txt
 : > "$summary"
@@ -64,13 +66,13 @@ fi
 
 # the sign-off command, every check in both modes at every corner; RECORD=1
 # renews runs/signoff.csv
-echo "signoff: signoff run signoff/sdeq.toml"
+echo "signoff: signoff run $config"
 start=$SECONDS
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-signoff run signoff/sdeq.toml --out "$out" "${record[@]}" > "$own/signoff.log" 2>&1
+signoff run "$config" --out "$out" "${record[@]}" > "$own/signoff.log" 2>&1
 verdict=$?
 tail -3 "$own/signoff.log"
 echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summary"
@@ -78,9 +80,9 @@ echo "signoff run: exit $verdict after $((SECONDS - start)) s" | tee -a "$summar
 # RELEASE=1: the release bars in a run of their own, since a release
 # compares its figures with the record that the first run may have renewed
 if [ "${RELEASE:-0}" = 1 ]; then
-  echo "signoff: signoff run signoff/sdeq.toml --release"
+  echo "signoff: signoff run $config --release"
   start=$SECONDS
-  signoff run signoff/sdeq.toml --out "${out}_release" --release > "$own/release.log" 2>&1
+  signoff run "$config" --out "${out}_release" --release > "$own/release.log" 2>&1
   release=$?
   tail -3 "$own/release.log"
   echo "signoff run --release: exit $release after $((SECONDS - start)) s" | tee -a "$summary"

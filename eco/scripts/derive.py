@@ -125,6 +125,8 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--existing", required=True,
+                        help="the start database's netlist, for the names of the cells that it still has")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -135,6 +137,10 @@ def main():
     old_hash = ConeHash(old)
     new_hash = ConeHash(new)
     functions = liberty.read_functions(args.liberty)
+    existing = set()
+    for match in re.finditer(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", open(args.existing).read(), flags=re.M):
+        existing.add(match.group(1).lstrip("\\"))
+    print(f"derive: {len(existing)} cells in the start database's netlist")
     report = open(args.report, "w")
 
     # registers, clock gates and macros, matched by name
@@ -242,8 +248,8 @@ def main():
                 ref = f"new {name}.{pin}"
             else:
                 ref = f"db {name} {pin}"
-        elif key in old_driver_of_key:
-            candidates = [c for c in old_driver_of_key[key] if c[0] != "PORT"]
+        elif any(c[0] in existing for c in old_driver_of_key.get(key, [])):
+            candidates = [c for c in old_driver_of_key[key] if c[0] in existing]
             ref = "db " + " | ".join(f"{n} {p}" for n, p in candidates)
         else:
             name, pin = new.driver[bit]

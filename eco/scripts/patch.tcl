@@ -55,10 +55,10 @@ foreach line $lines {
       new_inst $name $master
     }
     connect {
-      lappend connects [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]]
+      lappend connects [list [lindex $words 1] [lindex $words 2] [join [lrange $words 3 end]]]
     }
     reconnect {
-      lappend reconnects [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]]
+      lappend reconnects [list [lindex $words 1] [lindex $words 2] [join [lrange $words 3 end]]]
     }
     clock {
       lappend clocks [lrange $words 1 end]
@@ -73,7 +73,7 @@ puts "eco: [llength $added] cells created, [llength $connects] pins to connect, 
 # connect the copied cones and the new registers' inputs
 foreach entry $connects {
   lassign $entry name pin ref
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[$block findInst [odb_name $name]] findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: $name has no pin $pin"
   }
@@ -87,7 +87,7 @@ foreach entry $connects {
 set old_nets {}
 foreach entry $reconnects {
   lassign $entry name pin ref
-  set inst [$block findInst $name]
+  set inst [$block findInst [odb_name $name]]
   if {$inst eq "NULL"} {
     error "eco: the database has no $name to reconnect"
   }
@@ -137,24 +137,27 @@ foreach inst $added {
 # unit's own sinks, or the leaves behind its clock gate.
 foreach entry $clocks {
   lassign $entry name kind source
-  set inst [$block findInst $name]
+  set inst [$block findInst [odb_name $name]]
   lassign [$inst getLocation] x y
+  set sinks [expr {[string match ICG* [[$inst getMaster] getName]] ? "*" : "SDF*"}]
   if {$kind eq "port"} {
     set leaves {}
-    foreach net [clock_leaves [[$block findBTerm $source] getNet]] {
+    foreach net [clock_leaves [[$block findBTerm $source] getNet] $sinks] {
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [unit_of [[$iterm getInst] getName]] eq [unit_of $name]} {
+        set sink [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match $sinks [[$sink getMaster] getName]] &&
+            [unit_of [$sink getName]] eq [unit_of $name]} {
           lappend leaves $net
           break
         }
       }
     }
   } else {
-    set gate [$block findInst $source]
+    set gate [$block findInst [odb_name $source]]
     if {$gate eq "NULL"} {
       error "eco: no clock gate $source for $name"
     }
-    set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
+    set leaves [clock_leaves [[$gate findITerm GCLK] getNet] $sinks]
     if {![llength $leaves]} {
       set leaves [list [[$gate findITerm GCLK] getNet]]
     }
@@ -208,10 +211,10 @@ proc delay_link {net name near} {
 set groups [dict create]
 set scan_new {}
 foreach name $registers {
-  set inst [$block findInst $name]
+  set inst [$block findInst [odb_name $name]]
   if {[string match SDF* [[$inst getMaster] getName]]} {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-    lappend scan_new $name
+    lappend scan_new [$inst getName]
   }
 }
 set links {}
@@ -244,7 +247,7 @@ foreach leaf_name [dict keys $groups] {
         }
         set root [[$driver findITerm A] getNet]
       }
-      foreach net [clock_leaves $root] {
+      foreach net [clock_leaves $root SDF*] {
         foreach inst [scan_regs_on $net $scan_new] {
           if {[unit_of [$inst getName]] eq [unit_of [$gate getName]]} {
             lappend peers $inst
@@ -295,12 +298,12 @@ foreach leaf_name [dict keys $groups] {
   foreach inst [concat $ordered [list $next]] {
     lappend links [$inst getName]
   }
-  puts $report "scan: [llength $ordered] registers on [$leaf_name] in front of [$next getName]"
+  puts $report "scan: [llength $ordered] registers on $leaf_name in front of [$next getName]"
 }
 
 # the new clock gates' test enable, from the enable net of a gate beside them
 foreach name $registers {
-  set inst [$block findInst $name]
+  set inst [$block findInst [odb_name $name]]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set gates {}

@@ -14,7 +14,7 @@ proc plan_net {ref user} {
     }
     db {
       foreach {name pin} [lsearch -all -inline -not -exact [lrange $words 1 end] |] {
-        set inst [$block findInst $name]
+        set inst [$block findInst [odb_name $name]]
         if {$inst eq "NULL"} continue
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -45,6 +45,11 @@ proc plan_net {ref user} {
   error "eco: cannot read the reference '$ref'"
 }
 
+# A plan's name as the database spells it, with its brackets escaped
+proc odb_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # the unit of an instance name, its first level
 proc unit_of {name} {
   return [lindex [split $name .] 0]
@@ -57,10 +62,10 @@ proc new_inst {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  if {[$block findInst $name] ne "NULL"} {
+  if {[$block findInst [odb_name $name]] ne "NULL"} {
     error "eco: the database already has an instance $name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [odb_name $name]]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set pin [[$iterm getMTerm] getName]
@@ -126,9 +131,10 @@ proc sweep {nets} {
   }
 }
 
-# The nets of a clock tree that clock registers or clock gates: from a net,
-# through the tree's buffers, never through a clock gate.
-proc clock_leaves {root} {
+# The nets of a clock tree that clock sinks of the given masters (SDF* for
+# registers): from a net, through the tree's buffers, never through a clock
+# gate.
+proc clock_leaves {root {sink_pattern *}} {
   set leaves {}
   set queue [list $root]
   set seen [dict create]
@@ -142,7 +148,7 @@ proc clock_leaves {root} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK"} {
+      if {$pin eq "CLK" && [string match $sink_pattern [$master getName]]} {
         incr sinks
       } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
