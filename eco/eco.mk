@@ -99,6 +99,15 @@ $(ECO_PLAN): $(ECO_STAMPS)/plan.sha
 $(ECO_PATCHED): $(ECO_STAMPS)/patch.sha
 	$(call eco_run,eco/scripts/patch.tcl,3_patch,$(ECO_START),$@,\
 	  ECO_PLAN=$(ECO_PLAN) ECO_REPORT=$(ECO_REPORTS)/patch.txt ECO_LINKS=$(ECO_REPORTS)/scan_links.txt)
+	python3 -B eco/scripts/frozen_except.py signoff/sdeq_eco.toml --derive $(ECO_REPORTS)/derive.txt \
+	  --patch $(ECO_REPORTS)/patch.txt --check || { rm -f $@; \
+	  echo "eco: run make eco-frozen-list, and commit signoff/sdeq_eco.toml if the change is meant"; exit 1; }
+
+# write the frozen exceptions of the configuration from the stage's reports
+.PHONY: eco-frozen-list
+eco-frozen-list:
+	python3 -B eco/scripts/frozen_except.py signoff/sdeq_eco.toml --derive $(ECO_REPORTS)/derive.txt \
+	  --patch $(ECO_REPORTS)/patch.txt
 
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
 	$(call eco_run,flow/scripts/detail_route.tcl,4_route,$(ECO_PATCHED),$@)

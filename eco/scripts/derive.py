@@ -287,6 +287,10 @@ def main():
             plan.write(f"connect {name} {pin} {reference(bit)}\n")
     for name, pin in changed:
         plan.write(f"reconnect {name} {pin} {reference(new.cells[name][1][pin])}\n")
+        if new.cells[name][0].startswith("ICG"):
+            gated = new.cells[name][1]["GCLK"]
+            for load, _ in new.loads.get(gated, []):
+                report.write(f"gated {load} behind {name}\n")
     plan.close()
     print(f"derive: {len(added)} registers and gates added, {len(copied)} cells copied, {len(changed)} inputs reconnected")
     report.write(f"added {len(added)}\ncopied {len(copied)}\nreconnected {len(changed)}\n")
