@@ -6,7 +6,9 @@ requirements and the plan, and a second time later from the same two
 documents. Each row gives the failing case that was shown, its severity, the
 fix now in :doc:`spec` (or the reason for none), and the test or run that
 covers it. Rows DR-1 to DR-12 are from the first review and SR-1 to SR-3 from
-the second.
+the second. Rows DR-13 to DR-16 are from the review of the release 1.2 change
+(the ``CLIP`` count, a functional ECO), which had the requirements, the plan
+and the released design's documents and sources.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +157,47 @@ the second.
        counted in the minimum reset length.
      - Sign-off crossings check (the raw reset reaches only synchronizer
        chains); bench reset runs.
+   * - DR-13
+     - Saturation is applied in the trellis to the candidates, so the output
+       unit receives only the limited 10-bit value: a beat whose rounded I is
+       511 and one whose I was 700 both arrive as 0x1FF, and a count of
+       clipped beats formed there miscounts. A clip flag carried from the
+       trellis would add registers on the survivor loop's selects, which close
+       with 3 ps of setup margin.
+     - high
+     - ``CLIP`` counts beats whose I or Q is at full scale (-512 or 511),
+       formed in the output unit from the beat. No flag passes through the
+       trellis or the traceback.
+     - Bench run ``clip`` (beats at 511, -512 and just inside, on I, on Q and
+       on both, and clipped beyond full scale, checked against the model).
+   * - DR-14
+     - The beat register's clock gate opens only for an output beat or a
+       reset. A clear that lands in a gap in ``tvalid`` would find it closed,
+       and a later read would still return the old count. Widening that gate's
+       enable would reload the beat between beats and change
+       ``m_axis_tdata`` there.
+     - high
+     - The count has its own clock gate, enabled by a counted beat, a landing
+       clear or the core reset. The beat register's gate is unchanged.
+     - Bench run ``clip`` (a clear in a gap and clears landing on beats, each
+       followed by a read); the output beats of every release 1.1 run
+       unchanged.
+   * - DR-15
+     - A new flip-flop joined to its scan chain by a bare wire from a
+       neighbour on a leaf whose clock arrives later fails hold at FF, and the
+       release's timing ECO only swaps masters, so it cannot repair it.
+     - high
+     - Each new flip-flop is stitched between flip-flops on the same leaf, or
+       the ECO stage puts a delay cell on the new link, listed in the frozen
+       exceptions.
+     - The ECO stage's hold report at FF on every new scan link, the scan
+       shift simulation at the new chain lengths, and the sign-off slack
+       check in shift.
+   * - DR-16
+     - Word 13 lay outside the APB decode (words up to 12), so a read of 0x034
+       would end with ``apb_pslverr`` and zero data.
+     - low
+     - The APB decode and its read response include word 13. Offsets from
+       0x038 up stay unmapped.
+     - Bench run ``clip`` (every ``CLIP`` read, and a read of 0x038 ending
+       with ``apb_pslverr``); the ``apb`` run's read of 0x034.

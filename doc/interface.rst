@@ -84,27 +84,31 @@ Register map
 Fields not listed read as zero and ignore writes. *core* in the access column
 marks a read-only value that is fetched from the core at each read.
 
-=======  ============  ======  ============  ============================================================
-Offset   Name          Access  Reset         Fields
-=======  ============  ======  ============  ============================================================
-0x000    ``CTRL``      RW      0x0000000F    0 ``EN_A``, 1 ``EN_B``, 2 ``ADAPT_FF``, 3 ``ADAPT_FB``
-0x004    ``STEP``      RW      0x00000606    3:0 ``MU_FF``, 11:8 ``MU_FB`` (step 2^-mu, see :doc:`spec`)
-0x008    ``DESKEW``    RW      0x00000000    5:0 ``DELAY_A``, 13:8 ``DELAY_B`` (symbols, 0 to 63)
-0x00C    ``TAP_EN``    RW      see below     6:0 ``FF_EN`` (bit j enables feedforward tap j in both
-                                             branches), 14:8 ``FB_EN`` (bit 8 enables feedback tap 1)
-0x010    ``LOCK``      RW      0x04000200    14:0 ``LOCK_ON`` (512), 30:16 ``LOCK_OFF`` (1024)
-0x014    ``COEF_SEL``  RW      0x00000000    2:0 ``TAP``, 4:3 ``GROUP``; selects the coefficient
-                                             that ``COEF`` returns
-0x018    ``PARAM``     RO      constant      3:0 ``FF_TAPS``, 7:4 reference tap index (2)
-0x01C    ``CLEAR``     WO      reads 0       0 ``MISMATCH``: writing 1 clears the status bit
-0x020    ``STATUS``    core    0x00000000    0 ``MISMATCH`` (sticky), 1 ``LOCK``, 2 ``READY``
-0x024    ``APPLIED``   core    0x00000000    31:0 index of the first symbol under the configuration
-                                             in force
-0x028    ``SYMBOLS``   core    0x00000000    31:0 symbols accepted since the core reset, modulo 2^32
-0x02C    ``COEF``      core    see below     11:0 real part, 27:16 imaginary part of the selected
-                                             coefficient (12-bit two's complement, 10 fraction bits)
-0x030    ``ERROR_AVG`` core    0x00007FE0    14:0 the lock average ``V``
-=======  ============  ======  ============  ============================================================
+=======  ==============  ======  ============  ============================================================
+Offset   Name            Access  Reset         Fields
+=======  ==============  ======  ============  ============================================================
+0x000    ``CTRL``        RW      0x0000000F    0 ``EN_A``, 1 ``EN_B``, 2 ``ADAPT_FF``, 3 ``ADAPT_FB``
+0x004    ``STEP``        RW      0x00000606    3:0 ``MU_FF``, 11:8 ``MU_FB`` (step 2^-mu, see :doc:`spec`)
+0x008    ``DESKEW``      RW      0x00000000    5:0 ``DELAY_A``, 13:8 ``DELAY_B`` (symbols, 0 to 63)
+0x00C    ``TAP_EN``      RW      see below     6:0 ``FF_EN`` (bit j enables feedforward tap j in both
+                                               branches), 14:8 ``FB_EN`` (bit 8 enables feedback tap 1)
+0x010    ``LOCK``        RW      0x04000200    14:0 ``LOCK_ON`` (512), 30:16 ``LOCK_OFF`` (1024)
+0x014    ``COEF_SEL``    RW      0x00000000    2:0 ``TAP``, 4:3 ``GROUP``; selects the coefficient
+                                               that ``COEF`` returns
+0x018    ``PARAM``       RO      constant      3:0 ``FF_TAPS``, 7:4 reference tap index (2)
+0x01C    ``CLEAR``       WO      reads 0       0 ``MISMATCH``: writing 1 clears the status bit;
+                                               1 ``CLIP``: writing 1 clears the count
+0x020    ``STATUS``      core    0x00000000    0 ``MISMATCH`` (sticky), 1 ``LOCK``, 2 ``READY``
+0x024    ``APPLIED``     core    0x00000000    31:0 index of the first symbol under the configuration
+                                               in force
+0x028    ``SYMBOLS``     core    0x00000000    31:0 symbols accepted since the core reset, modulo 2^32
+0x02C    ``COEF``        core    see below     11:0 real part, 27:16 imaginary part of the selected
+                                               coefficient (12-bit two's complement, 10 fraction bits)
+0x030    ``ERROR_AVG``   core    0x00007FE0    14:0 the lock average ``V``
+0x034    ``CLIP``        core    0x00000000    15:0 output beats with I or Q at full scale (-512 or
+                                               511) since the last clear or core reset, stopping at
+                                               0xFFFF (:doc:`spec`, Full-scale count)
+=======  ==============  ======  ============  ============================================================
 
 ``TAP_EN`` resets with one ``FF_EN`` bit set for each of the ``FF_TAPS`` taps and
 all seven ``FB_EN`` bits set (0x00007F0F with 4 taps). ``FF_EN`` bits at and
@@ -116,6 +120,9 @@ or a tap that does not exist, reads as zero.
 
 ``CTRL``, ``STEP``, ``DESKEW``, ``TAP_EN`` and ``LOCK`` form the configuration.
 ``COEF_SEL`` stays on the APB side and travels with each ``COEF`` read.
+``CLEAR`` travels to the core in a configuration transfer and acts when that
+transfer lands, some time after the write has completed. Offsets from 0x038 up
+are not mapped.
 
 Where requests meet
 -------------------
@@ -130,11 +137,26 @@ in flight                                              contents it started with,
 Configuration landing against a symbol                 The configuration applies from the next symbol accepted after the
                                                        cycle in which it landed; that symbol's index goes to ``APPLIED``.
 Two configuration transfers and one symbol gap         Only the last one to land before the symbol counts.
-APB read of a core register against a step            The core samples the value in one cycle, so both halves of
+APB read of a core register against a step             The core samples the value in one cycle, so both halves of
                                                        ``COEF`` and every bit of a register come from the same step.
 Core read against a configuration transfer             The two handshakes are independent; their order is free.
 ``COEF_SEL`` write followed by a ``COEF`` read         The read returns the coefficient selected by the completed write.
 ``CLEAR`` against a new mismatch in the same cycle     The new mismatch wins; ``MISMATCH`` stays set.
+``CLEAR`` bit 1 against a full-scale beat              A beat at full scale in the cycle in which the clear acts is counted
+                                                       after it, so ``CLIP`` restarts at 1; any other beat leaves it at 0.
+``CLIP`` read against a full-scale beat                A beat counted in the cycle in which the read samples is not in the
+                                                       value read; it is in the next read.
+``CLIP`` read against ``CLEAR`` bit 1 in one cycle     The read returns the count from before the clear. Requests from the
+                                                       APB port never meet this way (:doc:`spec`, Full-scale count).
+``CLEAR`` bit 1 followed by a ``CLIP`` read            The read sees the clear, unless a configuration transfer was in
+                                                       flight when ``CLEAR`` was written; then their order is free.
+Core reset against ``CLIP``                            The count is cleared. A read in flight or issued during the reset
+                                                       ends with ``apb_pslverr``, and so does one that starts in the first
+                                                       cycle after it. A ``CLEAR`` written during the reset or in the first
+                                                       cycle after it lands before ``tready`` rises.
+APB reset against ``CLIP``                             The count is kept. A read or a ``CLEAR`` in the first cycle after
+                                                       the reset is served normally once the reset has ended; a clear that
+                                                       has not landed when the reset comes can be lost.
 Core reset against a configuration transfer            Both halves are cleared; the core requests the configuration again
                                                        when its reset ends.
 Core reset against a core read                         The read ends with ``apb_pslverr``.

@@ -411,6 +411,49 @@ near 32 times the mean error magnitude. The lock flag in the beat of symbol
 ``n`` is its value at the end of step ``n + 520``, so it includes the errors of
 symbols up to ``n + 511``.
 
+Full-scale count
+----------------
+
+The status register ``CLIP`` counts the output beats whose equalized I or Q
+is at full scale, that is -512 or 511 (``0x200`` or ``0x1FF`` in the beat). A
+beat with both parts at full scale counts once. The count is formed in the
+output unit from the beat itself, so a sample that the trellis saturated from
+a larger value and one that was exactly 511 count alike. It is 16 bits wide
+and stops at ``0xFFFF``. A beat is counted at the ``clk`` edge that loads it
+into the output register, the same edge at which ``m_axis_tvalid`` rises with
+it.
+
+Writing 1 to ``CLEAR`` bit 1 clears the count. The request goes to the core in
+the configuration transfer, beside bit 0 (``MISMATCH``), and acts at the end of
+the cycle in which that transfer lands. A beat counted at the same edge is
+kept, so the count restarts at 1 if that beat is at full scale and at 0
+otherwise, in the same way as a new mismatch wins over a clear of
+``MISMATCH``. A clear written while a transfer is in flight, or while the core
+is in reset, waits on the APB side and goes with the next transfer. The two
+bits of ``CLEAR`` act independently.
+
+A read of ``CLIP`` samples the count at one ``clk`` edge and has no side
+effect. A beat counted at that edge is not in the value read, and it is in the
+next read. A clear that acts at that edge is not in the value either. Reads
+and configuration transfers cross by independent handshakes, so from the APB
+side:
+
+* a ``CLIP`` read issued after a ``CLEAR`` write has completed sees the clear,
+  unless a configuration transfer was in flight when ``CLEAR`` was written;
+* in that case the clear goes with the next transfer, and the order of the
+  clear and the read is free.
+
+A read and a clear never meet at one edge when both come from the APB port.
+A clear acts at the fourth ``clk`` edge after its request toggles and a read
+samples at the third after its own, and two requests toggle on the same
+``pclk`` edge or at least 5 ns apart.
+
+A core reset clears the count. A clear written during a core reset, or in the
+first cycle after it, goes with the configuration that the core requests when
+its reset ends, and lands before ``tready`` rises. An APB reset leaves the
+count as it is, but a clear that has not landed when the APB reset comes can
+be lost.
+
 Resets
 ------
 
@@ -428,22 +471,22 @@ least 4 ``pclk`` cycles.
 
 **Core reset.** The core drops its pipeline, returns every coefficient to its
 initial value (the reference taps 1.0, all others 0), clears the trellis, the
-traceback state, the deskew pointers, the lock average, ``MISMATCH`` and the
-symbol count,
-and holds ``m_axis_tvalid`` and both ``tready`` low. It accepts no sample. The
-APB register file keeps its contents. When the reset ends, the core requests
-the configuration, the APB side answers with a normal configuration transfer,
-and ``tready`` rises once it has landed. The next accepted symbol is symbol 0.
-A core reset clears both halves of every handshake between the domains, and
-an APB read of a core register that is in flight when the core reset comes, or
-that is issued while it lasts, ends with ``apb_pslverr``.
+traceback state, the deskew pointers, the lock average, ``MISMATCH``, the
+symbol count and ``CLIP``, and holds ``m_axis_tvalid`` and both ``tready`` low.
+It accepts no sample. The APB register file keeps its contents. When the reset
+ends, the core requests the configuration, the APB side answers with a normal
+configuration transfer, and ``tready`` rises once it has landed. The next
+accepted symbol is symbol 0. A core reset clears both halves of every handshake
+between the domains, and an APB read of a core register that is in flight when
+the core reset comes, or that is issued while it lasts, ends with
+``apb_pslverr``.
 
 **APB reset.** The registers return to their defaults, and no APB transfer is
 accepted until the reset has ended (``apb_pready`` stays low). The core keeps
-running on the configuration it has. When the reset ends, the APB side sends
-the default configuration in one transfer, which applies from the next
-accepted symbol. An APB reset also clears both halves of every handshake
-between the domains, and a core read in flight is dropped.
+running on the configuration it has, and ``CLIP`` keeps its count. When the
+reset ends, the APB side sends the default configuration in one transfer, which
+applies from the next accepted symbol. An APB reset also clears both halves of
+every handshake between the domains, and a core read in flight is dropped.
 
 Idle behaviour
 --------------

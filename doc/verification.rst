@@ -40,6 +40,11 @@ op    Command          Meaning
 9     ``MEASURE``      ``arg`` 1 starts and 0 ends a throughput window; at its end the
                        bench prints ``FIGURE symbols_per_cycle`` with accepted symbols
                        over ``clk`` cycles in the window
+10    ``APB_LIVE``     a live transfer: a write of ``y`` (``arg`` bit 2 set) or a read of
+                       address ``x``, with ``arg`` bits 0 and 1 as for ``APB_READ``, run
+                       beside the commands that follow it
+11    ``BEAT_RUN``     present ``x`` and ``y`` as ``BEAT`` does, for ``arg[31:2]`` cycles in
+                       which ``tready`` is high
 ====  ===============  ==================================================================
 
 The next command starts in the cycle after the previous one ends, so a command
@@ -49,6 +54,28 @@ A run given ``+test_mode=1`` holds ``test_mode`` high from power-up to the end,
 so that both resets reach their registers straight from the pins. The bench
 then expects each reset to have acted after the first clock edge with its pin
 low, where the synchronizers take three.
+
+Every other APB command first drops ``tvalid``, so its read samples a count
+that no beat changes. A live transfer lets the beats go on, so that a read can
+sample, and a clear can land, in the cycle of a chosen output beat. The bench
+drops ``tvalid`` and waits for a ``pclk`` edge that the next ``clk`` edge
+follows by 0.15 to 0.53 ns, starts the transfer's setup phase there, and goes
+on with the next command at that ``clk`` edge. At the 1.111 ns clock the
+request then toggles 5 ns later, between the fourth and the fifth ``clk``
+edge, and the cycle in which the transfer acts is fixed against the beats that
+follow (a beat presented after edge ``k`` is counted at edge ``k + 3``):
+
+* a live ``CLIP`` read samples at edge 7, so its value holds the beats of the
+  next four ``BEAT`` commands and not the fifth;
+* a live ``CLEAR`` toggles its request at the second ``pclk`` edge and acts at
+  edge 12, so the count keeps the beat of the tenth ``BEAT`` command and drops
+  the nine before it.
+
+The model holds these two numbers (``LIVE_READ_BEATS`` and
+``LIVE_CLEAR_BEAT``), and the commands after a live transfer must be beats
+until it has acted. The bench prints each live transfer's ``pclk`` edge and its
+lead on the ``clk`` edge, and it stops with an error at any other clock
+period.
 
 ``NAME.exp`` holds the expected ``m_axis_tdata`` of every output beat in order,
 one 32-bit hexadecimal word a line.
@@ -86,7 +113,43 @@ Run                    What it covers
                        reaching the output beyond the 10-bit range, in I and Q and in both
                        signs
 ``mismatch``           beats on which the enabled branches disagree, ``MISMATCH`` and ``CLEAR``
+``clip``               ``CLIP``: output beats at 511, -512, 510 and -511 on I, on Q and on
+                       both, clipped beyond full scale, and at neither; reads and clears of
+                       bit 1 in gaps, and live on chosen beats; bit 0 alone; the count held
+                       at 0xFFFF; an APB reset and a core reset in mid-traffic with a
+                       ``CLIP`` read and a ``CLEAR`` in the first cycle after each; a read of
+                       0x038 (unmapped)
 =====================  =====================================================================
+
+The ``clip`` run sets its output beats exactly. Feedforward taps 0 to 2 are
+grown to 2047 + 2047j with a step exponent of 0 and then held with adaptation
+off, and the other taps are disabled. Each part of an output is then a sum of
+``f(d) = floor(2047 d / 1024)`` over the I or Q parts of three samples (this
+beat's earlier sample and both samples of the beat before), and
+``gen_cases.py`` solves the beat words for the chosen outputs and checks every
+one against the model. The beats run 521 accepted symbols ahead of the output
+beats they set, so the steps of the case are listed in output order and
+placed in the stimulus by the generator. Two limits follow from that
+coefficient: I + Q is always even, and (I + Q) / 2 is at most 506. So 510
+appears on I and on Q but never on both at once, and a beat at 511 on both
+parts is reached by clipping (701 + 701j).
+
+The live steps and what they show:
+
+================================  ==============================================================
+Step                              What a pass shows
+================================  ==============================================================
+read, beats 2 to 5 at -512        The value holds beats 0 to 3 (5). One cycle earlier would
+                                  read 4, one later 6, so the read sampled in the cycle that
+                                  counted beat 4, and left it out.
+clear of bit 1, beats 0 to 9 and  The count after it is 3: beat 9 kept, beats 11 and 12 added.
+11 to 12 at 511                   Landing one cycle earlier gives 4, one later 2, and a clear
+                                  that drops its landing beat 2.
+clear of bit 1, beat 9 inside     The count restarts at 0 and then counts beats 10 and 11.
+clear of bits 0 and 1, beats 0    The count is 1, so the beat counted in the cycle of the clear
+to 9 at full scale                is kept.
+clear of bit 0 alone              ``CLIP`` goes on counting (12 beats).
+================================  ==============================================================
 
 Model tests
 -----------
@@ -102,12 +165,68 @@ with its Q part beyond the 10-bit range, in both signs (64 combinations). The
 ``limits`` case as it stood before its last section reached 12 of them, and the
 test failed on it.
 
+Three tests cover ``CLIP``. One drives the model's counting rules directly
+(full scale on either part, the limit, a live read leaving out its sample
+cycle's beat, a live clear keeping its landing beat). One plays the ``clip``
+case and checks that its output beats hold 511, -512, 510 and -511 on I alone
+and on Q alone, and 511, -512 and -511 on both, and that more than one read
+returns 0xFFFF. The third plays the ``clip`` case on a model whose live reads
+sample one beat late, and passes only if the case then fails (it fails on the
+first live read, 6 against 5).
+
 For the last section, feedforward taps 1 and 2 are grown to their limit with a
 step exponent of 0 and the other taps and all feedback taps disabled. With
 adaptation then off, every candidate of a symbol equals the previous beat
 times the sum of those two taps, about 4 + 4j. The trellis follows the
 quadrants of the beats, so the two beats before a large one select the
 candidate that reaches the output.
+
+Release 1.2 checks
+------------------
+
+Release 1.2 is checked on the patched copy that ``make eco-sources`` writes to
+``build/sdeq_eco/src``, under its own configuration
+(``signoff/sdeq_eco.toml``). The release 1.1 runs pass on it with the same
+stimulus and the same expected beats. The one exception is the ``apb`` case's
+read of 0x034, which ended with ``apb_pslverr`` in release 1.1 and now reads
+``CLIP`` (0).
+
+=================================================  ===========================================
+Check                                              Result
+=================================================  ===========================================
+``--only design,bench``                            12 of 12 runs pass (1.9 s of simulation)
+``--only design,bench,coverage,mutants``           lines 99.4%, branches 99.3%; mutants 28 of
+                                                   30 over all modules and 20 of 20 in control
+``--only design,bench,mutants --seed 2``           mutants 28 of 30 and 18 of 20 (one set
+                                                   aside)
+``model-test`` in a copy patched alike             9 tests pass
+=================================================  ===========================================
+
+The two mutants that survive the default draw are the RAM mutants described
+below, as in release 1.1. The default draw put three mutants in the count's
+logic and the second draw four, and the ``clip`` run caught each. The second
+draw left four survivors, all in logic that release 1.1 already had:
+``u_cfg_cdc.seen_q`` inverted, ``pwrite`` stuck at 0 in the logic of
+``apb_prdata`` (a write then returns a register's value on ``apb_prdata``,
+which no run checks), the ``!first`` term of traceback bank 2's write enable
+stuck at 1, and ``u_control.land_q`` inverted. No test was added for them.
+
+Eight changes to the new logic were also written by hand into a copy of the
+patched RTL and run with ``--only bench``. The ``clip`` run failed on seven
+of them: ``CLIP`` cleared by ``CLEAR`` bit 0, no stop at 0xFFFF, the count's
+clock gate without the clear in its enable, index 5 missing from the readback
+select, a count that keeps its value through a core reset, a clear that drops
+the beat of its own cycle, and word 13 left unmapped (which the ``apb`` run
+also caught). For the clear that drops its beat, the run stopped with::
+
+    sdeq_tb: ERROR at 2441.800 ns: command 210, read 0x034: prdata 00000002, expected 00000003
+    sdeq_tb: ERROR at 2541.800 ns: command 216, read 0x034: prdata 00000000, expected 00000001
+    sdeq_tb: ERROR at 2591.800 ns: command 219, read 0x034: prdata 0000000c, expected 0000000d
+
+The eighth, a ``CLEAR`` bit 1 lost when it is written while the APB side sees
+the core in reset, passed, and no test can fail on it. The core reset has
+cleared the count already, and the transfer that carries the clear lands
+before ``tready`` rises, so the clear meets no beat.
 
 Scan and reset checks
 ---------------------
@@ -211,6 +330,23 @@ The scan and reset checks have these weaknesses, found by reading them:
   and capture and test coverage are checked by nothing yet.
 * The planted reset fault is one flop that is never reset; a fault that leaves
   an output known but wrong after reset is not tried.
+
+The ``CLIP`` checks have these weaknesses:
+
+* The ``clip`` run was written together with the RTL change, not by another
+  engineer from the specification alone.
+* The exact cycle of each live step rests on the bench's clocks (1.111 ns,
+  and ``pclk`` started 1.7 ns after time 0). It is shown by the value read,
+  which only that cycle gives, and not by a probe inside the design.
+* A read and a clear acting at one edge cannot be produced from the APB port
+  (:doc:`spec`, Full-scale count), so that row of the interface table is not
+  tested.
+* 510 on both parts at once is not reached, for the reason given under Runs.
+* A read issued right after a ``CLEAR`` while a configuration transfer is in
+  flight is not tested.
+* The ``clip`` run holds 68,764 of the twelve runs' 104,841 ``clk`` cycles,
+  because the count needs 65,535 beats to reach its limit. The release 1.1
+  runs held 36,077, so gate-level simulation takes about 2.9 times as long.
 
 The layout steps after routing have these weaknesses, found in runs 16 and
 17 or by reading the scripts:
