@@ -4,6 +4,7 @@ set -uo pipefail
 
 build=${BUILD_DIR:-build/sdeq}
 config=${CONFIG:-signoff/sdeq.toml}
+export HANDOFF_CONFIG=$config
 name=$(basename "$config" .toml)
 out=build/signoff/$name
 own=build/signoff/own_$name

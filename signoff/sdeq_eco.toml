@@ -125,11 +125,11 @@ reason = "no writable register has a bit 15 or 31 (LOCK uses 14:0 and 30:16, TAP
 # sign-off command runs.
 [[rebuilt]]
 committed = "views/sdeq.lef"
-built = "build/sdeq/handoff/sdeq.lef"
+built = "build/sdeq_eco/handoff/sdeq.lef"
 
 [[rebuilt]]
 committed = "views/sdeq_*.lib"
-built = "build/sdeq/handoff/sdeq_*.lib"
+built = "build/sdeq_eco/handoff/sdeq_*.lib"
 
 # The ECO starts from release 1.1's final database. Only its own cells may
 # differ, by group:

@@ -1,5 +1,6 @@
 # Hand-off views of the hard macro
 
+HANDOFF_CONFIG  ?= signoff/sdeq.toml
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK    ?= $(BUILD_DIR)/handoff_work
 HANDOFF_CHECK    = $(HANDOFF_WORK)/check
@@ -40,7 +41,7 @@ HANDOFF_POWER = $(foreach window,$(POWER_WINDOWS),$(HANDOFF_DIR)/power/$(window)
 HANDOFF_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
   $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
   $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_POWER)
-HANDOFF_SDC_FILES = signoff/sdeq.toml $(wildcard constraints/*/*.sdc) scripts/handoff/mode_sdc.py
+HANDOFF_SDC_FILES = $(HANDOFF_CONFIG) $(wildcard constraints/*/*.sdc) scripts/handoff/mode_sdc.py
 
 .PHONY: handoff handoff-views handoff-check handoff-faults handoff-route handoff-route-fault content-sums
 
@@ -78,17 +79,17 @@ $(STAMPS)/handoff_gds.sha: FORCE
 # each sign-off mode's SDC as one file
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
-	python3 scripts/handoff/mode_sdc.py signoff/sdeq.toml $* $@
+	python3 scripts/handoff/mode_sdc.py $(HANDOFF_CONFIG) $* $@
 
 # The timing views' SDC: the functional one without driving cells and loads.
 # The block's own port figures keep the loads, to be compared at them.
 $(HANDOFF_WORK)/view_func.sdc: $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
-	python3 scripts/handoff/mode_sdc.py signoff/sdeq.toml func $@ --without set_driving_cell set_load
+	python3 scripts/handoff/mode_sdc.py $(HANDOFF_CONFIG) func $@ --without set_driving_cell set_load
 
 $(HANDOFF_WORK)/block_func.sdc: $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
-	python3 scripts/handoff/mode_sdc.py signoff/sdeq.toml func $@ --without set_driving_cell
+	python3 scripts/handoff/mode_sdc.py $(HANDOFF_CONFIG) func $@ --without set_driving_cell
 
 # abstract
 $(HANDOFF_LEF): $(STAMPS)/handoff_lef.sha
