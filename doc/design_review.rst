@@ -188,8 +188,7 @@ and the released design's documents and sources.
        release's timing ECO only swaps masters, so it cannot repair it.
      - high
      - Each new flip-flop is stitched between flip-flops on the same leaf, or
-       the ECO stage puts a delay cell on the new link, listed in the frozen
-       exceptions.
+       the ECO stage puts a delay cell on the new link.
      - The ECO stage's hold report at FF on every new scan link, the scan
        shift simulation at the new chain lengths, and the sign-off slack
        check in shift.

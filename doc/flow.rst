@@ -315,6 +315,93 @@ metal that the database has; ``def_split_ends.py`` first writes every end
 segment that carries an explicit extension as a wire of its own, and the
 step fails if KLayout still reports a joined path. The SRAM models have no layout, so their cells stay empty in the GDS.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds the ``CLIP`` count to release 1.1 by a functional ECO on its
+final database. The RTL, bench, model and case changes are one patch,
+``eco/clip_count.patch``, and release 1.1's files stay as they are, so
+``make gds`` still builds release 1.1. ``make signoff`` builds release 1.1,
+then the ECO on it, and signs off ``signoff/sdeq_eco.toml`` on the ECO's
+database. The ECO's files go to ``build/sdeq_eco``:
+
+==================  ===========================  ==========================  ======================================
+Target              Script                       Output                      Work
+==================  ===========================  ==========================  ======================================
+eco-sources         ``patch -p1``                ``src/``                    copy of the sources, patched
+eco-synth           ``synth.tcl``                ``1_synth.v``               the patched RTL, release settings
+eco-plan            ``derive.py``                ``2_plan.txt``              registers matched, cones to copy
+eco-patch           ``patch.tcl``                ``3_patch.odb``             cones, placement, clocks, scan, GRT
+eco-route           ``detail_route.tcl``         ``4_route.odb``             detailed route of the touched nets
+eco-timing          ``eco.tcl``                  ``5_eco.odb``               the release's timing ECO
+eco-final           ``final.tcl``, ``links.tcl`` ``final.odb``, ``.v``,      fill, views, extraction, scan links
+                                                 ``.def``, ``.spef``
+eco-gds             KLayout                      ``final.gds``               stream, as for the release
+==================  ===========================  ==========================  ======================================
+
+The stages are content-stamped like the release's, in ``build/sdeq_eco/stamps``.
+
+No tool computes the patch, so ``eco/scripts/derive.py`` derives it from the
+two synthesized netlists. Both are synthesized with the same script and
+settings, and every cell keeps its unit's path as a prefix. Registers, clock
+gates and SRAMs are matched by name. A register that the patched netlist has
+and the release's has not is new. For each input of a matched one, the
+script compares a structural key of its fan-in cone, down to registers,
+ports, macros and ties. Where the keys differ, because synthesis has
+restructured a changed unit, the cones are simulated on 65,536 random
+patterns (exhaustively up to 16 leaves), and z3 proves the rest equal. Only an
+input whose function differs is changed, so a restructured but equal cone
+stays as it is. In the plan, a net of the patched netlist whose structural key
+equals that of a net of the release reuses that net, if its driver is still
+in the final database (``build/sdeq/final.v``). Every other cell of a new or
+changed cone is copied, named ``eco_`` with its unit's prefix. The patch
+changes 54 register and clock-gate inputs, adds 18 registers and one clock
+gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
+
+``eco/scripts/patch.tcl`` applies the plan to release 1.1's ``final.odb``:
+
+#. remove the fill and start incremental global routing on the released
+   guides;
+#. create the cells of the plan, new registers as their scan twins, and
+   connect their inputs;
+#. move each changed input to its new cone, and remove the cells that then
+   drive nothing, back through their fan-in (combinational cells only);
+#. place each new cell at the centre of its connections, eight times over,
+   then legalize with every other cell locked, so that no cell of the
+   release moves;
+#. connect each new register's clock pin to the nearest leaf of its clock
+   that already clocks registers of its unit, or of its clock gate's net,
+   each register on a leaf counting as one micrometre of distance. The new
+   clock gate goes on the nearest leaf of ``clk`` that clocks the output
+   unit, and the count's 16 registers on its own output;
+#. stitch each new register into a chain of its clock, in front of the
+   nearest scan register on the same leaf. The count's registers, on a leaf
+   of their own, are chained together in front of the nearest scan register
+   of the output unit, with a delay cell (``ECO_DELAY_CELL``) on each of the
+   two links between leaves, since the timing ECO only swaps masters and
+   cannot slow a bare wire. The new clock gate's test enable comes from the
+   gate beside it;
+#. destroy the wires of every touched net and end incremental global
+   routing.
+
+The release's detailed-route script then routes the design again, which
+changes only the touched nets' wires and their neighbours. The release's
+timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
+steps and the 25 ps guard), and the final stage fills the rows, writes the
+netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
+the worst hold path at FF into the scan input of every register on a new
+link (``reports/scan_link_hold.txt``); it fails on a negative one.
+
+The ``[frozen]`` table of ``signoff/sdeq_eco.toml`` starts at release 1.1's
+``final.odb`` and keeps ports, pins, pin order, outline, placement, logic and
+the clock tree. Its exceptions are written by ``eco/scripts/frozen_except.py``
+from the stage's reports: the new registers and clock gate, the registers
+whose logic, clock enable or scan input changed, and the cells removed. The
+patch step fails if the committed list differs from its own reports, and
+``make eco-frozen-list`` rewrites it. The configuration's goals bound the
+cells added (1,000), removed (800) and moved (0) and the nets rerouted
+(3,000), set from the plan's size before the stage first ran.
+
 Checks
 ------
 

@@ -66,7 +66,7 @@ $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	  -- $(ECO_DELAY_CELL) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/route.sha: FORCE | $(ECO_PATCHED)
-	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) flow/scripts/detail_route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
+	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) eco/scripts/route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
 	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
@@ -110,7 +110,7 @@ eco-frozen-list:
 	  --patch $(ECO_REPORTS)/patch.txt
 
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
-	$(call eco_run,flow/scripts/detail_route.tcl,4_route,$(ECO_PATCHED),$@)
+	$(call eco_run,eco/scripts/route.tcl,4_route,$(ECO_PATCHED),$@)
 
 # the release's timing ECO, with its margins
 $(ECO_TIMED): $(ECO_STAMPS)/timing.sha
