@@ -332,7 +332,7 @@ eco-sources         ``patch -p1``                ``src/``                    cop
 eco-synth           ``synth.tcl``                ``1_synth.v``               the patched RTL, release settings
 eco-plan            ``derive.py``                ``2_plan.txt``              registers matched, cones to copy
 eco-patch           ``patch.tcl``                ``3_patch.odb``             cones, placement, clocks, scan, GRT
-eco-route           ``detail_route.tcl``         ``4_route.odb``             detailed route of the touched nets
+eco-route           ``route.tcl``                ``4_route.odb``             detailed route on the guides
 eco-timing          ``eco.tcl``                  ``5_eco.odb``               the release's timing ECO
 eco-final           ``final.tcl``, ``links.tcl`` ``final.odb``, ``.v``,      fill, views, extraction, scan links
                                                  ``.def``, ``.spef``
@@ -384,9 +384,15 @@ gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
 #. destroy the wires of every touched net and end incremental global
    routing.
 
-The release's detailed-route script then routes the design again, which
-changes only the touched nets' wires and their neighbours. The release's
-timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
+``eco/scripts/route.tcl`` then routes every signal net again on its global
+guides, with the release's detailed-route settings. Routing only the touched
+nets around the released wires was tried first: after 17 minutes of the
+first pass the router reported 2,866 violations over the whole die, and in
+the second optimization pass it stopped with DRT-1231 (no access point) on
+``u_rsse.candidate[73]/D``, a pin that no touched net's guide crosses
+(runs/37). A full detailed route keeps the released global route but
+changes most wires, so the ``nets_rerouted`` goal below is not met while
+this holds. The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard), and the final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
 the worst hold path at FF into the scan input of every register on a new

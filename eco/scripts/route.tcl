@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 
 # Route every signal net again on its global-route guides. Routed around the
-# released wires, the router stopped 60 minutes in with DRT-1231 (a pin with
+# released wires, the router stopped 43 minutes in with DRT-1231 (a pin with
 # no access point) on a net that the patch had not touched.
 set destroyed 0
 set guided 0
