@@ -16,6 +16,14 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ## Status
 
+**Release 1.2 is in progress and not released.** It adds the `CLIP` count
+of full-scale output beats as a functional ECO on release 1.1's routed
+database (Release 1.2 below). Its RTL passes the bench, coverage and mutant checks, and its ECO
+stage has run as far as the detailed route (run 37), but no layout of 1.2
+has been signed off yet. Release 1.1 below remains the released block, and
+`make gds` still builds it: in run 37 its GDS, SPEF and netlist came out
+with run 36's content sums.
+
 **Release 1.1 (commit `bb3578f`, run 36): not signed off at every target
 of the specification.** One `make signoff RECORD=1 RELEASE=1 THREADS=8` in a
 fresh clone placed where the sign-off command finds the lock to compare with, from an empty build folder,
@@ -197,6 +205,55 @@ copies of the RSSE registers that drive level 1 (commit `6db101f`), after
 the worst-path analysis of runs/25, which took the placed setup slack from
 -71.1 to -36.9 ps (runs/26).
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds one status register, `CLIP` at 0x034, which counts the
+output beats whose equalized I or Q is at full scale (-512 or 511), up to
+0xFFFF, and is cleared by a core reset or by writing 1 to bit 1 of `CLEAR`.
+Ports, every other register and every output beat stay as in release 1.1.
+The change is a functional ECO: release 1.1's RTL, testbench, cases and flow
+stay as they are, the RTL, model, bench and case changes are one patch
+(`eco/clip_count.patch`), and a scripted stage (`eco/`) patches release 1.1's
+final database. `make signoff` builds release 1.1, the ECO on it and signs
+off `signoff/sdeq_eco.toml`, which includes the locked
+`signoff/sdeq_eco.limits.toml` and has a `[frozen]` table starting at release
+1.1's final database. The flow document describes the stage (Functional ECO
+of release 1.2).
+
+| Item | Value |
+|---|---|
+| Release commit | none yet |
+| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants`: 12 runs pass (the eleven of release 1.1 and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control (doc/verification.rst) |
+| Release 1.1 rebuilt | run 37: GDS, SPEF and netlist with run 36's content sums |
+| ECO stage | run 37: 19 registers and gates added, 611 cells copied, 400 removed, 54 inputs reconnected, no release cell moved; the detailed route is open (below) |
+| Sign-off of the ECO's layout | not run yet |
+
+What is still open for release 1.2:
+
+- **Detailed route of the ECO**: routing the 930 touched nets around the
+  released wires stopped with DRT-1231 on an untouched pin (runs/37). The
+  stage now routes every signal net again on the released guides. This
+  meets neither the configuration's `nets_rerouted` goal (at most 3,000)
+  nor the aim of a small change, and a route of the touched nets alone is
+  the next attempt.
+- **The ECO's timing, sign-off and release run**: the release's timing ECO,
+  fill, scan-link hold report, the sign-off of `sdeq_eco` and the clean
+  release run with `make handoff` and its checks have not run on a finished
+  ECO database, so none of release 1.1's layout targets is shown for 1.2
+  yet, and the views, `runs/signoff.csv` and the integration notes are still
+  release 1.1's.
+- **One release 1.1 case changed**: the `apb` case read 0x034 and expected
+  `apb_pslverr`, which the new register contradicts; that read now expects
+  `CLIP` (0). The other ten runs are unchanged.
+- **Gate-level simulation time**: the `clip` run needs 65,535 counted
+  beats, so the twelve runs take 104,841 `clk` cycles against 36,077 in
+  release 1.1; gate-level simulation of the ECO's netlist has not run.
+- **Verification weaknesses** (doc/verification.rst): the bench and the RTL
+  change have one author; the live reads and clears that land on a beat are
+  placed by the bench's clock phases at 1.111 ns; a read and a clear at the
+  same `clk` edge cannot be produced from the APB port.
+- Every open item of release 1.1 below stands.
+
 ## Release 1.1
 
 Release 1.1 takes power and area out of release 1.0.1 at the same function,
@@ -307,12 +364,14 @@ Open items, each with its figure (run 36):
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the runs table and a record of each run that decided something |
+| `eco/` | release 1.2's functional ECO: the RTL, model, bench and case patch, and the stage's scripts |
 
 ## Tools
 
 The project needs the installed Yosys (with `read_slang`), OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3 (standard library only), GNU make,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
+GNU patch, z3 (for the ECO's cone proofs), the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
 `signoff` command, which is the sign-off of this project. Only `signoff`'s
 SIGNOFF PASS counts as signed off.
 
@@ -320,8 +379,10 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | the whole build to GDS, the abstract and timing views, then `signoff run signoff/sdeq.toml` (every check, modes `func` and `shift`) beside the project's own checks on the final database and netlist; `RECORD=1` renews `runs/signoff.csv` and `views/`, and `RELEASE=1` adds a second run of the command with the release bars |
+| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, design and bench of the patched sources on `signoff/sdeq_eco.toml`, the model's tests, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make signoff` | release 1.1 to GDS, the ECO of release 1.2 on it (`build/sdeq_eco`), the abstract and timing views of the ECO's database, then `signoff run signoff/sdeq_eco.toml` (every check, modes `func` and `shift`) beside the project's own checks on the ECO's final database and netlist; `RECORD=1` renews `runs/signoff.csv` and `views/`, and `RELEASE=1` adds a second run of the command with the release bars |
+| `make signoff-release-1.1` | the same for release 1.1 alone, with `signoff/sdeq.toml` |
+| `make eco-sources`, `eco-synth`, `eco-plan`, `eco-patch`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds` | the ECO of release 1.2 up to a step, in `build/sdeq_eco`; `make eco-frozen-list` rewrites the frozen exceptions of `signoff/sdeq_eco.toml` from the stage's reports |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
 | `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
