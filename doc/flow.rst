@@ -392,7 +392,8 @@ the second optimization pass it stopped with DRT-1231 (no access point) on
 ``u_rsse.candidate[73]/D``, a pin that no touched net's guide crosses
 (runs/37). A full detailed route keeps the released global route but
 changes most wires, so the ``nets_rerouted`` goal below is not met while
-this holds. The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
+this holds, and in run 37 it also changed the wire of a release scan link
+whose hold then ended at -0.85 ps after the timing ECO. The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard), and the final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
 the worst hold path at FF into the scan input of every register on a new

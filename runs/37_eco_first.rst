@@ -87,4 +87,66 @@ in the second pass stopped with::
 
 No touched net's guide crosses that pin, and no new cell stands beside it.
 The stage now routes every signal net again on the released guides
-(``eco/scripts/route.tcl``).
+(``eco/scripts/route.tcl``). That route took 3,623 s, beside CI for its
+first 30 minutes, and ended clean, with 16,322, 1,492, 940, 20, 6, 6 and 0
+violations by iteration (release 1.1: 15,944 to 0 in as many). The design
+area after it is 14,978 um2 with the SRAMs, 62% utilization. Since it
+changes nearly every wire, it cannot meet the configuration's
+``nets_rerouted`` goal of 3,000, and the cause of DRT-1231 under the
+incremental route stays to be found.
+
+Timing ECO
+----------
+
+On the rerouted database the release's timing ECO started from -59.53 ps of
+setup (TNS -168.16 ps) and -0.85 ps of hold, in the flow's
+extraction. The setup rounds swapped 936, 135 and 34 cells to SLVT and
+reached +3.4 ps; the recovery took 2,391 SLVT cells back to LVT and ended at
++2.9 ps. The hold steps left one path short, and the stage stopped as it
+should::
+
+    eco: hold round 2, endpoint u_output.error_average[1]/SI, slack -0.85 ps
+    eco: hold fix round 1, 7 endpoints within 3 ps, 5 slower twins undone (worst setup -2.68 ps with them), worst hold -0.85 ps
+    Error: eco.tcl, 367 eco: worst hold slack -0.85 ps after the ECO
+
+The path is a scan link of release 1.1, from
+``u_fb_lms.multiples_tap_part_k[49]`` (SLVT) to ``u_output.error_average[1]``,
+not one of the ECO's links; the full detailed route changed its wire, and no
+swap on it keeps the 3 ps setup margin. The stage stopped here, so no
+final database, fill, scan-link hold report or sign-off of the ECO exists
+from this run.
+
+What follows
+------------
+
+- Route the touched nets alone, so that the released wires and their timing
+  stay: find why the incremental route gave 2,866 violations over the die
+  and DRT-1231 on an untouched pin (one lead is that the release's timing ECO
+  swapped 14,383 masters after routing), or destroy only the wires of nets
+  whose pins the router reports and route again.
+- Failing that, a delay cell on the scan link into
+  ``u_output.error_average[1]`` as part of the stage, as on the new links.
+- Then the timing ECO, the final stage, the sign-off of ``sdeq_eco`` and the
+  clean release run.
+
+Figures
+-------
+
+=======================================  ===========================  ==================================
+Figure                                   Release 1.1 (run 36)         ECO of run 37
+=======================================  ===========================  ==================================
+Cells added, removed, moved              (start)                      632, 400, 0 (patch step)
+Nets to route                            (start)                      930 touched; every net rerouted
+Router markers                           0                            0
+Setup before the timing ECO, flow        -75.02 ps                    -59.53 ps
+Setup after the timing ECO, flow         +3.02 ps                     +2.9 ps (stopped on hold)
+Hold after the timing ECO, flow          +0.13 ps                     -0.85 ps (stopped)
+SLVT cells after the ECO                 8,333                        not written (stopped)
+Stage time, 8 threads                    to GDS 7,564 s (full build)  synthesis 126 s, plan 16 s, patch
+                                                                      59 s, route 3,623 s, timing ECO
+                                                                      stopped after about 780 s
+=======================================  ===========================  ==================================
+
+The ECO's stage time up to its stop, about 4,600 s, is most of a full build's
+7,564 s (8,615 s for this run's rebuild of release 1.1), because its
+detailed route is a full one.

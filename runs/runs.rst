@@ -309,3 +309,13 @@ what each run decided.
      - clean (15,944 to 0)
      - 120,790
      - 13,268.3 (cells)
+   * - 37
+     - 989893f to 8b06dc5, release 1.1 rebuilt in an empty build folder, then the ECO of release 1.2 on it, 8 threads
+     - release 1.1 to GDS with run 36's content sums; ECO patch, full detailed route, timing ECO stopped on hold
+     - +2.9 (ECO, flow)
+     -
+     - -0.85 (ECO, flow; stopped)
+     - 0
+     - 0 markers (16,322 to 0)
+     - 121,013 (ECO, before fill)
+     - 14,978 (with SRAMs)

@@ -19,7 +19,8 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 **Release 1.2 is in progress and not released.** It adds the `CLIP` count
 of full-scale output beats as a functional ECO on release 1.1's routed
 database (Release 1.2 below). Its RTL passes the bench, coverage and mutant checks, and its ECO
-stage has run as far as the detailed route (run 37), but no layout of 1.2
+stage has run through the detailed route and stopped in the timing ECO
+(run 37), so no layout of 1.2
 has been signed off yet. Release 1.1 below remains the released block, and
 `make gds` still builds it: in run 37 its GDS, SPEF and netlist came out
 with run 36's content sums.
@@ -225,23 +226,26 @@ of release 1.2).
 | Release commit | none yet |
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants`: 12 runs pass (the eleven of release 1.1 and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control (doc/verification.rst) |
 | Release 1.1 rebuilt | run 37: GDS, SPEF and netlist with run 36's content sums |
-| ECO stage | run 37: 19 registers and gates added, 611 cells copied, 400 removed, 54 inputs reconnected, no release cell moved; the detailed route is open (below) |
+| ECO stage | run 37: 19 registers and gates added, 611 cells copied, 400 removed, 54 inputs reconnected, no release cell moved; full detailed route clean; timing ECO stopped on hold (below) |
 | Sign-off of the ECO's layout | not run yet |
 
 What is still open for release 1.2:
 
 - **Detailed route of the ECO**: routing the 930 touched nets around the
   released wires stopped with DRT-1231 on an untouched pin (runs/37). The
-  stage now routes every signal net again on the released guides. This
-  meets neither the configuration's `nets_rerouted` goal (at most 3,000)
-  nor the aim of a small change, and a route of the touched nets alone is
-  the next attempt.
-- **The ECO's timing, sign-off and release run**: the release's timing ECO,
-  fill, scan-link hold report, the sign-off of `sdeq_eco` and the clean
-  release run with `make handoff` and its checks have not run on a finished
-  ECO database, so none of release 1.1's layout targets is shown for 1.2
-  yet, and the views, `runs/signoff.csv` and the integration notes are still
-  release 1.1's.
+  stage now routes every signal net again on the released guides, which
+  ended clean (0 router markers) in 3,623 s. This meets neither the
+  configuration's `nets_rerouted` goal (at most 3,000) nor the aim of a small
+  change, and a route of the touched nets alone is the next attempt.
+- **The ECO's timing**: after the full route, the release's timing ECO
+  reached +2.9 ps of setup but stopped on hold, -0.85 ps on a release 1.1
+  scan link (`u_fb_lms.multiples_tap_part_k[49]` to
+  `u_output.error_average[1]`) whose wire the full route changed (runs/37).
+  So the fill, the scan-link hold report, the sign-off of `sdeq_eco` and the
+  clean release run with `make handoff` and its checks have not run on an ECO
+  database, none of release 1.1's layout targets is shown for 1.2 yet, and
+  the views, `runs/signoff.csv` and the integration notes are still release
+  1.1's.
 - **One release 1.1 case changed**: the `apb` case read 0x034 and expected
   `apb_pslverr`, which the new register contradicts; that read now expects
   `CLIP` (0). The other ten runs are unchanged.
