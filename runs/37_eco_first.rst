@@ -121,9 +121,14 @@ What follows
 
 - Route the touched nets alone, so that the released wires and their timing
   stay: find why the incremental route gave 2,866 violations over the die
-  and DRT-1231 on an untouched pin (one lead is that the release's timing ECO
-  swapped 14,383 masters after routing), or destroy only the wires of nets
-  whose pins the router reports and route again.
+  and DRT-1231 on an untouched pin, or destroy only the wires of nets whose
+  pins the router reports and route again. The incremental global route
+  changed the guides of 369 released nets and dropped those of the 400
+  removed cells' nets, and left the other 120,532 as they were (compared
+  between release 1.1's ``final.odb`` and ``3_patch.odb``), so the
+  violations do not come from new guides on untouched nets. One lead not
+  yet followed is that release 1.1's timing ECO swapped 14,383 masters after
+  its route.
 - Failing that, a delay cell on the scan link into
   ``u_output.error_average[1]`` as part of the stage, as on the new links.
 - Then the timing ECO, the final stage, the sign-off of ``sdeq_eco`` and the
