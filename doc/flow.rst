@@ -332,7 +332,8 @@ eco-sources         ``patch -p1``                ``src/``                    cop
 eco-synth           ``synth.tcl``                ``1_synth.v``               the patched RTL, release settings
 eco-plan            ``derive.py``                ``2_plan.txt``              registers matched, cones to copy
 eco-patch           ``patch.tcl``                ``3_patch.odb``             cones, placement, clocks, scan, GRT
-eco-route           ``route.tcl``                ``4_route.odb``             detailed route on the guides
+eco-scratch         ``hold.py``, ``route.tcl``   ``4_scratch.odb``           released wires held, open nets routed
+eco-route           ``splice.py``                ``4_route.odb``             new wires copied in, checked
 eco-timing          ``eco.tcl``                  ``5_eco.odb``               the release's timing ECO
 eco-final           ``final.tcl``, ``links.tcl`` ``final.odb``, ``.v``,      fill, views, extraction, scan links
                                                  ``.def``, ``.spef``
@@ -384,16 +385,37 @@ gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
 #. destroy the wires of every touched net and end incremental global
    routing.
 
-``eco/scripts/route.tcl`` then routes every signal net again on its global
-guides, with the release's detailed-route settings. Routing only the touched
-nets around the released wires was tried first: after 17 minutes of the
-first pass the router reported 2,866 violations over the whole die, and in
-the second optimization pass it stopped with DRT-1231 (no access point) on
-``u_rsse.candidate[73]/D``, a pin that no touched net's guide crosses
-(runs/37). A full detailed route keeps the released global route but
-changes most wires, so the ``nets_rerouted`` goal below is not met while
-this holds, and in run 37 it also changed the wire of a release scan link
-whose hold then ended at -0.85 ps after the timing ECO. The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
+The route then takes the touched nets alone, in three steps:
+
+#. ``eco/scripts/hold.py`` writes the patched design as a DEF in which every
+   signal net that kept its wires is a special net, its wires special wires
+   of the same shapes, and writes the global-route guides of the nets to
+   route. A released wire on M1 or M2, or a via down to them, that lies over
+   an added cell (within one M2 pitch) would short or crowd the new cell's
+   pins where the router cannot move it, so such a net is routed again too;
+#. ``eco/scripts/route.tcl`` reads that DEF and the guides in a scratch
+   session and routes it with the release's detailed-route settings. The
+   router never reroutes a special net, so it routes only the open nets,
+   around every released wire, and must end with no marker;
+#. ``eco/scripts/splice.py`` copies the new wires, opcode by opcode, into
+   the patched database, in place of the released wires of the nets that
+   step 1 released, and ``eco/scripts/route_check.tcl`` checks that every net
+   is routed, checks antennas and writes ``4_route.odb``.
+
+Two other ways were tried first (runs/37 and runs/38). Routed in the patched
+database around the released wires, the router took every net of the design
+into its workers, reported 2,866 violations over the die after its first
+pass, and stopped in the second optimization pass with DRT-1231 (no access
+point) on ``u_rsse.candidate[73]/D``, a pin that the patch had not touched:
+its released wire meets the pin's M2 shape 0.11 um from the access point that
+pin access gives it now, and a worker whose box held the wire's end but not
+the access point could not rip the net up. Removing that net's wire and
+starting again reproduced the same run up to that point. Routing every
+signal net again on its guides ended clean but changed nearly every wire,
+including that of a release scan link whose hold then failed. The special
+wires are the way that ``signoff help closing`` gives for holding other wires in an
+ECO route.
+The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard), and the final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
 the worst hold path at FF into the scan input of every register on a new

@@ -27,6 +27,7 @@ ECO_START   = $(FINAL_DB)
 ECO_SYNTH   = $(ECO_BUILD)/1_synth.v
 ECO_PLAN    = $(ECO_BUILD)/2_plan.txt
 ECO_PATCHED = $(ECO_BUILD)/3_patch.odb
+ECO_SCRATCH = $(ECO_BUILD)/4_scratch.odb
 ECO_ROUTED  = $(ECO_BUILD)/4_route.odb
 ECO_TIMED   = $(ECO_BUILD)/5_eco.odb
 ECO_FINAL   = $(ECO_BUILD)/final.odb
@@ -36,6 +37,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_RTL     = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; \
   print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 ECO_DELAY_CELL = $(BUFFER_CELL)
+OPENROAD_PYTHON = openroad -no_splash -python -threads 1
 
 export ECO_DELAY_CELL
 
@@ -44,12 +46,13 @@ eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && start=$$SECONDS && \
   $(5) INPUT=$(3) OUTPUT=$(4) REPORT_DIR=$(ECO_REPORTS) $(OPENROAD) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log > /dev/null && \
   echo "$(2): $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/$(2).log
 
-.PHONY: eco-synth eco-plan eco-patch eco-route eco-timing eco-final eco-gds
+.PHONY: eco-synth eco-plan eco-patch eco-scratch eco-route eco-timing eco-final eco-gds
 
 eco-synth: $(ECO_SYNTH)
 eco-plan: $(ECO_PLAN)
 eco-patch: $(ECO_PATCHED)
 eco-route: $(ECO_ROUTED)
+eco-scratch: $(ECO_SCRATCH)
 eco-timing: $(ECO_TIMED)
 eco-final: $(ECO_FINAL)
 eco-gds: $(ECO_GDS)
@@ -65,8 +68,13 @@ $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
 	  -- $(ECO_DELAY_CELL) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
 
-$(ECO_STAMPS)/route.sha: FORCE | $(ECO_PATCHED)
-	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) eco/scripts/route.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
+$(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
+	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_REPORTS)/patch.txt eco/scripts/hold.py eco/scripts/route.tcl \
+	  flow/scripts/common.tcl $(LEFS) -- $(COMMON_SETTINGS)
+
+$(ECO_STAMPS)/route.sha: FORCE | $(ECO_SCRATCH)
+	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_SCRATCH) $(ECO_REPORTS)/route_nets.txt eco/scripts/splice.py \
+	  eco/scripts/route_check.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
 	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
@@ -109,8 +117,24 @@ eco-frozen-list:
 	python3 -B eco/scripts/frozen_except.py signoff/sdeq_eco.toml --derive $(ECO_REPORTS)/derive.txt \
 	  --patch $(ECO_REPORTS)/patch.txt
 
+# Route the nets that the patch left open, around every released wire: hold
+# the released wires as special wires in a scratch design and route it,
+$(ECO_SCRATCH): $(ECO_STAMPS)/scratch.sha
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	start=$$SECONDS && ECO_INPUT=$(ECO_PATCHED) ECO_PATCH_REPORT=$(ECO_REPORTS)/patch.txt \
+	  ECO_HOLD_DEF=$(ECO_BUILD)/4_hold.def ECO_GUIDES=$(ECO_BUILD)/4_open.guide ECO_OPEN=$(ECO_REPORTS)/route_nets.txt \
+	  $(OPENROAD_PYTHON) eco/scripts/hold.py 2>&1 | tee $(ECO_LOGS)/4_1_hold.log > /dev/null && \
+	  echo "4_1_hold: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/4_1_hold.log
+	$(call eco_run,eco/scripts/route.tcl,4_2_route,$(ECO_BUILD)/4_hold.def,$@,\
+	  ECO_HOLD_DEF=$(ECO_BUILD)/4_hold.def ECO_GUIDES=$(ECO_BUILD)/4_open.guide ECO_OPEN=$(ECO_REPORTS)/route_nets.txt)
+
+# then copy the new wires into the patched database and check it.
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
-	$(call eco_run,eco/scripts/route.tcl,4_route,$(ECO_PATCHED),$@)
+	start=$$SECONDS && ECO_INPUT=$(ECO_PATCHED) ECO_SCRATCH=$(ECO_SCRATCH) \
+	  ECO_OPEN=$(ECO_REPORTS)/route_nets.txt OUTPUT=$(ECO_BUILD)/4_spliced.odb \
+	  $(OPENROAD_PYTHON) eco/scripts/splice.py 2>&1 | tee $(ECO_LOGS)/4_3_splice.log > /dev/null && \
+	  echo "4_3_splice: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/4_3_splice.log
+	$(call eco_run,eco/scripts/route_check.tcl,4_4_check,$(ECO_BUILD)/4_spliced.odb,$@)
 
 # the release's timing ECO, with its margins
 $(ECO_TIMED): $(ECO_STAMPS)/timing.sha

@@ -1,37 +1,36 @@
-# Detailed route of the ECO
+# Detailed route of the ECO, in a scratch session
+#
+# eco/scripts/hold.py wrote the patched design as a DEF in which every
+# released wire is a special wire of a special net, so the router routes only
+# the nets that the patch left open and keeps every other wire as it is.
+# Routed in the patched database itself, around released wires that the
+# router may rip up, it stopped with DRT-1231 (a pin with no access point) on
+# a net that the patch had not touched (runs/37 and runs/38).
 
-source flow/scripts/load.tcl
-check_macros
-set ::clock_tree_built 1
-read_flow_sdc $::env(FLOW_SDC)
+source flow/scripts/common.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(ECO_HOLD_DEF)
+read_guides $::env(ECO_GUIDES)
+set block [ord::get_db_block]
+set_layers
 
-# Route every signal net again on its global-route guides. Routed around the
-# released wires, the router stopped 43 minutes in with DRT-1231 (a pin with
-# no access point) on a net that the patch had not touched.
-set destroyed 0
-set guided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getGuides]]} {
-    incr guided
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+set file [open $::env(ECO_OPEN)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    error "eco route: net $name is not open in the scratch design"
   }
 }
-if {!$guided} {
-  error "eco route: the database holds no global route"
-}
-puts "eco route: wires of $destroyed nets removed, $guided nets with routing guides"
+puts "eco route: [llength $names] nets to route"
 
 detailed_route -droute_end_iter 30 \
   -output_drc $::env(REPORT_DIR)/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-check_antennas -report_file $::env(REPORT_DIR)/droute_antennas.txt
-if {![design_is_routed]} {
-  error "eco route: nets are left unrouted"
-}
 set markers 0
 if {[file exists $::env(REPORT_DIR)/droute_drc.rpt]} {
   set report [open $::env(REPORT_DIR)/droute_drc.rpt]
@@ -46,8 +45,13 @@ puts "eco route: $markers router markers"
 if {$markers} {
   error "eco route: $markers router markers left"
 }
-
-report_design_area
-global_connect
-check_supplies
+set unrouted 0
+foreach name $names {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco route: $unrouted nets left without wires"
+}
 write_db $::env(OUTPUT)
