@@ -150,8 +150,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tr
 except = [
   "u_output.clip*", "u_output.u_clip_gate*", "u_cfg_cdc.clip_pending_q", "u_cfg_cdc.cfg_clip_clear*",
   # registers whose logic, clock enable or scan input the patch changes
-  # the saturation count, its compare and increment, and its clock gate
-  "u_output.m_axis_tvalid$_SDFF_PP0_",
   # the clear bit's registers and their logic
   "u_cfg_cdc.cfg_word[33]",
   # the APB decode of word 13 and the read response
@@ -174,6 +172,8 @@ except = [
   "u_status_cdc.read_data[6]", "u_status_cdc.read_data[7]", "u_status_cdc.read_data[8]",
   "u_status_cdc.read_data[9]", "u_status_cdc.request_q", "u_status_cdc.select_q[3]",
   "u_status_cdc.select_q[4]", "u_status_cdc.waiting_q",
+  # registers of other units whose scan input a new link now drives
+  "u_control.mismatch$_SDFF_PP0_",
   # cells of the replaced cones that drove nothing once the new cones were in
   # the APB decode of word 13 and the read response
   "u_apb.cell_103", "u_apb.cell_104", "u_apb.cell_105", "u_apb.cell_106", "u_apb.cell_107",

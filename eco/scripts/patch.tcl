@@ -139,7 +139,13 @@ foreach entry $clocks {
   lassign $entry name kind source
   set inst [$block findInst [odb_name $name]]
   lassign [$inst getLocation] x y
-  set sinks [expr {[string match ICG* [[$inst getMaster] getName]] ? "*" : "SDF*"}]
+  # A new clock gate, like a register, goes on a leaf that clocks registers
+  # of its unit. A net that feeds only clock gates is a branch whose delay
+  # the tree's balancing set for those gates, and one more gate on it slows
+  # theirs: on such a net (clkdly_38_net36638, beside the averaging gate) the
+  # first timing ECO of run 38 failed hold by 0.93 ps into
+  # u_output.error_average[1].
+  set sinks SDF*
   if {$kind eq "port"} {
     set leaves {}
     foreach net [clock_leaves [[$block findBTerm $source] getNet] $sinks] {
@@ -301,20 +307,21 @@ foreach leaf_name [dict keys $groups] {
   puts $report "scan: [llength $ordered] registers on $leaf_name in front of [$next getName]"
 }
 
-# the new clock gates' test enable, from the enable net of a gate beside them
+# the new clock gates' test enable, from the enable net of the nearest
+# release gate of their unit
 foreach name $registers {
   set inst [$block findInst [odb_name $name]]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set gates {}
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    set other [$iterm getInst]
-    if {$other ne $inst && [string match ICG* [[$other getMaster] getName]]} {
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [string match ICG* [[$other getMaster] getName]] &&
+        [unit_of [$other getName]] eq [unit_of $name]} {
       lappend gates $other
     }
   }
   if {![llength $gates]} {
-    error "eco: no clock gate beside $name to share its test enable"
+    error "eco: no clock gate of the unit of $name to share its test enable"
   }
   set enable [[[nearest_inst $gates $x $y] findITerm SE] getNet]
   [$inst findITerm SE] connect $enable
