@@ -373,15 +373,19 @@ gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
 #. connect each new register's clock pin to the nearest leaf of its clock
    that already clocks registers of its unit, or of its clock gate's net,
    each register on a leaf counting as one micrometre of distance. The new
-   clock gate goes on the nearest leaf of ``clk`` that clocks the output
-   unit, and the count's 16 registers on its own output;
+   clock gate goes on the nearest leaf of ``clk`` that clocks registers of
+   the output unit, and the count's 16 registers on its own output. A net
+   that feeds only clock gates is a branch whose delay the tree balanced for
+   those gates, and one more gate on it slows theirs: the first timing ECO of
+   runs/38 put the gate on such a net and failed hold by 0.93 ps into
+   ``u_output.error_average[1]``, whose gate hangs on it;
 #. stitch each new register into a chain of its clock, in front of the
    nearest scan register on the same leaf. The count's registers, on a leaf
    of their own, are chained together in front of the nearest scan register
    of the output unit, with a delay cell (``ECO_DELAY_CELL``) on each of the
    two links between leaves, since the timing ECO only swaps masters and
    cannot slow a bare wire. The new clock gate's test enable comes from the
-   gate beside it;
+   nearest clock gate of the output unit;
 #. destroy the wires of every touched net and end incremental global
    routing.
 

@@ -319,3 +319,13 @@ what each run decided.
      - 0 markers (16,322 to 0)
      - 121,013 (ECO, before fill)
      - 14,978 (with SRAMs)
+   * - 38
+     - 1c3b045 to bfb1d78, development checkout on run 37's build of release 1.1, 8 threads
+     - ECO route of the touched nets alone with the released wires held (0 markers, 1,899 nets); first timing ECO stopped on hold; patch 2 routed, its timing ECO cut off
+     - +3.23 (first ECO, flow)
+     -
+     - -0.93 (first ECO, flow; stopped)
+     - 0
+     - 0 markers
+     -
+     -

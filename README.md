@@ -397,6 +397,7 @@ SIGNOFF PASS counts as signed off.
 | `make clock-figures`, `make cell-figures` | clock insertion and skew at SS over every register and SRAM clock pin, and the cell counts, SLVT share, utilization and outline, on `build/sdeq/final.odb` |
 | `make port-figures` | the worst setup and hold slack of the port paths by interface, at SS and FF, with the functional sign-off SDC and the flow's extraction, in `build/figures/port_slack_*.txt` |
 | `make handoff` | the views for chip integration from the final database, into `build/sdeq/handoff`: GDS, LEF abstract, Liberty at SS and FF with an early view of each, netlist, SPEF, the SDC of each mode, and the three power reports with their activity files |
+| `make handoff BUILD_DIR=build/sdeq_eco POWER_DIR=build/sdeq_eco/power HANDOFF_CONFIG=signoff/sdeq_eco.toml` | the same views of release 1.2, from the ECO's final database and its power run, into `build/sdeq_eco/handoff`; the hand-off checks, `port-figures` and `content-sums` below take the same three settings |
 | `make handoff-check`, `make handoff-faults` | the views read as an integrator reads them: their ports against the netlist, the abstract's obstructions and pin openings layer by layer, the block's GDS inside the openings, their latest and earliest timing against the block's own, and OpenROAD's reading against OpenSTA's; and the check shown to fail on nine spoiled views |
 | `make content-sums` | SHA-256 of the final GDS with its time stamps zeroed, of the SPEF without its `*DATE` line and of the netlist, to compare the layout of two runs byte for byte |
 | `make handoff-route`, `make handoff-route-fault` | a top level routed over `views/sdeq.lef` alone in OpenROAD (the block in a ring of die, every signal pin wired to the die edge, 16 nets across the block on M8 and M9), judged for overflow, router markers, open terms and wires inside the outline outside a pin's opening; and the same trial shown to fail on an abstract with one pin's opening closed |
