@@ -37,9 +37,17 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_RTL     = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; \
   print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 ECO_DELAY_CELL = $(BUFFER_CELL)
+# the clock buffer behind each new clock gate, as the tree's leaves
+ECO_CLOCK_BUFFER = $(CTS_LEAF_BUFFER)
+# Release scan links that get a delay cell in front of their register's scan
+# input: in runs/38 the new gate's load on the averaging gate's delay branch
+# took the link into u_output.error_average[1] to -0.93 ps of hold at FF
+# (-0.85 ps in runs/37), and no master swap mended it within the 3 ps setup
+# margin.
+ECO_HOLD_LINKS = u_output.error_average[1]
 OPENROAD_PYTHON = openroad -no_splash -python -threads 1
 
-export ECO_DELAY_CELL
+export ECO_DELAY_CELL ECO_CLOCK_BUFFER ECO_HOLD_LINKS
 
 # run an ECO step: $(call eco_run,SCRIPT,LOG,INPUT,OUTPUT,ENVIRONMENT)
 eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && start=$$SECONDS && \
@@ -66,7 +74,7 @@ $(ECO_STAMPS)/plan.sha: FORCE | $(ECO_SYNTH) $(SYNTH_NETLIST) $(ECO_START)
 
 $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
-	  -- $(ECO_DELAY_CELL) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
+	  -- $(ECO_DELAY_CELL) $(ECO_CLOCK_BUFFER) $(ECO_HOLD_LINKS) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_REPORTS)/patch.txt eco/scripts/hold.py eco/scripts/route.tcl \

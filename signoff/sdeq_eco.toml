@@ -149,9 +149,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tr
 # New registers and the new clock gate keep the patched RTL's names.
 except = [
   "u_output.clip*", "u_output.u_clip_gate*", "u_cfg_cdc.clip_pending_q", "u_cfg_cdc.cfg_clip_clear*",
-  # registers whose logic, clock enable or scan input the patch changes
-  # the clear bit's registers and their logic
-  "u_cfg_cdc.cfg_word[33]",
+  # registers whose logic or clock enable the patch changes
   # the APB decode of word 13 and the read response
   "u_apb.prdata[0]", "u_apb.prdata[10]", "u_apb.prdata[11]", "u_apb.prdata[12]",
   "u_apb.prdata[13]", "u_apb.prdata[14]", "u_apb.prdata[15]", "u_apb.prdata[16]",
@@ -172,8 +170,8 @@ except = [
   "u_status_cdc.read_data[6]", "u_status_cdc.read_data[7]", "u_status_cdc.read_data[8]",
   "u_status_cdc.read_data[9]", "u_status_cdc.request_q", "u_status_cdc.select_q[3]",
   "u_status_cdc.select_q[4]", "u_status_cdc.waiting_q",
-  # registers of other units whose scan input a new link now drives
-  "u_control.mismatch$_SDFF_PP0_",
+  # registers whose scan input a new link, or a delay cell on a release link, now drives
+  "u_cfg_cdc.cfg_word[33]", "u_output.error_average[1]", "u_output.m_axis_tvalid$_SDFF_PP0_",
   # cells of the replaced cones that drove nothing once the new cones were in
   # the APB decode of word 13 and the read response
   "u_apb.cell_103", "u_apb.cell_104", "u_apb.cell_105", "u_apb.cell_106", "u_apb.cell_107",
@@ -283,7 +281,7 @@ except = [
   "u_regs.cell_3",
 ]
 # end: generated
-reason = "the saturation count and its clock gate, the clear bit's registers, the APB decode and response and the readback select of release 1.2, and delay cells on the new scan links"
+reason = "the saturation count, its clock gate and the clock buffer behind the gate, the clear bit's registers, the APB decode and response and the readback select of release 1.2, delay cells on the new scan links, and a delay cell on the release scan link into u_output.error_average[1], whose hold the new gate's load on its branch takes below zero"
 
 # the change's size, set before the stage ran: about 20 registers, one
 # clock gate and the copied cones (695 cells in the first derivation)

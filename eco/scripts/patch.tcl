@@ -133,19 +133,35 @@ foreach inst $added {
   }
 }
 
+# the instance of a list nearest to a point
+proc nearest_inst {insts x y} {
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Hang each new register on a clock leaf: a port's ungated tree near its
 # unit's own sinks, or the leaves behind its clock gate.
 foreach entry $clocks {
   lassign $entry name kind source
   set inst [$block findInst [odb_name $name]]
   lassign [$inst getLocation] x y
-  # A new clock gate, like a register, goes on a leaf that clocks registers
-  # of its unit. A net that feeds only clock gates is a branch whose delay
-  # the tree's balancing set for those gates, and one more gate on it slows
-  # theirs: on such a net (clkdly_38_net36638, beside the averaging gate) the
-  # first timing ECO of run 38 failed hold by 0.93 ps into
-  # u_output.error_average[1].
-  set sinks SDF*
+  # A new clock gate goes where the tree puts the release's gates: on the
+  # nearest branch of its clock that feeds a cell of its unit, which for the
+  # output unit is the delay branch of its averaging gate, so that the gate
+  # sees the latency that the tree gives that unit's gates. On a leaf of
+  # registers (clknet_2_2_0_clk_regs) the gate's own delay came on top of the
+  # leaf's, and the count's registers were clocked over 100 ps late (runs/39).
+  # A register goes on a leaf of registers of its unit.
+  set sinks [expr {[string match ICG* [[$inst getMaster] getName]] ? "*" : "SDF*"}]
   if {$kind eq "port"} {
     set leaves {}
     foreach net [clock_leaves [[$block findBTerm $source] getNet] $sinks] {
@@ -169,6 +185,19 @@ foreach entry $clocks {
     }
   }
   set leaf [nearest_leaf $leaves $x $y]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    # The gate stands beside the branch's nearest sink, so that its stub adds
+    # the least wire to a branch that the tree balanced for that sink.
+    set others {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend others [$iterm getInst]
+      }
+    }
+    lassign [[nearest_inst $others $x $y] getLocation] sx sy
+    $inst setLocation $sx $sy
+    puts $report "clock gate $name placed beside the sink of [$leaf getName] at [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] um"
+  }
   [$inst findITerm CLK] connect $leaf
   dict set touched [$leaf getName] $leaf
   puts $report "clock $name on [$leaf getName]"
@@ -189,19 +218,6 @@ proc scan_regs_on {net exclude} {
     }
   }
   return $found
-}
-proc nearest_inst {insts x y} {
-  set best ""
-  set best_distance 0
-  foreach inst $insts {
-    lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 proc delay_link {net name near} {
   global block added touched
@@ -326,6 +342,57 @@ foreach name $registers {
   set enable [[[nearest_inst $gates $x $y] findITerm SE] getNet]
   [$inst findITerm SE] connect $enable
   dict set touched [$enable getName] $enable
+}
+
+# Each new clock gate drives its registers through one clock buffer, as the
+# tree drives those of every release gate: the gate itself (ICGx1) into the
+# count's 16 registers took 101 ps at FF, against about 35 ps from a release
+# gate's clock pin to its registers (runs/39).
+foreach name $registers {
+  set inst [$block findInst [odb_name $name]]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [new_inst "$name.u_clkbuf" $::env(ECO_CLOCK_BUFFER)]
+  set buffered [[$buffer findITerm Y] getNet]
+  set xs 0
+  set ys 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr xs $lx
+    incr ys $ly
+  }
+  [$buffer findITerm A] connect $gated
+  $buffer setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$gated getName] $gated
+  dict set touched [$buffered getName] $buffered
+  puts $report "clock buffer [$buffer getName] after $name drives [llength $loads] registers on [$buffered getName]"
+}
+
+# A delay cell in front of the scan input of each register that ECO_HOLD_LINKS
+# names: a release scan link whose hold the new gate's load on its branch
+# takes below zero, and that no master swap can mend within the setup margin.
+foreach name $::env(ECO_HOLD_LINKS) {
+  set inst [$block findInst [odb_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: ECO_HOLD_LINKS names $name, which the database does not have"
+  }
+  set old [[$inst findITerm SI] getNet]
+  set into [delay_link $old "[unit_of $name].eco_scan_delay$delay_index" $inst]
+  incr delay_index
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect $into
+  dict set touched [$into getName] $into
+  lappend links [$inst getName]
+  puts $report "scan: a delay cell on the release link in front of [$inst getName]"
 }
 
 # every new pin must be connected
