@@ -329,3 +329,13 @@ what each run decided.
      - 0 markers
      -
      -
+   * - 39
+     - bfb1d78, then c15d8b3 from the ECO patch step, in a fresh clone placed where the sign-off command finds the lock to compare with, from an empty build folder, 8 threads
+     - release 1.1 with run 36's content sums; ECO to GDS; sign-off of sdeq_eco: SIGNOFF FAIL (gatesim, equiv, rtl, frozen, routing, drc, electrical)
+     - +3.00 (ECO, flow); +3.0 (sign-off, SS)
+     -
+     - +0.13 (ECO, flow); +1.191 (sign-off, FF)
+     - 0
+     - 0 scratch-route markers; 247 checker markers in sign-off
+     - 121,024
+     - 13,291.0 (cells)

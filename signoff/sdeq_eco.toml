@@ -171,7 +171,7 @@ except = [
   "u_status_cdc.read_data[9]", "u_status_cdc.request_q", "u_status_cdc.select_q[3]",
   "u_status_cdc.select_q[4]", "u_status_cdc.waiting_q",
   # registers whose scan input a new link, or a delay cell on a release link, now drives
-  "u_cfg_cdc.cfg_word[33]", "u_output.error_average[1]", "u_output.m_axis_tvalid$_SDFF_PP0_",
+  "u_cfg_cdc.cfg_word[33]", "u_output.m_axis_tvalid$_SDFF_PP0_",
   # cells of the replaced cones that drove nothing once the new cones were in
   # the APB decode of word 13 and the read response
   "u_apb.cell_103", "u_apb.cell_104", "u_apb.cell_105", "u_apb.cell_106", "u_apb.cell_107",

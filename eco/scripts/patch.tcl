@@ -392,7 +392,9 @@ foreach name $::env(ECO_HOLD_LINKS) {
   [$inst findITerm SI] connect $into
   dict set touched [$into getName] $into
   lappend links [$inst getName]
-  puts $report "scan: a delay cell on the release link in front of [$inst getName]"
+  # A buffer on a link is no change of logic, so the frozen list leaves the
+  # register out.
+  puts $report "hold link: a delay cell on the release link in front of [$inst getName]"
 }
 
 # every new pin must be connected
