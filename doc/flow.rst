@@ -373,19 +373,25 @@ gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
 #. connect each new register's clock pin to the nearest leaf of its clock
    that already clocks registers of its unit, or of its clock gate's net,
    each register on a leaf counting as one micrometre of distance. The new
-   clock gate goes on the nearest leaf of ``clk`` that clocks registers of
-   the output unit, and the count's 16 registers on its own output. A net
-   that feeds only clock gates is a branch whose delay the tree balanced for
-   those gates, and one more gate on it slows theirs: the first timing ECO of
-   runs/38 put the gate on such a net and failed hold by 0.93 ps into
-   ``u_output.error_average[1]``, whose gate hangs on it;
+   clock gate goes where the tree puts the release's gates: on the nearest
+   branch of ``clk`` that feeds a cell of the output unit, which is the delay
+   branch of that unit's averaging gate, placed beside that gate so that its
+   stub adds the least wire to the branch. It drives the count's 16 registers
+   through one clock buffer (``ECO_CLOCK_BUFFER``), as the tree drives a
+   release gate's registers. In runs/39 the gate on a leaf of registers,
+   driving the count directly, clocked it 118 ps late and hold failed by
+   79 ps;
 #. stitch each new register into a chain of its clock, in front of the
    nearest scan register on the same leaf. The count's registers, on a leaf
    of their own, are chained together in front of the nearest scan register
    of the output unit, with a delay cell (``ECO_DELAY_CELL``) on each of the
    two links between leaves, since the timing ECO only swaps masters and
    cannot slow a bare wire. The new clock gate's test enable comes from the
-   nearest clock gate of the output unit;
+   nearest clock gate of the output unit. Each register that
+   ``ECO_HOLD_LINKS`` names gets a delay cell in front of its scan input: the
+   new gate's load on the averaging gate's branch took the release link into
+   ``u_output.error_average[1]`` to -0.93 ps of hold in runs/38, which no
+   master swap mended within the setup margin;
 #. destroy the wires of every touched net and end incremental global
    routing.
 
@@ -419,6 +425,10 @@ signal net again on its guides ended clean but changed nearly every wire,
 including that of a release scan link whose hold then failed. The special
 wires are the way that ``signoff help closing`` gives for holding other wires in an
 ECO route.
+In runs/39 this route ended with 0 router markers, but the sign-off
+command's checker found 247 corner-spacing and end-of-line markers between
+new wires and held ones: the router does not hold its wires to those rules
+against special wires. That is open.
 The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard), and the final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports

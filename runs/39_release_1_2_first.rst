@@ -127,5 +127,6 @@ What follows
   against the held wires, or repair the markers in the patched database.
 - Buffer the count's scan enable, and take the copied logic's port inputs
   from the release's input buffers.
-- ``c15d8b3`` still lists ``error_average[1]``; the next commit writes the
-  delay cell as a ``hold link`` line that the frozen list leaves out.
+- ``c15d8b3`` lists ``error_average[1]``; ``5d743c9`` writes the delay cell
+  as a ``hold link`` line, which the frozen list leaves out (the list was
+  rewritten from this run's patch report, edited alike; not yet run).

@@ -18,12 +18,13 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 **Release 1.2 is in progress and not released.** It adds the `CLIP` count
 of full-scale output beats as a functional ECO on release 1.1's routed
-database (Release 1.2 below). Its RTL passes the bench, coverage and mutant checks, and its ECO
-stage has run through the detailed route and stopped in the timing ECO
-(run 37), so no layout of 1.2
-has been signed off yet. Release 1.1 below remains the released block, and
-`make gds` still builds it: in run 37 its GDS, SPEF and netlist came out
-with run 36's content sums.
+database (Release 1.2 below). Its RTL passes the bench, coverage and mutant
+checks. Its ECO stage now runs to GDS, and its first sign-off (run 39)
+printed SIGNOFF FAIL: three copied `prdata` cones differ from the RTL, the
+route of the touched nets left 247 spacing markers against the held wires,
+and the count's scan enable slews too slowly. Release 1.1 below remains the
+released block, and `make gds` still builds it: in runs 37 and 39 its GDS,
+SPEF and netlist came out with run 36's content sums.
 
 **Release 1.1 (commit `bb3578f`, run 36): not signed off at every target
 of the specification.** One `make signoff RECORD=1 RELEASE=1 THREADS=8` in a
@@ -225,37 +226,46 @@ of release 1.2).
 |---|---|
 | Release commit | none yet |
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants`: 12 runs pass (the eleven of release 1.1 and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control (doc/verification.rst) |
-| Release 1.1 rebuilt | run 37: GDS, SPEF and netlist with run 36's content sums |
-| ECO stage | run 37: 19 registers and gates added, 611 cells copied, 400 removed, 54 inputs reconnected, no release cell moved; full detailed route clean; timing ECO stopped on hold (below) |
-| Sign-off of the ECO's layout | not run yet |
+| Release 1.1 rebuilt | runs 37 and 39: GDS, SPEF and netlist with run 36's content sums |
+| ECO stage | run 39: 634 cells added, 400 removed, none moved; the touched nets alone routed around the held release wires (0 router markers); timing ECO +3.00 ps setup, +0.13 ps hold (flow); 2,408 s against 8,915 s for release 1.1 to GDS |
+| Sign-off of the ECO's layout | run 39 (not one command from an empty folder: resumed at the patch step after a fix): SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical |
 
-What is still open for release 1.2:
+What is still open for release 1.2 (runs/39):
 
-- **Detailed route of the ECO**: routing the 930 touched nets around the
-  released wires stopped with DRT-1231 on an untouched pin (runs/37). The
-  stage now routes every signal net again on the released guides, which
-  ended clean (0 router markers) in 3,623 s. This meets neither the
-  configuration's `nets_rerouted` goal (at most 3,000) nor the aim of a small
-  change, and a route of the touched nets alone is the next attempt.
-- **The ECO's timing**: after the full route, the release's timing ECO
-  reached +2.9 ps of setup but stopped on hold, -0.85 ps on a release 1.1
-  scan link (`u_fb_lms.multiples_tap_part_k[49]` to
-  `u_output.error_average[1]`) whose wire the full route changed (runs/37).
-  So the fill, the scan-link hold report, the sign-off of `sdeq_eco` and the
-  clean release run with `make handoff` and its checks have not run on an ECO
-  database, none of release 1.1's layout targets is shown for 1.2 yet, and
-  the views, `runs/signoff.csv` and the integration notes are still release
-  1.1's.
+- **Function of the ECO's netlist**: `equiv` and `rtl` find the next
+  states of `u_apb.prdata[4]` to `prdata[6]` different from the patched RTL,
+  and gate-level simulation fails the `core_reset`, `apb_reset` and `apb`
+  runs. The cause in the derivation or the patch is not found yet.
+- **Route of the touched nets**: the scratch route ended with 0 markers, but
+  the sign-off command's checker finds 247 (corner spacing on M2 to M4,
+  end-of-line rules) between new wires and held ones, and `drc` 40 in its
+  windows. The router did not hold new wires to these rules against the
+  special wires that stand for the held ones.
+- **Electrical**: the count's 16 scan-enable pins slew at 0.52 ns against
+  0.32 ns, and nine `apb_paddr` ports meet copied logic without the
+  release's input buffer.
+- **Frozen**: its goals pass (634 added, 400 removed, 0 moved, 2,183 nets
+  rerouted); one listed name, `u_output.error_average[1]`, matched no
+  change, and the list is rewritten (not yet run).
+- **Timing and layout targets that run 39 met on the ECO's database**, to be
+  shown again on the release run: setup +3.0 ps at SS and hold +1.191 ps at
+  FF (sign-off), clock insertion 330.2 ps and skew 59.5 ps, 6.01% SLVT,
+  IR drop and LVS passing, the same die, the LEF byte for byte release
+  1.1's, full-load standard-cell power 42.788 mW (-0.05% against run 36),
+  idle 2.95%, partial load 85.31% (open, as in release 1.1).
+- **The clean release run** with `make handoff` and its checks has not run on
+  an ECO database that passes, so the views, `runs/signoff.csv` and the
+  integration notes are still release 1.1's.
 - **One release 1.1 case changed**: the `apb` case read 0x034 and expected
   `apb_pslverr`, which the new register contradicts; that read now expects
   `CLIP` (0). The other ten runs are unchanged.
-- **Gate-level simulation time**: the `clip` run needs 65,535 counted
-  beats, so the twelve runs take 104,841 `clk` cycles against 36,077 in
-  release 1.1; gate-level simulation of the ECO's netlist has not run.
 - **Verification weaknesses** (doc/verification.rst): the bench and the RTL
   change have one author; the live reads and clears that land on a beat are
   placed by the bench's clock phases at 1.111 ns; a read and a clear at the
   same `clk` edge cannot be produced from the APB port.
+- **CI time**: a local `.ci/run` on a clean clone of `bfb1d78` with an empty
+  HOME printed 7 passed, 0 failed in 1,393 s beside a flow run, over the
+  20-minute aim.
 - Every open item of release 1.1 below stands.
 
 ## Release 1.1
