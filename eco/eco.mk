@@ -6,7 +6,7 @@ ECO_PATCH  = eco/clip_count.patch
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_INPUTS = design.json $(sort $(wildcard rtl/*.v tb/*.v model/*.py model/*.mk tests/cases/*))
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-patch-write
 
 eco-sources: $(ECO_SRC)/design.json
 
@@ -21,6 +21,13 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/sources.sha
 	cp -r --parents $(ECO_INPUTS) $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
 	@echo "eco-sources: $(ECO_PATCH) applied in $(ECO_SRC)"
+
+# Write the patch again from an edited copy of the patched sources:
+# make eco-sources, copy $(ECO_SRC) elsewhere, edit the copy, then
+# make eco-patch-write ECO_TREE=that-copy.
+eco-patch-write:
+	@test -n "$(ECO_TREE)" || { echo "eco-patch-write: set ECO_TREE"; exit 1; }
+	eco/scripts/write_patch.sh $(ECO_TREE) $(ECO_PATCH) $(ECO_INPUTS)
 
 # The stage, on release 1.1's final database
 ECO_START   = $(FINAL_DB)
