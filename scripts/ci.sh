@@ -51,8 +51,9 @@ launch flow make global_place
 launch function signoff run signoff/sdeq.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-ci-function
 launch model make model-test
+launch power_faults make -s -f scripts/power/power.mk power-faults POWER_DIR=build/ci-power
 launch eco_bench bash -c "make eco-sources && signoff run signoff/sdeq_eco.toml --only design,bench --out build/signoff-ci-eco"
-collect function model eco_bench flow
+collect function model power_faults eco_bench flow
 
 # checks on the placed database
 launch faults make faults

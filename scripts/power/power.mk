@@ -35,7 +35,7 @@ POWER_TREE  = trace_tb/shadow
 # report the seconds that a step took: $(call took,LABEL,START)
 took = echo "power: $(1) in $$(( $$(date +%s) - $(2) )) s"
 
-.PHONY: power-estimate power-final power-check power-bench
+.PHONY: power-estimate power-final power-check power-bench power-faults
 
 power-estimate: $(POWER_DIR)/units.txt
 
@@ -101,13 +101,20 @@ $(POWER_SIM): $(NETLIST) $(POWER_DIR)/cells.v scripts/power/trace_tb.v scripts/p
 	  > $(POWER_DIR)/build.log 2>&1 || { tail -30 $(POWER_DIR)/build.log; exit 1; }; \
 	$(call took,simulation built,$$start)
 
-# Run the bench on the netlist with a full trace. A run that fails the bench
-# is reported and kept, because its activity still says something.
+# Run the bench on the netlist with a full trace. A run without BENCH PASS
+# stops the power figures, and its trace is removed, because the ratios and
+# reports must come from runs that pass.
 $(POWER_DIR)/%.trace.vcd: $(POWER_SIM)
 	@start=$$(date +%s); \
-	$(POWER_SIM) +test=$* +period_ns=$(POWER_PERIOD) +vcd=$@ > $(POWER_DIR)/$*.log 2>&1 || true; \
+	$(POWER_SIM) +test=$* +period_ns=$(POWER_PERIOD) +vcd=$@ > $(POWER_DIR)/$*.log 2>&1; \
+	status=$$?; \
 	result=$$(grep -o 'BENCH [A-Z]*' $(POWER_DIR)/$*.log | tail -1); \
-	echo "power: $* on the netlist: $${result:-no verdict}, $$(du -h $@ | cut -f1) of trace"; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_DIR)/$*.log; then \
+	  rm -f $@; \
+	  echo "power: $* on the netlist FAILED: $${result:-no verdict}, exit $$status (see $(POWER_DIR)/$*.log)"; \
+	  exit 1; \
+	fi; \
+	echo "power: $* on the netlist: $$result, $$(du -h $@ | cut -f1) of trace"; \
 	$(call took,$* run,$$start)
 
 $(POWER_DIR)/windows.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).trace.vcd) scripts/power/windows.py
@@ -151,9 +158,30 @@ $(POWER_DIR)/units.txt: $(foreach window,$(WINDOWS),$(POWER_DIR)/$(window).insta
 
 # every bench run on the netlist, without a trace
 power-bench: $(POWER_SIM)
-	@for run in $(BENCH_RUNS); do \
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s); \
 	  $(POWER_SIM) +test=$$run +period_ns=$(POWER_PERIOD) +nodump > $(POWER_DIR)/bench_$$run.log 2>&1; \
+	  status=$$?; \
 	  result=$$(grep -o 'BENCH [A-Z]*' $(POWER_DIR)/bench_$$run.log | tail -1); \
 	  echo "power: $$run on the netlist: $${result:-no verdict, see $(POWER_DIR)/bench_$$run.log}, $$(( $$(date +%s) - start )) s"; \
-	done
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_DIR)/bench_$$run.log; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-bench: FAILED:$$failed"; exit 1; fi
+
+# The power runs must stop on a run that fails the bench: a stand-in
+# simulator that prints BENCH FAIL, and a log without BENCH PASS for windows.py.
+power-faults:
+	@rm -rf $(POWER_DIR)/faults && mkdir -p $(POWER_DIR)/faults
+	@printf '#!/bin/sh\necho "BENCH FAIL"\n' > $(POWER_DIR)/faults/sim && chmod +x $(POWER_DIR)/faults/sim
+	@if $(MAKE) -s -f scripts/power/power.mk POWER_DIR=$(POWER_DIR)/faults POWER_SIM=$(POWER_DIR)/faults/sim -o $(POWER_DIR)/faults/sim \
+	  $(POWER_DIR)/faults/idle.trace.vcd > $(POWER_DIR)/faults/make.log 2>&1; then \
+	  echo "power-faults: a run that failed the bench gave a trace"; exit 1; fi
+	@grep -q 'idle on the netlist FAILED' $(POWER_DIR)/faults/make.log || \
+	  { echo "power-faults: the failing run was not named"; cat $(POWER_DIR)/faults/make.log; exit 1; }
+	@echo "power-faults: a failing simulator stops the trace rule"
+	@echo "BENCH FAIL" > $(POWER_DIR)/faults/idle.log
+	@if python3 scripts/power/windows.py workload=$(POWER_DIR)/faults/idle.log idle=$(POWER_DIR)/faults/idle.log \
+	  partial=$(POWER_DIR)/faults/idle.log out=$(POWER_DIR)/faults/windows.txt > $(POWER_DIR)/faults/windows.log 2>&1; then \
+	  echo "power-faults: windows.py took a log without BENCH PASS"; exit 1; fi
+	@echo "power-faults: windows.py stops on a log without BENCH PASS"

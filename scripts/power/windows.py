@@ -24,7 +24,7 @@ def read_log(path):
         elif line.startswith("TRACE copy") and (words[6] != "0" or words[9] != "0"):
             print(f"windows: {path}: the traced copy differs from the dut")
     if not re.search(r"^BENCH PASS$", open(path).read(), re.M):
-        print(f"windows: {path} did not pass the bench")
+        sys.exit(f"windows: {path} did not pass the bench, so its activity is not used")
     return figures, tvalid, apb
 
 

@@ -413,7 +413,8 @@ SIGNOFF PASS counts as signed off.
 | `make handoff-route`, `make handoff-route-fault` | a top level routed over `views/sdeq.lef` alone in OpenROAD (the block in a ring of die, every signal pin wired to the die edge, 16 nets across the block on M8 and M9), judged for overflow, router markers, open terms and wires inside the outline outside a pin's opening; and the same trial shown to fail on an abstract with one pin's opening closed |
 | `make build/sdeq/STAGE.est.spef` | a stage database's netlist and its wires estimated from the placement at SS, for a power estimate of that stage with `scripts/power/power.mk` (`NETLIST=build/sdeq/STAGE.est.v SPEF=...`) |
 | `python3 scripts/power/split.py power=DIR libs="LIBS" out=FILE` | the standard-cell power of a power run by `report_power` group, by cell kind, by the name of each inserted cell and by flavour, with the area from the TT Liberty files |
-| `make -f scripts/power/power.mk power-check` | the bench's full-load, idle and partial-load runs on the final netlist, their power reports and the two load ratios against their limits |
+| `make -f scripts/power/power.mk power-check` | the bench's full-load, idle and partial-load runs on the final netlist, their power reports and the two load ratios against their limits; it fails when any of the three runs lacks `BENCH PASS`, so no ratio or report comes from a failing run |
+| `make -f scripts/power/power.mk power-faults` | the power runs shown to stop on a simulator that prints `BENCH FAIL` and on a log without `BENCH PASS` (run by `make ci`) |
 
 The project's own checks in `make signoff` cover what the sign-off command
 does not measure. Each writes its figures under `build/figures`, `build/scan`
