@@ -441,4 +441,4 @@ figure are from run 36.
   with 3 mW assumed for each SRAM.
 - In test mode, a core reset shorter than one ``pclk`` cycle can be missed by
   the APB side. Hold ``rst_n`` low for at least one ``pclk`` cycle in test
-  mode as in operation.
+  mode.

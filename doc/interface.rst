@@ -114,6 +114,9 @@ Offset   Name            Access  Reset         Fields
 all seven ``FB_EN`` bits set (0x00007F0F with 4 taps). ``FF_EN`` bits at and
 above ``FF_TAPS`` read as zero and ignore writes.
 
+``STATUS.READY`` is 1 while ``tready`` is high, that is, once the
+configuration that the core requests at the end of its reset has landed.
+
 ``COEF_SEL.GROUP`` is 0 for branch A's feedforward taps, 1 for branch B's and 2
 for the feedback taps (``TAP`` 0 to 6 for feedback taps 1 to 7). A group of 3,
 or a tap that does not exist, reads as zero.

@@ -99,7 +99,8 @@ accepted under the new branch enables, and every stage works with the new
 configuration in step ``n`` and later. In other words, each stage works in step
 ``t`` with the configuration of symbol ``t``, except for the branch enables,
 which each symbol carries with it through the pipeline. The core records
-``n`` in the register ``APPLIED``.
+``n`` in the register ``APPLIED`` when symbol ``n`` is accepted, and until then
+``APPLIED`` reads the previous index.
 
 When the branches are enabled or disabled in mid-traffic, each symbol is
 processed with the enables under which it was accepted: a branch's stages
@@ -203,13 +204,13 @@ levels ``LI`` and ``LQ``::
     fQ = t(bI, LQ) + t(bQ, LI)
 
 This is ``b * a`` on the sample scale (a coefficient LSB is 1/1024, a level is
-16), truncated in magnitude. The multiples ``floor(x * k / 64)`` for ``k`` in
-{1, 3, 5, 7} are formed once per step, for every feedback coefficient, from
-the coefficients in force during that step, and registered. Level 1 and
-level 2 read this register during their step, so they use the coefficients
-of the step before. The tap-2 product of a symbol is formed at level 1 and
-its tap-1 product at level 2, so ``b_2`` is read one step earlier than
-``b_1``.
+16), with ``x * |L| / 64`` rounded down. The multiples ``floor(x * k / 64)``
+for ``k`` in {1, 3, 5, 7} are formed once per step, for every feedback
+coefficient, from the coefficients in force during that step, and registered.
+Level 1 and level 2 read this register during their step, so they use the
+coefficients of the step before. The tap-2 product of a symbol is formed at
+level 1 and its tap-1 product at level 2, so ``b_2`` is read one step earlier
+than ``b_1``.
 
 **Survivors.** Each state ``s`` has a 12-bit path metric ``M_s`` (modulo 4096),
 a 2-bit pointer ``P_s`` to its predecessor state, and a history ``H_s`` of its
@@ -381,8 +382,10 @@ Output
 ------
 
 The output beat of symbol ``n`` leaves at the end of step ``n + 521``, so the
-output lags the input by 521 accepted symbols. ``m_axis_tvalid`` is high for
-one cycle per output beat, after each step from step 521 on.
+output lags the input by 521 accepted symbols. The beat is loaded at the
+second ``clk`` edge after the handshake of symbol ``n + 521``.
+``m_axis_tvalid`` is high for one cycle per output beat, after each step from
+step 521 on.
 
 =======  =====================================================
 Bits     Field
@@ -405,11 +408,12 @@ at stage 9::
     if not lock and V < LOCK_ON:  lock = 1
     if lock and V > LOCK_OFF:     lock = 0
 
-where the comparisons use the ``V`` just computed. ``V`` resets to 32736 (the
-largest value it can reach, ``32 * 1023``), and lock resets to 0. ``V`` settles
-near 32 times the mean error magnitude. The lock flag in the beat of symbol
-``n`` is its value at the end of step ``n + 520``, so it includes the errors of
-symbols up to ``n + 511``.
+where the comparisons use the ``V`` just computed. The two tests run in order,
+so the second sees a lock that the first has just set. ``V`` resets to 32736
+(the largest value it can reach, ``32 * 1023``), and lock resets to 0. ``V``
+settles near 32 times the mean error magnitude. The lock flag in the beat of
+symbol ``n`` is its value at the end of step ``n + 520``, so it includes the
+errors of symbols up to ``n + 511``.
 
 Full-scale count
 ----------------
