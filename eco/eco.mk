@@ -46,6 +46,8 @@ ECO_RTL     = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json;
 ECO_DELAY_CELL = $(BUFFER_CELL)
 # the clock buffer behind each new clock gate, as the tree's leaves
 ECO_CLOCK_BUFFER = $(CTS_LEAF_BUFFER)
+# the buffer that drives the scan enables of each group of new registers
+ECO_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
 # Release scan links that get a delay cell in front of their register's scan
 # input: in runs/38 the new gate's load on the averaging gate's delay branch
 # took the link into u_output.error_average[1] to -0.93 ps of hold at FF
@@ -54,7 +56,7 @@ ECO_CLOCK_BUFFER = $(CTS_LEAF_BUFFER)
 ECO_HOLD_LINKS = u_output.error_average[1]
 OPENROAD_PYTHON = openroad -no_splash -python -threads 1
 
-export ECO_DELAY_CELL ECO_CLOCK_BUFFER ECO_HOLD_LINKS
+export ECO_DELAY_CELL ECO_CLOCK_BUFFER ECO_ENABLE_BUFFER ECO_HOLD_LINKS
 
 # run an ECO step: $(call eco_run,SCRIPT,LOG,INPUT,OUTPUT,ENVIRONMENT)
 eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && start=$$SECONDS && \
@@ -81,7 +83,7 @@ $(ECO_STAMPS)/plan.sha: FORCE | $(ECO_SYNTH) $(SYNTH_NETLIST) $(ECO_START)
 
 $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
-	  -- $(ECO_DELAY_CELL) $(ECO_CLOCK_BUFFER) $(ECO_HOLD_LINKS) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
+	  -- $(ECO_DELAY_CELL) $(ECO_CLOCK_BUFFER) $(ECO_ENABLE_BUFFER) $(ECO_HOLD_LINKS) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_REPORTS)/patch.txt eco/scripts/hold.py eco/scripts/route.tcl \
@@ -89,7 +91,8 @@ $(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
 
 $(ECO_STAMPS)/route.sha: FORCE | $(ECO_SCRATCH)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_SCRATCH) $(ECO_REPORTS)/route_nets.txt eco/scripts/splice.py \
-	  eco/scripts/route_check.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
+	  eco/scripts/route_check.tcl eco/scripts/repair_open.tcl eco/scripts/hold.py eco/scripts/route.tcl $(LOAD) $(SDC) \
+	  -- $(ECO_REPAIR_ROUNDS) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
 	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
@@ -143,13 +146,40 @@ $(ECO_SCRATCH): $(ECO_STAMPS)/scratch.sha
 	$(call eco_run,eco/scripts/route.tcl,4_2_route,$(ECO_BUILD)/4_hold.def,$@,\
 	  ECO_HOLD_DEF=$(ECO_BUILD)/4_hold.def ECO_GUIDES=$(ECO_BUILD)/4_open.guide ECO_OPEN=$(ECO_REPORTS)/route_nets.txt)
 
-# then copy the new wires into the patched database and check it.
+# then copy the new wires into the patched database. Repair rounds follow:
+# the nets of each checker marker on the ECO's wires are opened and routed
+# again in a scratch session that holds every other wire, as many rounds as
+# ECO_REPAIR_ROUNDS allows, and the last database is checked.
+ECO_REPAIR_ROUNDS = 4
+
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
 	start=$$SECONDS && ECO_INPUT=$(ECO_PATCHED) ECO_SCRATCH=$(ECO_SCRATCH) \
 	  ECO_OPEN=$(ECO_REPORTS)/route_nets.txt OUTPUT=$(ECO_BUILD)/4_spliced.odb \
 	  $(OPENROAD_PYTHON) eco/scripts/splice.py 2>&1 | tee $(ECO_LOGS)/4_3_splice.log > /dev/null && \
 	  echo "4_3_splice: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/4_3_splice.log
-	$(call eco_run,eco/scripts/route_check.tcl,4_4_check,$(ECO_BUILD)/4_spliced.odb,$@)
+	cp $(ECO_REPORTS)/route_nets.txt $(ECO_REPORTS)/routed_nets.txt
+	current=$(ECO_BUILD)/4_spliced.odb; \
+	for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+	  prefix=$(ECO_BUILD)/4_repair$$round; \
+	  $(call eco_run,eco/scripts/repair_open.tcl,4_5_repair$${round}_open,$$current,$${prefix}_open.odb,\
+	    ECO_ROUND=repair$$round ECO_ROUTED_NETS=$(ECO_REPORTS)/routed_nets.txt \
+	    ECO_ROUND_NETS=$(ECO_REPORTS)/repair$${round}_nets.txt) || exit 1; \
+	  grep "eco repair:" $(ECO_LOGS)/4_5_repair$${round}_open.log; \
+	  if [ ! -s $(ECO_REPORTS)/repair$${round}_nets.txt ]; then break; fi; \
+	  if [ $$round -eq $(ECO_REPAIR_ROUNDS) ]; then \
+	    echo "eco repair: markers remain after $(ECO_REPAIR_ROUNDS) rounds; the last spliced database goes on"; break; fi; \
+	  ECO_INPUT=$${prefix}_open.odb ECO_PATCH_REPORT=$(ECO_REPORTS)/patch.txt ECO_RELEASE=0 \
+	    ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
+	    $(OPENROAD_PYTHON) eco/scripts/hold.py > $(ECO_LOGS)/4_5_repair$${round}_hold.log 2>&1 || exit 1; \
+	  $(call eco_run,eco/scripts/route.tcl,4_5_repair$${round}_route,$${prefix}_hold.def,$${prefix}_scratch.odb,\
+	    ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt) || exit 1; \
+	  ECO_INPUT=$${prefix}_open.odb ECO_SCRATCH=$${prefix}_scratch.odb ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
+	    OUTPUT=$${prefix}.odb $(OPENROAD_PYTHON) eco/scripts/splice.py > $(ECO_LOGS)/4_5_repair$${round}_splice.log 2>&1 || exit 1; \
+	  sort -u $(ECO_REPORTS)/routed_nets.txt $(ECO_REPORTS)/repair$${round}_open.txt -o $(ECO_REPORTS)/routed_nets.txt; \
+	  current=$${prefix}.odb; \
+	done; \
+	cp $$current $(ECO_BUILD)/4_repaired.odb
+	$(call eco_run,eco/scripts/route_check.tcl,4_4_check,$(ECO_BUILD)/4_repaired.odb,$@)
 
 # the release's timing ECO, with its margins
 $(ECO_TIMED): $(ECO_STAMPS)/timing.sha

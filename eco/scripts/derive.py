@@ -154,11 +154,55 @@ def main():
             print(f"derive: {name} is in the release and not in the patched netlist")
         sys.exit("derive: a register was removed or renamed, which this stage does not handle")
 
-    # compare each input pin of the matched ones: by structure, then by simulation
+    # compare each input pin of the matched ones, and each output port: by
+    # structure, then by simulation, then by z3
     rng = random.Random(1)
     changed = []
-    simulated = 0
-    undecided = 0
+    changed_ports = []
+    counts = {"simulated": 0, "undecided": 0}
+
+    def differs(label, old_bit, new_bit):
+        if new_hash.key(new_bit) == old_hash.key(old_bit):
+            return False
+        _, new_keys = cone(new, new_bit)
+        _, old_keys = cone(old, old_bit)
+        keys = sorted(new_keys | old_keys)
+        if len(keys) <= EXHAUSTIVE_LEAVES:
+            count = 1 << len(keys)
+            mask = (1 << count) - 1
+            leaf_values = {}
+            for index, key in enumerate(keys):
+                pattern = 0
+                for p in range(count):
+                    if (p >> index) & 1:
+                        pattern |= 1 << p
+                leaf_values[key] = pattern
+            method = "exhaustive"
+        else:
+            count = PATTERNS
+            mask = (1 << count) - 1
+            leaf_values = {key: rng.getrandbits(count) for key in keys}
+            method = "random"
+        counts["simulated"] += 1
+        a = simulate(new, new_hash, functions, new_bit, leaf_values, mask)
+        b = simulate(old, old_hash, functions, old_bit, leaf_values, mask)
+        if a != b:
+            report.write(f"changed {label} (told apart by {method} simulation, {len(keys)} leaves)\n")
+            return True
+        if method == "exhaustive":
+            report.write(f"same {label} (exhaustive simulation, {len(keys)} leaves)\n")
+            return False
+        proved = prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit)
+        if proved:
+            report.write(f"same {label} (proved by z3, {len(keys)} leaves)\n")
+            return False
+        if proved is None:
+            counts["undecided"] += 1
+            report.write(f"changed {label} (undecided by z3, copied, {len(keys)} leaves)\n")
+        else:
+            report.write(f"changed {label} (told apart by z3, {len(keys)} leaves)\n")
+        return True
+
     for name in new_leaves:
         if name in added:
             continue
@@ -169,48 +213,20 @@ def main():
                 continue
             if pin not in old_pins:
                 sys.exit(f"derive: {name} has a new pin {pin}")
-            if new_hash.key(bit) == old_hash.key(old_pins[pin]):
-                continue
-            _, new_keys = cone(new, bit)
-            _, old_keys = cone(old, old_pins[pin])
-            keys = sorted(new_keys | old_keys)
-            if len(keys) <= EXHAUSTIVE_LEAVES:
-                count = 1 << len(keys)
-                mask = (1 << count) - 1
-                leaf_values = {}
-                for index, key in enumerate(keys):
-                    pattern = 0
-                    for p in range(count):
-                        if (p >> index) & 1:
-                            pattern |= 1 << p
-                    leaf_values[key] = pattern
-                method = "exhaustive"
-            else:
-                count = PATTERNS
-                mask = (1 << count) - 1
-                leaf_values = {key: rng.getrandbits(count) for key in keys}
-                method = "random"
-            simulated += 1
-            a = simulate(new, new_hash, functions, bit, leaf_values, mask)
-            b = simulate(old, old_hash, functions, old_pins[pin], leaf_values, mask)
-            if a != b:
+            if differs(f"{name} {pin}", old_pins[pin], bit):
                 changed.append((name, pin))
-                report.write(f"changed {name} {pin} (told apart by {method} simulation, {len(keys)} leaves)\n")
-                continue
-            if method == "exhaustive":
-                report.write(f"same {name} {pin} (exhaustive simulation, {len(keys)} leaves)\n")
-                continue
-            proved = prove_equal(old, old_hash, new, new_hash, functions, old_pins[pin], bit)
-            if proved:
-                report.write(f"same {name} {pin} (proved by z3, {len(keys)} leaves)\n")
-            elif proved is None:
-                changed.append((name, pin))
-                undecided += 1
-                report.write(f"changed {name} {pin} (undecided by z3, copied, {len(keys)} leaves)\n")
-            else:
-                changed.append((name, pin))
-                report.write(f"changed {name} {pin} (told apart by z3, {len(keys)} leaves)\n")
-    print(f"derive: {simulated} restructured inputs compared, {len(changed)} changed, {undecided} undecided and copied")
+
+    # Output ports: a port whose cone changes is driven from the new cone
+    # through the release's output buffer.
+    if new.outputs != old.outputs:
+        sys.exit("derive: the output ports differ between the two netlists")
+    for port in sorted(new.outputs):
+        if differs(f"port {port}", old.canonical(port), new.canonical(port)):
+            changed_ports.append(port)
+    simulated = counts["simulated"]
+    undecided = counts["undecided"]
+    print(f"derive: {simulated} restructured inputs and ports compared, {len(changed)} inputs and "
+          f"{len(changed_ports)} ports changed, {undecided} undecided and copied")
 
     # old nets by structural key, for reuse of logic that the release has
     old_driver_of_key = {}
@@ -291,9 +307,12 @@ def main():
             gated = new.cells[name][1]["GCLK"]
             for load, _ in new.loads.get(gated, []):
                 report.write(f"gated {load} behind {name}\n")
+    for port in changed_ports:
+        plan.write(f"drive {port} {reference(new.canonical(port))}\n")
     plan.close()
-    print(f"derive: {len(added)} registers and gates added, {len(copied)} cells copied, {len(changed)} inputs reconnected")
-    report.write(f"added {len(added)}\ncopied {len(copied)}\nreconnected {len(changed)}\n")
+    print(f"derive: {len(added)} registers and gates added, {len(copied)} cells copied, {len(changed)} inputs "
+          f"reconnected, {len(changed_ports)} ports driven anew")
+    report.write(f"added {len(added)}\ncopied {len(copied)}\nreconnected {len(changed)}\nports {len(changed_ports)}\n")
 
 
 if __name__ == "__main__":

@@ -109,14 +109,17 @@ def main():
     design = Design(tech)
     design.readDb(os.environ["ECO_INPUT"])
     block = design.getBlock()
-    buckets = added_cells(block, os.environ["ECO_PATCH_REPORT"])
+    # A repair round (ECO_RELEASE=0) routes only the nets that it opened:
+    # the new wires over added cells are the ECO's own.
+    release = os.environ.get("ECO_RELEASE", "1") == "1"
+    buckets = added_cells(block, os.environ["ECO_PATCH_REPORT"]) if release else {}
     held = 0
     released = 0
     routes = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
-        if net.getWire() is not None and over_added(net, buckets):
+        if release and net.getWire() is not None and over_added(net, buckets):
             odb.dbWire_destroy(net.getWire())
             released += 1
         if net.getWire() is not None:

@@ -35,6 +35,7 @@ set registers {}
 set clocks {}
 set connects {}
 set reconnects {}
+set drives {}
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   if {![llength $words]} continue
@@ -62,6 +63,9 @@ foreach line $lines {
     }
     clock {
       lappend clocks [lrange $words 1 end]
+    }
+    drive {
+      lappend drives [list [lindex $words 1] [join [lrange $words 2 end]]]
     }
     default {
       error "eco: cannot read the plan line '$line'"
@@ -100,6 +104,34 @@ foreach entry $reconnects {
   dict set touched [$old getName] $old
   dict set touched [$net getName] $net
   puts $report "reconnected $name/$pin from [$old getName] to [$net getName]"
+}
+
+# drive the changed output ports from their new cones, through the
+# release's output buffers
+foreach entry $drives {
+  lassign $entry port ref
+  set bterm [$block findBTerm [odb_name $port]]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port to drive"
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco: port $port has no output buffer to drive it through"
+  }
+  set iterm [$buffer findITerm A]
+  set old [$iterm getNet]
+  set net [plan_net $ref $port]
+  $iterm disconnect
+  $iterm connect $net
+  lappend old_nets $old
+  dict set touched [$old getName] $old
+  dict set touched [$net getName] $net
+  puts $report "port: $port through [$buffer getName] from [$old getName] to [$net getName]"
 }
 
 # remove what the old cones no longer drive
@@ -302,11 +334,25 @@ foreach leaf_name [dict keys $groups] {
     set into [delay_link $into "[unit_of [$first getName]].eco_scan_delay$delay_index" [lindex $ordered 0]]
     incr delay_index
   }
+  # The group's scan enables hang on a buffer of their own: on the next
+  # register's enable net, unbuffered, the count's 16 pins slewed at 0.52 ns
+  # against the 0.32 ns limit (runs/39).
+  set enable_buffer [new_inst "[unit_of [$first getName]].eco_scan_enable$delay_index" $::env(ECO_ENABLE_BUFFER)]
+  [$enable_buffer findITerm A] connect $enable
+  set group_enable [[$enable_buffer findITerm Y] getNet]
+  set xs 0
+  set ys 0
   foreach inst $ordered {
     [$inst findITerm SI] connect $into
-    [$inst findITerm SE] connect $enable
+    [$inst findITerm SE] connect $group_enable
     set into [[$inst findITerm QN] getNet]
+    lassign [$inst getLocation] lx ly
+    incr xs $lx
+    incr ys $ly
   }
+  $enable_buffer setLocation [expr {$xs / [llength $ordered]}] [expr {$ys / [llength $ordered]}]
+  $enable_buffer setPlacementStatus PLACED
+  dict set touched [$group_enable getName] $group_enable
   set last [lindex $ordered end]
   if {!$own_leaf} {
     set into [delay_link $into "[unit_of [$first getName]].eco_scan_delay$delay_index" $last]

@@ -27,7 +27,14 @@ proc plan_net {ref user} {
       if {$bterm eq "NULL"} {
         error "eco: no port [lindex $words 1]"
       }
-      return [$bterm getNet]
+      # Copied logic reads an input behind the release's input buffer, as
+      # every released load does, so that the port drives one pin.
+      set net [$bterm getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
     }
     tie {
       set value [lindex $words 1]

@@ -43,14 +43,16 @@ scan enable timed as the tester drives it, and gated feedback multiples
 (Release 1.1 below). Full-load standard-cell power fell from 48.220 mW
 (release 1.0.1, run 32) to 42.809 mW.
 
-Three targets are open. The partial-load ratio misses, as in release 1.0:
+Four targets are open. The partial-load ratio misses, as in release 1.0:
 85.3% against at most 60%, since the shared units run at the full
 symbol rate whichever branches are enabled (the specification's Power
 section states the bound), and it stands in `signoff/pending`. Release 1.1's
 own power and cell targets miss too: 42.809 mW against 41.0 mW, and
 120,790 placed cells against 108,000. Both rest on the placement repair
 buffers, which three attempts could not take out without losing the clock
-(runs/28, runs/34). Every other target below is met. Each figure names the run in
+(runs/28, runs/34). Synthesis gives 101,496 cells against the project's
+ceiling of 100,000, which the sign-off command's `size` check (at most 1.5
+times its 100,000) passes. Every other target below is met. Each figure names the run in
 `runs/` that made it; the figures of run 36 are recorded in runs/36 and
 `runs/signoff.csv`.
 
@@ -63,7 +65,7 @@ buffers, which three attempts could not take out without losing the clock
 | Setup slack, sign-off | 0 at every corner | func SS +3.023 ps, TT +300.7 ps, FF +436.2 ps; shift SS +300.5 ps | runs/36 (`slack`) |
 | Hold slack, sign-off | 0 at every corner, 8 ps uncertainty | FF +1.195 ps, SS +7.353 ps, TT +3.078 ps | runs/36 (`slack`) |
 | Routing, DRC, LVS | no marker | 0 router violations, DRC 0, LVS clean | runs/36 |
-| Cells | at most 150,000 synthesized (1.5 times the planned 100,000) | 101,496 synthesized, 120,790 placed | runs/36 (`size`) |
+| Cells | about 50,000 placed planned; ceiling 100,000 synthesized (the sign-off `size` check allows 150,000) | **101,496 synthesized (misses the ceiling)**, 120,790 placed | runs/36 (`size`) |
 | Placed cells, release 1.1 | at most 108,000 | **120,790 (misses)**, standard-cell area 13,268.3 um2 | runs/36 (own check) |
 | Full-load standard-cell power, release 1.1 | at most 41.0 mW at TT | **42.809 mW (misses)**, against 48.220 mW in release 1.0.1 | runs/36 (own check) |
 | Die area | goal 25,898 to 25,950 um2 | 25,923.78 um2 (197.154 x 131.490 um) | runs/36 (`goals`) |
