@@ -2,6 +2,7 @@
 # Functional patch from two synthesized netlists
 
 import argparse
+import multiprocessing
 import random
 import re
 import subprocess
@@ -120,6 +121,48 @@ def prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit):
     return answer == "unsat"
 
 
+CONTEXT = None
+
+
+def compare(job):
+    """Whether a restructured cone computes another function: the report line
+    and whether z3 left it undecided."""
+    label, old_bit, new_bit = job
+    old, old_hash, new, new_hash, functions = CONTEXT
+    _, new_keys = cone(new, new_bit)
+    _, old_keys = cone(old, old_bit)
+    keys = sorted(new_keys | old_keys)
+    if len(keys) <= EXHAUSTIVE_LEAVES:
+        count = 1 << len(keys)
+        mask = (1 << count) - 1
+        leaf_values = {}
+        for index, key in enumerate(keys):
+            pattern = 0
+            for p in range(count):
+                if (p >> index) & 1:
+                    pattern |= 1 << p
+            leaf_values[key] = pattern
+        method = "exhaustive"
+    else:
+        count = PATTERNS
+        mask = (1 << count) - 1
+        rng = random.Random(label)
+        leaf_values = {key: rng.getrandbits(count) for key in keys}
+        method = "random"
+    a = simulate(new, new_hash, functions, new_bit, leaf_values, mask)
+    b = simulate(old, old_hash, functions, old_bit, leaf_values, mask)
+    if a != b:
+        return True, f"changed {label} (told apart by {method} simulation, {len(keys)} leaves)", 0
+    if method == "exhaustive":
+        return False, f"same {label} (exhaustive simulation, {len(keys)} leaves)", 0
+    proved = prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit)
+    if proved:
+        return False, f"same {label} (proved by z3, {len(keys)} leaves)", 0
+    if proved is None:
+        return True, f"changed {label} (undecided by z3, copied, {len(keys)} leaves)", 1
+    return True, f"changed {label} (told apart by z3, {len(keys)} leaves)", 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
@@ -129,6 +172,7 @@ def main():
                         help="the start database's netlist, for the names of the cells that it still has")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--jobs", type=int, default=8, help="processes for the comparisons")
     args = parser.parse_args()
 
     print(f"derive: reading {args.old} and {args.new}")
@@ -149,60 +193,18 @@ def main():
     added = [n for n in new_leaves if n not in old_leaves]
     removed = sorted(old_leaves - set(new_leaves))
     print(f"derive: {len(new_leaves)} registers, clock gates and macros; {len(added)} new, {len(removed)} gone")
-    if removed:
-        for name in removed:
-            print(f"derive: {name} is in the release and not in the patched netlist")
-        sys.exit("derive: a register was removed or renamed, which this stage does not handle")
+    for name in removed:
+        if not re.match(r"DFF", old.cells[name][0]):
+            sys.exit(f"derive: {name} ({old.cells[name][0]}) is gone from the patched netlist, and only "
+                     "registers can go")
+        print(f"derive: {name} is in the release and not in the patched netlist, and goes")
 
-    # compare each input pin of the matched ones, and each output port: by
-    # structure, then by simulation, then by z3
-    rng = random.Random(1)
-    changed = []
-    changed_ports = []
-    counts = {"simulated": 0, "undecided": 0}
-
-    def differs(label, old_bit, new_bit):
-        if new_hash.key(new_bit) == old_hash.key(old_bit):
-            return False
-        _, new_keys = cone(new, new_bit)
-        _, old_keys = cone(old, old_bit)
-        keys = sorted(new_keys | old_keys)
-        if len(keys) <= EXHAUSTIVE_LEAVES:
-            count = 1 << len(keys)
-            mask = (1 << count) - 1
-            leaf_values = {}
-            for index, key in enumerate(keys):
-                pattern = 0
-                for p in range(count):
-                    if (p >> index) & 1:
-                        pattern |= 1 << p
-                leaf_values[key] = pattern
-            method = "exhaustive"
-        else:
-            count = PATTERNS
-            mask = (1 << count) - 1
-            leaf_values = {key: rng.getrandbits(count) for key in keys}
-            method = "random"
-        counts["simulated"] += 1
-        a = simulate(new, new_hash, functions, new_bit, leaf_values, mask)
-        b = simulate(old, old_hash, functions, old_bit, leaf_values, mask)
-        if a != b:
-            report.write(f"changed {label} (told apart by {method} simulation, {len(keys)} leaves)\n")
-            return True
-        if method == "exhaustive":
-            report.write(f"same {label} (exhaustive simulation, {len(keys)} leaves)\n")
-            return False
-        proved = prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit)
-        if proved:
-            report.write(f"same {label} (proved by z3, {len(keys)} leaves)\n")
-            return False
-        if proved is None:
-            counts["undecided"] += 1
-            report.write(f"changed {label} (undecided by z3, copied, {len(keys)} leaves)\n")
-        else:
-            report.write(f"changed {label} (told apart by z3, {len(keys)} leaves)\n")
-        return True
-
+    # Compare each input pin of the matched ones, and each output port: by
+    # structure, then by simulation, then by z3. The comparisons whose keys
+    # differ run in parallel, each with patterns drawn from its own label.
+    global CONTEXT
+    CONTEXT = (old, old_hash, new, new_hash, functions)
+    jobs = []
     for name in new_leaves:
         if name in added:
             continue
@@ -213,18 +215,32 @@ def main():
                 continue
             if pin not in old_pins:
                 sys.exit(f"derive: {name} has a new pin {pin}")
-            if differs(f"{name} {pin}", old_pins[pin], bit):
-                changed.append((name, pin))
+            if new_hash.key(bit) != old_hash.key(old_pins[pin]):
+                jobs.append((("pin", name, pin), f"{name} {pin}", old_pins[pin], bit))
 
     # Output ports: a port whose cone changes is driven from the new cone
     # through the release's output buffer.
     if new.outputs != old.outputs:
         sys.exit("derive: the output ports differ between the two netlists")
     for port in sorted(new.outputs):
-        if differs(f"port {port}", old.canonical(port), new.canonical(port)):
-            changed_ports.append(port)
-    simulated = counts["simulated"]
-    undecided = counts["undecided"]
+        old_bit, new_bit = old.canonical(port), new.canonical(port)
+        if new_hash.key(new_bit) != old_hash.key(old_bit):
+            jobs.append((("port", port), f"port {port}", old_bit, new_bit))
+
+    print(f"derive: {len(jobs)} restructured inputs and ports to compare, in {args.jobs} processes")
+    with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        results = pool.map(compare, [job[1:] for job in jobs], chunksize=4)
+    changed = []
+    changed_ports = []
+    undecided = 0
+    for job, (differ, line, was_undecided) in zip(jobs, results):
+        report.write(line + "\n")
+        undecided += was_undecided
+        if differ and job[0][0] == "pin":
+            changed.append((job[0][1], job[0][2]))
+        elif differ:
+            changed_ports.append(job[0][1])
+    simulated = len(jobs)
     print(f"derive: {simulated} restructured inputs and ports compared, {len(changed)} inputs and "
           f"{len(changed_ports)} ports changed, {undecided} undecided and copied")
 
@@ -281,7 +297,11 @@ def main():
         net_ref[bit] = ref
         return ref
 
-    # the new registers and clock gates, then every changed input
+    # the registers that go, then the new registers and clock gates, then
+    # every changed input
+    for name in removed:
+        plan.write(f"remove {name}\n")
+        report.write(f"gone {name}\n")
     for name in added:
         master, pins = new.cells[name]
         plan.write(f"register {name} {master}\n")

@@ -36,6 +36,7 @@ set clocks {}
 set connects {}
 set reconnects {}
 set drives {}
+set gone {}
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   if {![llength $words]} continue
@@ -67,6 +68,9 @@ foreach line $lines {
     drive {
       lappend drives [list [lindex $words 1] [join [lrange $words 2 end]]]
     }
+    remove {
+      lappend gone [lindex $words 1]
+    }
     default {
       error "eco: cannot read the plan line '$line'"
     }
@@ -95,15 +99,26 @@ foreach entry $reconnects {
   if {$inst eq "NULL"} {
     error "eco: the database has no $name to reconnect"
   }
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
   set net [plan_net $ref $name]
-  $iterm disconnect
-  $iterm connect $net
-  lappend old_nets $old
-  dict set touched [$old getName] $old
-  dict set touched [$net getName] $net
-  puts $report "reconnected $name/$pin from [$old getName] to [$net getName]"
+  # The tree's copies of a clock gate (NAME_cloneN) share its enables.
+  set copies [list $inst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach other [$block getInsts] {
+      if {[string match "[$inst getName]_clone*" [$other getName]]} {
+        lappend copies $other
+      }
+    }
+  }
+  foreach copy $copies {
+    set iterm [$copy findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    lappend old_nets $old
+    dict set touched [$old getName] $old
+    dict set touched [$net getName] $net
+    puts $report "reconnected [$copy getName]/$pin from [$old getName] to [$net getName]"
+  }
 }
 
 # drive the changed output ports from their new cones, through the
@@ -136,6 +151,55 @@ foreach entry $drives {
 
 # remove what the old cones no longer drive
 sweep $old_nets
+
+# Take out the registers that the patched RTL no longer has: first their
+# next-state cones, then, once each drives only its scan link, the register,
+# with the link closed around it.
+set gone_insts {}
+set gone_inputs {}
+foreach name $gone {
+  set inst [$block findInst [odb_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: the database has no $name to remove"
+  }
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  $iterm disconnect
+  lappend gone_inputs $net
+  dict set touched [$net getName] $net
+  lappend gone_insts $inst
+}
+sweep $gone_inputs
+foreach inst $gone_insts {
+  set name [$inst getName]
+  set output [[$inst findITerm QN] getNet]
+  set scan_in [[$inst findITerm SI] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {!($pin eq "SI" || ($pin eq "A" && [string match {BUF*} [[$load getMaster] getName]] &&
+          [scan_only [[$load findITerm Y] getNet]]))} {
+      error "eco: $name still drives [$load getName]/$pin"
+    }
+    $iterm disconnect
+    $iterm connect $scan_in
+    dict set touched [$scan_in getName] $scan_in
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+    $iterm disconnect
+  }
+  lappend removed [list $name [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    dict unset touched [$output getName]
+    odb::dbNet_destroy $output
+  }
+  puts $report "gone: $name, its scan link closed onto [$scan_in getName]"
+}
 puts "eco: [llength $removed] cells removed that drove nothing"
 foreach entry $removed {
   puts $report "removed [lindex $entry 0] [lindex $entry 1]"

@@ -223,3 +223,17 @@ proc neighbour_centre {inst} {
   }
   return [list [expr {int($xs / $count)}] [expr {int($ys / $count)}]]
 }
+
+# whether a net reaches only scan inputs, through buffers
+proc scan_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} continue
+    if {$pin eq "A" && [string match {BUF*} [[$load getMaster] getName]] &&
+        [scan_only [[$load findITerm Y] getNet]]} continue
+    return 0
+  }
+  return 1
+}
