@@ -89,11 +89,16 @@ and the released design's documents and sources.
        so the core can run on reset values while the registers say otherwise;
        sampling held data at reset exit can tear a field.
      - medium
-     - The core requests the configuration when its reset ends, ``tready`` stays
-       low until it lands, either reset clears both halves of every handshake,
-       and a core read in flight ends with ``apb_pslverr``.
+     - The core requests the configuration when its reset ends, and ``tready``
+       stays low until it lands. The core reports the reset in a four-phase
+       handshake and lands nothing until it completes. A core reset changes
+       no line that the APB side reads as a request or an acknowledge, and an
+       APB reset clears the configuration request only after the core has
+       seen the reset. A core read in flight ends with ``apb_pslverr`` or with
+       the value from before the reset (:doc:`spec`, Resets).
      - Bench run ``core_reset`` (non-default configuration, a read in flight, an
-       access in the first cycle after the reset).
+       access in the first cycle after the reset, reads placed against the
+       reset, pairs of close resets).
    * - DR-9
      - The compare sees metric plus branch metric, whose spread can reach twice
        the largest branch metric, so 12-bit modulo compare can keep the worse

@@ -20,9 +20,16 @@ Pin          Edge       Clock         Notes
 ===========  =========  ============  ====================================================
 
 Both resets may be asserted and released at any time, independently. The block
-synchronizes them itself. Every crossing between ``clk`` and ``pclk`` inside the
-block is bounded to one ``clk`` period with ``set_max_delay
--ignore_clock_latency`` and has no hold check.
+synchronizes them itself, and both must be applied at power-up. Every crossing
+between ``clk`` and ``pclk`` inside the block is bounded to one ``clk`` period
+with ``set_max_delay -ignore_clock_latency`` and has no hold check. The reset
+handshakes between the domains rely on that bound (:doc:`spec`, Resets).
+
+The ports stop at fixed edges after a reset pin falls (:doc:`interface`,
+Ports in a reset): ``tready`` and ``apb_pready`` are low from the third edge
+of their clock, and ``m_axis_tvalid`` can carry a beat formed before the reset
+up to the third edge. After a core reset, ``tready`` rises at most 18
+``pclk`` cycles after the later of ``rst_n`` and ``presetn`` rising.
 
 Port timing
 -----------
@@ -439,6 +446,3 @@ figure are from run 36.
   Estimates): the timing of the SRAM paths at SS and FF, with 10% derates in
   place of corner views, the SRAMs' 29.8 mW at full load, and the IR drop,
   with 3 mW assumed for each SRAM.
-- In test mode, a core reset shorter than one ``pclk`` cycle can be missed by
-  the APB side. Hold ``rst_n`` low for at least one ``pclk`` cycle in test
-  mode as in operation.

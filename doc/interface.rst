@@ -37,13 +37,45 @@ Port                   Dir   Width  Clock   Description
 ``scan_out``           out   8      shift   chain outputs
 =====================  ====  =====  ======  ========================================================
 
+Ports in a reset
+~~~~~~~~~~~~~~~~
+
+Edges are counted from the fall of the reset pin: edge 1 is the first edge of
+the port's clock after it. A fall that comes within the setup time of an edge
+can be counted from the next one. In ``test_mode`` each port stops at edge 1.
+
+=====================  ===========  =============  =====================================================
+Port                   Reset        Last transfer  After it
+=====================  ===========  =============  =====================================================
+``s_axis_*_tready``    ``rst_n``    edge 2         Low from edge 3 on, until the configuration requested
+                                                   at the end of the reset has landed. The beats taken at
+                                                   edges 1 and 2 are dropped by the reset.
+``m_axis_tvalid``      ``rst_n``    edge 3         A beat formed before the reset can still leave at
+                                                   edges 1 to 3. From edge 4 on ``m_axis_tvalid`` and
+                                                   ``m_axis_tdata`` are low until the first beat after
+                                                   the reset.
+``apb_pready``         ``presetn``  edge 2         A transfer that completes at edge 1 or 2 is then
+                                                   undone by the reset. Low from edge 3 on, until 4
+                                                   ``pclk`` cycles after ``presetn`` rises.
+=====================  ===========  =============  =====================================================
+
 AXI4-Stream inputs
 ~~~~~~~~~~~~~~~~~~
 
 A beat is taken in each cycle in which ``tvalid`` and ``tready`` are both high.
 ``tready`` is low while the core is in reset and until the configuration that
-the core requests when its reset ends has landed (about 10 ``pclk`` cycles),
-and high otherwise. While ``tready`` is high the core never stalls a source.
+the core requests when its reset ends has landed, and high otherwise. While
+``tready`` is high the core never stalls a source.
+
+``tready`` rises at most 18 ``pclk`` cycles (90 ns) after the later of
+``rst_n`` rising and ``presetn`` rising, and typically 5 to 9 cycles after it.
+The bound is the worst case of the reset handshake (:doc:`spec`, Resets). A
+second core reset that comes while the first is being reported makes the down
+flag cross to the APB side three times and the echo back twice before the
+request crosses. Each of these six crossings takes at most one ``clk`` period
+of route and three cycles of the receiving clock (16.1 ns towards ``pclk``,
+4.4 ns towards ``clk``), and the registers between them add six ``clk`` and
+four ``pclk`` cycles, 88.3 ns in all.
 Which beats form a symbol, and what happens when the enabled branches disagree,
 is in :doc:`spec` (Acceptance).
 
@@ -53,7 +85,8 @@ AXI4-Stream output
 The output has no ``tready``: the demapper must take every beat. One beat
 leaves for every accepted symbol from symbol 521 on, and ``m_axis_tvalid`` is
 high for exactly one cycle with it. ``m_axis_tdata`` holds its value between
-beats. Both are low during a core reset.
+beats. Both are low during a core reset, from the edge given in Ports in a
+reset.
 
 APB
 ---
@@ -68,15 +101,42 @@ states.
 
 * any access to an address that is not in the map below;
 * a write to a read-only register (the write has no effect);
-* a read of a core register while the core is in reset, or when a core reset
-  comes before the value has arrived. The APB side learns that a core reset
-  has ended 2 to 4 ``pclk`` cycles after ``rst_n`` rises, so a core read that
-  starts in the first cycle after ``rst_n`` rises always ends with
-  ``apb_pslverr``, and one that starts 5 or more cycles after it is served.
+* a read of a core register that meets a core reset, as the table below
+  gives.
 
-While ``presetn`` is low and until the APB side's synchronized reset has ended
-(4 ``pclk`` cycles after ``presetn`` rises), ``apb_pready`` stays low, so a
-transfer started in that time waits and then completes normally.
+The slave takes a core read at the first ``pclk`` edge of its setup phase. A
+read of a core register near a core reset is served or refused by when the
+slave takes it, counted in ``pclk`` edges from the edge of ``rst_n``:
+
+=====================================================  ==============================================
+Read taken                                             Outcome
+=====================================================  ==============================================
+4 or more edges before ``rst_n`` falls                 Served, with the value from before the reset
+from edge 3 before to edge 1 after ``rst_n`` falls     Served with the value from before the reset,
+                                                       or ``apb_pslverr``
+from edge 2 after ``rst_n`` falls until it rises       ``apb_pslverr``
+edges 1 to 3 after ``rst_n`` rises                     ``apb_pslverr``
+edges 4 and 5 after ``rst_n`` rises                    ``apb_pslverr``, or served with a value from
+                                                       after the reset
+edge 6 after ``rst_n`` rises and later                 Served, with a value from after the reset
+=====================================================  ==============================================
+
+The rows after ``rst_n`` rises hold for a core reset of at least 30 ns, which
+has been reported to the APB side by the time it ends. After a shorter one, or
+a second one that comes while the first is reported, the APB side can see the
+core down until edge 15 after the last rise of ``rst_n``, and a read taken
+until then can also end with ``apb_pslverr``. A read is never served with a
+value that the reset has cleared, and a read served after the reset waits
+until the core has completed its reset handshake.
+
+``apb_pready`` falls at the second ``pclk`` edge after ``presetn`` falls, one
+edge before the APB side's registers take the reset, and stays low until that
+reset has ended (4 ``pclk`` cycles after ``presetn`` rises). A transfer that
+the slave takes at the first edge completes at the second and is then undone
+by the reset: a write leaves the register at its default. Any transfer that
+has not completed by the second edge, a core read that is waiting for its
+value included, waits through the reset and is then taken from its start and
+completes normally.
 
 Register map
 ------------
@@ -150,17 +210,20 @@ Core read against a configuration transfer             The two handshakes are in
                                                        APB port never meet this way (:doc:`spec`, Full-scale count).
 ``CLEAR`` bit 1 followed by a ``CLIP`` read            The read sees the clear, unless a configuration transfer was in
                                                        flight when ``CLEAR`` was written; then their order is free.
-Core reset against ``CLIP``                            The count is cleared. A read in flight or issued during the reset
-                                                       ends with ``apb_pslverr``, and so does one that starts in the first
-                                                       cycle after it. A ``CLEAR`` written during the reset or in the first
-                                                       cycle after it lands before ``tready`` rises.
+Core reset against ``CLIP``                            The count is cleared. A read near the reset is served or refused as
+                                                       the table under APB gives. A ``CLEAR`` written during the reset or
+                                                       in the first ``pclk`` cycle after it lands before ``tready`` rises.
 APB reset against ``CLIP``                             The count is kept. A read or a ``CLEAR`` in the first cycle after
-                                                       the reset is served normally once the reset has ended; a clear that
-                                                       has not landed when the reset comes can be lost.
-Core reset against a configuration transfer            Both halves are cleared; the core requests the configuration again
-                                                       when its reset ends.
-Core reset against a core read                         The read ends with ``apb_pslverr``.
-APB reset against a transfer in flight                 Both halves are cleared; the default configuration is sent when
+                                                       the reset is served normally once the reset has ended. A clear in
+                                                       flight when the reset comes lands; one still waiting on the APB
+                                                       side is lost.
+Core reset against a configuration transfer            The transfer lands nothing. The core requests the configuration
+                                                       again when its reset ends, and that answer is the only landing
+                                                       before ``tready`` rises.
+Core reset against a core read                         The read is served with the value from before the reset or ends
+                                                       with ``apb_pslverr`` (table under APB).
+APB reset against a transfer in flight                 The transfer lands with the contents it started with, and the APB
+                                                       reset itself lands nothing. The default configuration is sent when
                                                        the APB reset ends. A core read in flight is dropped with the APB
                                                        transfer.
 SRAM read against write                                Never on one address in one cycle (:doc:`spec`, Deskew and

@@ -68,8 +68,10 @@ none               never
 With both branches enabled, a cycle in which exactly one branch presents a beat
 is dropped, and it sets the sticky status bit ``MISMATCH``. Both ``tready``
 outputs are low while the core is in reset and until the configuration
-requested at the end of the reset has landed, and high otherwise. There is no
-backpressure.
+requested at the end of the reset has landed, and high otherwise. They fall
+one ``clk`` edge before the core's registers take the reset (see Resets), so
+no beat is handed over in a cycle in which the logic behind the port is in
+reset. There is no backpressure.
 
 Sample format
 -------------
@@ -449,10 +451,11 @@ samples at the third after its own, and two requests toggle on the same
 ``pclk`` edge or at least 5 ns apart.
 
 A core reset clears the count. A clear written during a core reset, or in the
-first cycle after it, goes with the configuration that the core requests when
-its reset ends, and lands before ``tready`` rises. An APB reset leaves the
-count as it is, but a clear that has not landed when the APB reset comes can
-be lost.
+first ``pclk`` cycle after it, goes with the configuration that the core
+requests when its reset ends, and lands before ``tready`` rises (see Resets).
+An APB reset leaves the count as it is. A clear whose transfer is in flight
+when the APB reset comes still lands, and one still waiting on the APB side is
+lost.
 
 Resets
 ------
@@ -460,11 +463,16 @@ Resets
 ``rst_n`` resets the core alone and ``presetn`` the APB side alone. Each is
 synchronized by two flip-flops that clear at once and release on the clock,
 followed by two ordinary flip-flops, so that every register sees the reset both
-asserted and released on its own clock edge. While a domain's synchronized
-reset is asserted, every clock gate of the domain is held open, so that the
-synchronous resets reach registers whose enables are low (an idle gap, a
-disabled branch, a quiet APB). In ``test_mode`` the synchronizers are bypassed
-and each reset comes from its pin.
+asserted and released on its own clock edge. The domain's reset is asserted
+after the second clock edge following the fall of the pin, and the registers
+take it at the third. The registers that drive ``tready`` and ``apb_pready``
+take the reset from the third flip-flop instead, one edge earlier, so both
+ports are already low in the first cycle in which the logic behind them is in
+reset. While a domain's synchronized reset is asserted, every clock gate of
+the domain is held open, so that the synchronous resets reach registers whose
+enables are low (an idle gap, a disabled branch, a quiet APB). In
+``test_mode`` the synchronizers are bypassed and each reset comes from its
+pin.
 
 Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` low for at
 least 4 ``pclk`` cycles.
@@ -476,17 +484,47 @@ symbol count and ``CLIP``, and holds ``m_axis_tvalid`` and both ``tready`` low.
 It accepts no sample. The APB register file keeps its contents. When the reset
 ends, the core requests the configuration, the APB side answers with a normal
 configuration transfer, and ``tready`` rises once it has landed. The next
-accepted symbol is symbol 0. A core reset clears both halves of every handshake
-between the domains, and an APB read of a core register that is in flight when
-the core reset comes, or that is issued while it lasts, ends with
-``apb_pslverr``.
+accepted symbol is symbol 0.
 
-**APB reset.** The registers return to their defaults, and no APB transfer is
-accepted until the reset has ended (``apb_pready`` stays low). The core keeps
-running on the configuration it has, and ``CLIP`` keeps its count. When the
-reset ends, the APB side sends the default configuration in one transfer, which
-applies from the next accepted symbol. An APB reset also clears both halves of
-every handshake between the domains, and a core read in flight is dropped.
+The core reports its reset to the APB side with a four-phase handshake: the
+core raises its down flag, the APB side echoes it, the core lowers the flag
+once its reset has ended, and the echo falls. Each level is held until the
+other side has seen it, so a second reset that comes while the first is being
+reported is reported in turn, and the APB side cannot miss a short one. Until
+the echo has fallen the core acknowledges every configuration request without
+landing it. A transfer that reaches the core after its reset has begun lands
+nothing, whether it was in flight when the reset came or the APB side started
+it before it saw the reset. The APB side answers
+only once it has seen the flag fall and one more ``pclk`` cycle has passed.
+That answer carries the configuration and any ``CLEAR`` written during the
+reset or in the first ``pclk`` cycle after it, and it is the one landing
+before ``tready`` rises.
+
+A core reset changes no line that the APB side reads as a request or an
+acknowledge, and the core keeps the last value it sampled for a read. A read
+of a core register that the core sampled before its reset is served with that
+value if its acknowledge reaches the APB side before the reset does. Every
+other read that is waiting or issued while the APB side sees the core down
+ends with ``apb_pslverr``, and a read taken after that waits until the
+handshake has completed and is served with a value from after the reset (the
+cycle counts are in :doc:`interface`, APB).
+
+**APB reset.** The registers return to their defaults. ``apb_pready`` falls
+one ``pclk`` edge before the registers take the reset, and it stays low until
+the reset has ended, so a transfer that has not completed by then waits and is
+then taken from its start. The core keeps running on the configuration it has,
+and ``CLIP`` keeps its count. An APB reset lands nothing in the core. A
+configuration transfer already in flight lands with the contents it started
+with, and the APB side clears its request line only a cycle after it has told
+the core of the reset, so the core takes the change as no request. When the
+reset ends, the APB side waits a ``pclk`` cycle and then sends the default
+configuration in one transfer, which applies from the next accepted symbol. A
+core read in flight is dropped with the APB transfer.
+
+The two crossings rely on their bound of one ``clk`` period (integration
+notes, Clocks and resets): two signals that one side launches a ``pclk``
+period apart reach the other side in that order, because 5 ns is more than
+the bound plus the cycle by which two synchronizers can resolve apart.
 
 Idle behaviour
 --------------

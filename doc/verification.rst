@@ -32,8 +32,17 @@ op    Command          Meaning
 5     ``CORE_RESET``   hold ``rst_n`` low for ``arg[15:0]`` ``clk`` cycles; with ``arg`` bit
                        16 set, start a read of core register ``x`` in the same cycle, and with
                        bit 17 set, start it halfway through the reset; either read must end
-                       with ``pslverr``
-6     ``APB_RESET``    hold ``presetn`` low for ``arg`` ``pclk`` cycles
+                       with ``pslverr``. With bit 19 set, the read of ``x`` is taken at a
+                       ``pclk`` edge and ``rst_n`` falls ``arg[27:20] - 50`` tenths of a ns
+                       after that edge, and the read must end with ``pslverr`` or return
+                       ``y``, its value before the reset. With bit 28 set, a write of ``y``
+                       to ``x`` starts in the same cycle. With bit 18 set, both branches
+                       present beats through the reset, and none may be taken from the
+                       third ``clk`` edge on
+6     ``APB_RESET``    hold ``presetn`` low for ``arg[15:0]`` ``pclk`` cycles; with bit 16
+                       set, a write of ``y`` to ``x`` starts its setup phase at ``pclk`` edge
+                       ``arg[19:17]`` of the reset; with bit 20 set, the reset runs beside
+                       the beat commands that follow it
 7     ``CHECK_COUNT``  after 8 idle ``clk`` cycles, exactly ``arg`` output beats must have
                        arrived since the start of the case (across resets)
 8     ``WAIT_READY``   wait until ``tready`` is high
@@ -45,6 +54,11 @@ op    Command          Meaning
                        beside the commands that follow it
 11    ``BEAT_RUN``     present ``x`` and ``y`` as ``BEAT`` does, for ``arg[31:2]`` cycles in
                        which ``tready`` is high
+12    ``RESET_PAIR``   two core resets: ``rst_n`` is low for ``x`` ps and rises ``arg`` ps
+                       after a ``pclk`` edge, then falls again ``y[31:16]`` ps later for
+                       ``y[15:0]`` ps
+13    ``PCLK_SHIFT``   stretch one low phase of ``pclk`` by ``arg`` ps, moving ``pclk``
+                       against ``clk``
 ====  ===============  ==================================================================
 
 The next command starts in the cycle after the previous one ends, so a command
@@ -53,7 +67,31 @@ after a reset is an access in the first cycle after the reset ends.
 A run given ``+test_mode=1`` holds ``test_mode`` high from power-up to the end,
 so that both resets reach their registers straight from the pins. The bench
 then expects each reset to have acted after the first clock edge with its pin
-low, where the synchronizers take three.
+low, where the synchronizers take three. In every run it checks that both
+``tready`` and ``apb_pready`` are low from the second edge of their clock
+with the pin low (the first in test mode), one edge before the registers
+behind them take the reset.
+
+Crossing routes
+---------------
+
+Zero-delay simulation resolves the two synchronizers of a crossing on the same
+edge whenever their inputs change on the same edge, which silicon does not
+promise. The bench therefore builds ``sdeq_sync`` with ``SDEQ_LATE_ROUTES``
+(the bench's define in ``design.json``), which puts the simulation model
+``tb/sdeq_late_route.v`` in front of the first stage. Synthesis never sees
+the define, and the netlists have no ``sdeq_sync`` to put it in, so the
+gate-level runs simulate the crossings with zero delay. Two plusargs select
+the delay of a route, named by its synchronizer:
+
+* ``+late_ps.u_cfg_cdc.u_apb_down_sync=600`` delays the route by a transport
+  delay in ps (up to the 1,111 ps bound of the constraints);
+* ``+late_cycle.u_cfg_cdc.u_core_down_sync=1`` adds a cycle of the receiving
+  clock, as a first stage that resolves late.
+
+The ``core_reset`` run resolves ``core_down`` a ``pclk`` cycle late, and the
+``apb_reset`` run delays ``apb_down`` by 600 ps. The gate-level runs take the
+same plusargs and ignore them.
 
 Every other APB command first drops ``tvalid``, so its read samples a count
 that no beat changes. A live transfer lets the beats go on, so that a read can
@@ -93,13 +131,25 @@ Run                    What it covers
 ``partial``            branch B disabled before traffic, full symbol rate
 ``deskew``             delays 0 and 63, and a core reset with delay 63 followed at once by
                        traffic (no stale word may reach the filter)
-``core_reset``         a core reset in an idle gap with branch B disabled and a non-default
-                       configuration, a core reset in mid-traffic, a read in flight when a
-                       core reset comes and one issued during it, an access in the first
-                       cycle after each reset, and twenty core resets of 4 to 7 cycles whose
-                       read, issued halfway, starts while the reset crosses to the APB side
-``apb_reset``          an APB reset while APB is quiet and one in mid-traffic, the default
-                       configuration taking effect, and an access in the first cycle after
+``core_reset``         with ``core_down`` a cycle late: a core reset in an idle gap with branch
+                       B disabled and a non-default configuration, a core reset in
+                       mid-traffic, a read in flight when a core reset comes and one issued
+                       during it, an access in the first cycle after each reset, twenty core
+                       resets of 4 to 7 cycles whose read, issued halfway, starts while the
+                       reset crosses to the APB side; beats presented through a core reset
+                       (none taken from its third edge); sixteen ``SYMBOLS`` reads with
+                       ``rst_n`` falling from 4 ns before to 11 ns after the request (each
+                       ends with ``pslverr`` or returns the count from before the reset);
+                       eight configuration writes taken as a short core reset begins; and
+                       sixteen pairs of core resets 6.2 to 7.2 ns apart with beats waiting,
+                       after each of which ``APPLIED`` reads 0
+``apb_reset``          with ``apb_down`` 600 ps late: an APB reset while APB is quiet and one
+                       in mid-traffic, the default configuration taking effect, an access in
+                       the first cycle after; APB resets of 8 cycles in full-rate traffic at
+                       nine phases of ``pclk`` and one of 1 us, which may lose no beat; APB
+                       and core resets that overlap, each ending first; and a write whose
+                       setup phase starts at ``pclk`` edge 0, 1 or 2 of an APB reset (it is
+                       undone, lands, lands)
 ``test_mode``          run with ``+test_mode=1``: core resets of 16 cycles in an idle gap and
                        straight after traffic (with a read in flight), and an APB reset in
                        mid-traffic, all through the bypass
@@ -187,29 +237,91 @@ Release 1.2 checks
 Release 1.2 is checked on the patched copy that ``make eco-sources`` writes to
 ``build/sdeq_eco/src``, under its own configuration
 (``signoff/sdeq_eco.toml``). The release 1.1 runs pass on it with the same
-stimulus and the same expected beats. The one exception is the ``apb`` case's
-read of 0x034, which ended with ``apb_pslverr`` in release 1.1 and now reads
-``CLIP`` (0).
+stimulus and the same expected beats, with three exceptions. The ``apb``
+case's read of 0x034 ended with ``apb_pslverr`` in release 1.1 and now reads
+``CLIP`` (0). The ``core_reset`` and ``apb_reset`` cases keep every command of
+release 1.1 and add the reset sections listed under Runs, and their runs take
+a route delay.
 
 =================================================  ===========================================
 Check                                              Result
 =================================================  ===========================================
-``--only design,bench``                            12 of 12 runs pass (1.9 s of simulation)
-``--only design,bench,coverage,mutants``           lines 99.4%, branches 99.3%; mutants 28 of
+``--only design,bench``                            12 of 12 runs pass (1.6 s of simulation,
+                                                   114,096 ``clk`` cycles)
+``--only coverage,mutants``                        lines 99.4%, branches 99.3%; mutants 28 of
                                                    30 over all modules and 20 of 20 in control
-``--only design,bench,mutants --seed 2``           mutants 28 of 30 and 18 of 20 (one set
+``--only mutants --seed 2``                        mutants 28 of 30 and 18 of 20 (one set
                                                    aside)
 ``model-test`` in a copy patched alike             9 tests pass
+``--only gatesim``, synthesized netlist            48 of 48 runs pass (the final netlist waits
+                                                   for the ECO's layout)
 =================================================  ===========================================
 
 The two mutants that survive the default draw are the RAM mutants described
-below, as in release 1.1. The default draw put three mutants in the count's
-logic and the second draw four, and the ``clip`` run caught each. The second
-draw left four survivors, all in logic that release 1.1 already had:
-``u_cfg_cdc.seen_q`` inverted, ``pwrite`` stuck at 0 in the logic of
-``apb_prdata`` (a write then returns a register's value on ``apb_prdata``,
-which no run checks), the ``!first`` term of traceback bank 2's write enable
-stuck at 1, and ``u_control.land_q`` inverted. No test was added for them.
+below, as in release 1.1. The second draw leaves four survivors: ``pwrite``
+stuck at 0 in the logic of ``apb_prdata`` (a write then returns a register's
+value on ``apb_prdata``, which no run checks), the ``!first`` term of
+traceback bank 2's write enable stuck at 1 and ``u_control.land_q`` inverted,
+all three in logic that release 1.1 already had, and
+``handle & ~pwrite & core_register`` stuck at 1 in ``read_start``. With that
+last one the status crossing reads whenever its request line is idle, and a
+read from the APB port waits for the read in flight. Written by hand into a
+copy of the RTL, it passed the ``clip``, ``apb``, ``core_reset`` and
+``workload`` runs. The cause was not analyzed further, and no test was added.
+
+The same draw at first also left ``u_cfg_cdc.down_q`` stuck at 0 in its hold
+term, which lets the core link as soon as its reset ends. The configuration
+writes taken as a short core reset begins were added for it: a write whose
+transfer reaches the core after the reset has ended then lands on its own, and
+four of the eight placements read ``APPLIED`` as 0x11 instead of 0.
+
+Each case of the reset repairs failed on the patched RTL as it stood before
+them (with the route model in ``sdeq_sync``, which changes nothing at zero
+delay), run section by section with the port checks left out and no error
+limit:
+
+==============================  ================================================  ====================================
+Case                            Before                                            After
+==============================  ================================================  ====================================
+``tready`` and ``apb_pready``   high at the second edge in every core and APB     low from the second edge; beats
+in the first cycle of a reset   reset of the cases; a beat taken at ``clk`` edge  taken at edges 1 and 2 only, and
+                                3, and the write from ``pclk`` edge 1 lost        ``STEP`` reads 0x00000A05
+                                (``STEP`` read 0x606)
+APB resets in full-rate         the zero word landed in 4 of 9 phases; 195 of     every beat arrives
+traffic, ``apb_down`` 600 ps    379 beats arrived
+late
+``SYMBOLS`` read against a      0 without ``apb_pslverr`` in 9 of 16 placements   ``apb_pslverr`` for ``rst_n``
+core reset                      at zero delay, and in all 16 with ``core_down``   falling before the request, 20 (the
+                                a cycle late (the four with ``rst_n`` falling     count before the reset) for falls
+                                before the request are the cleared acknowledge)   after it
+Two core resets 6.2 to 7.2 ns   ``APPLIED`` 8, 0x11 or 0x16 in 13 of 16           ``APPLIED`` 0 in all 16
+apart with beats waiting        placements with ``core_down`` a cycle late (none
+                                at zero delay in this section alone)
+==============================  ================================================  ====================================
+
+Beyond the bench, a probe that is not kept (a testbench of random core and
+APB resets, overlapping both ways and in pairs, under full-rate traffic) ran
+300 resets in each of 90 runs: six seeds and ``pclk`` phases under each of 15
+route settings, every route of the configuration crossing at 1,111 ps, a
+cycle late, or both. It checked that every landing carried the default
+configuration, that no landing came with ``tready`` high unless an APB reset
+had come since the last, that ``tready`` was low from the second edge of each
+core reset, and the time to ``tready``. All 90 passed, and ``tready`` rose at
+most 78.7 ns after the later of the two pins rose (the bound in
+:doc:`interface` is 90 ns). On the RTL before the repairs the same probe
+failed: 252 errors at zero delay, 63 zero words landed with ``apb_down``
+600 ps late, and 48 extra landings with ``core_down`` a cycle late.
+
+Every case under every one of 16 route settings (each of the seven routes of
+both crossings at 1,100 ps or a cycle late, and combinations) passed on the
+repaired RTL, except two runs whose cases fix their timing at zero delay. The
+``clip`` run's live reads and clears act a cycle later when the request
+routes are late, so their counts differ by one. In the ``test_mode`` run with
+the configuration request a cycle late, ``rst_n`` falls one ``clk`` cycle
+after the last beat of the traffic before it, and the bypassed reset drops
+that beat's output (357 of 358 beats arrived). The bench leaves a
+``pclk``-dependent wait between the last beat and a core reset with a read at
+its start, which is that short at this phase.
 
 Eight changes to the new logic were also written by hand into a copy of the
 patched RTL and run with ``--only bench``. The ``clip`` run failed on seven
@@ -308,14 +420,15 @@ proof cuts the memories out. Both also passed a probe case that is not kept in
 cycles every 10 to 90 symbols, branch B switched off and on under random
 delays, and a core reset.
 
-Building the ``test_mode`` case showed a weakness of the design. In test mode the core
-reset lasts exactly as long as ``rst_n`` is low, and a core reset shorter than
-one ``pclk`` cycle can fall between two ``pclk`` edges. The APB side then never
-sees it, and the core waits for its configuration with ``tready`` low. A probe
-of 40 core resets of 4 ``clk`` cycles (the minimum in the specification) with
-``+test_mode=1`` stopped at the third in that state, while the same probe
-passed without test mode. The specification gives no longer minimum for test
-mode, so the ``test_mode`` case holds its core resets for 16 cycles.
+In test mode the core reset lasts exactly as long as ``rst_n`` is low. Before
+the reset handshake, a core reset shorter than one ``pclk`` cycle could fall
+between two ``pclk`` edges, the APB side never saw it, and the core waited for
+its configuration with ``tready`` low. The core now holds its down flag until
+the APB side has echoed it. A probe of 40 core resets of 4 ``clk`` cycles with
+``+test_mode=1``, each followed by a wait for ``tready`` and a ``STATUS``
+read, passed, and it stopped with the watchdog at its first wait on the RTL
+before the repairs. The ``test_mode`` case still holds its core resets for 16
+cycles.
 
 The scan and reset checks have these weaknesses, found by reading them:
 

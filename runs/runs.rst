@@ -339,3 +339,13 @@ what each run decided.
      - 0 scratch-route markers; 247 checker markers in sign-off
      - 121,024
      - 13,291.0 (cells)
+   * - 40
+     - b22c35e, ECO patch with the reset repairs, the release's synthesis settings
+     - ECO synthesis (function checks only, runs/40)
+     - not timed
+     -
+     -
+     -
+     -
+     - 101,567
+     - 12,840.2

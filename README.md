@@ -18,8 +18,10 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 **Release 1.2 is in progress and not released.** It adds the `CLIP` count
 of full-scale output beats as a functional ECO on release 1.1's routed
-database (Release 1.2 below). Its RTL passes the bench, coverage and mutant
-checks. Its ECO stage now runs to GDS, and its first sign-off (run 39)
+database, and repairs how the ports and the clock-domain crossings behave
+across resets (Release 1.2 below). Its RTL passes the bench, coverage and
+mutant checks. The ECO of the reset repairs has not been laid out yet. The
+ECO stage runs to GDS on the `CLIP` patch alone, and its first sign-off (run 39)
 printed SIGNOFF FAIL: three copied `prdata` cones differ from the RTL, the
 route of the touched nets left 247 spacing markers against the held wires,
 and the count's scan enable slews too slowly. Release 1.1 below remains the
@@ -213,6 +215,19 @@ Release 1.2 adds one status register, `CLIP` at 0x034, which counts the
 output beats whose equalized I or Q is at full scale (-512 or 511), up to
 0xFFFF, and is cleared by a core reset or by writing 1 to bit 1 of `CLEAR`.
 Ports, every other register and every output beat stay as in release 1.1.
+
+Release 1.2 also repairs the block's behaviour across resets (runs/40). Both
+`tready` and `apb_pready` are now low from the second edge of their clock
+after the reset pin falls, one edge before the logic behind them is in reset.
+A core reset is reported to the APB side with a four-phase handshake, so two
+close core resets give one configuration landing before `tready` rises. An
+APB reset lands nothing in the core (before, with one route 600 ps late, it
+could land an all-zero configuration and lose every beat until it ended). A
+core read that meets a core reset ends with `apb_pslverr` or returns the
+value from before the reset, never a cleared one. The interface page gives
+the edges at which each port stops and the cycles at which reads near a core
+reset are served.
+
 The change is a functional ECO: release 1.1's RTL, testbench, cases and flow
 stay as they are, the RTL, model, bench and case changes are one patch
 (`eco/clip_count.patch`), and a scripted stage (`eco/`) patches release 1.1's
@@ -225,12 +240,19 @@ of release 1.2).
 | Item | Value |
 |---|---|
 | Release commit | none yet |
-| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants`: 12 runs pass (the eleven of release 1.1 and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control (doc/verification.rst) |
+| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` at `1e2bcb8`: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20 (doc/verification.rst, runs/40) |
+| RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`); synthesized with the release's settings, not yet laid out |
 | Release 1.1 rebuilt | runs 37 and 39: GDS, SPEF and netlist with run 36's content sums |
 | ECO stage | run 39: 634 cells added, 400 removed, none moved; the touched nets alone routed around the held release wires (0 router markers); timing ECO +3.00 ps setup, +0.13 ps hold (flow); 2,408 s against 8,915 s for release 1.1 to GDS |
 | Sign-off of the ECO's layout | run 39 (not one command from an empty folder: resumed at the patch step after a fix): SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical |
 
-What is still open for release 1.2 (runs/39):
+What is still open for release 1.2 (runs/39 and runs/40):
+
+- **ECO of the reset repairs**: the ECO stage and the sign-off of
+  `signoff/sdeq_eco.toml` have to run again on the patch of `b22c35e`, whose
+  changed cones (the crossings' handshake registers, the held word and the
+  status value losing their reset, the port registers' resets) the stage
+  derives, and the frozen list has to be written again from its reports.
 
 - **Function of the ECO's netlist**: `equiv` and `rtl` find the next
   states of `u_apb.prdata[4]` to `prdata[6]` different from the patched RTL,
@@ -256,13 +278,19 @@ What is still open for release 1.2 (runs/39):
 - **The clean release run** with `make handoff` and its checks has not run on
   an ECO database that passes, so the views, `runs/signoff.csv` and the
   integration notes are still release 1.1's.
-- **One release 1.1 case changed**: the `apb` case read 0x034 and expected
+- **Three release 1.1 cases changed**: the `apb` case read 0x034 and expected
   `apb_pslverr`, which the new register contradicts; that read now expects
-  `CLIP` (0). The other ten runs are unchanged.
+  `CLIP` (0). The `core_reset` and `apb_reset` cases keep their commands and
+  add the reset sections, and their runs take a route delay. The other nine
+  runs are unchanged.
 - **Verification weaknesses** (doc/verification.rst): the bench and the RTL
   change have one author; the live reads and clears that land on a beat are
   placed by the bench's clock phases at 1.111 ns; a read and a clear at the
-  same `clk` edge cannot be produced from the APB port.
+  same `clk` edge cannot be produced from the APB port. With a request route
+  a cycle late, the `clip` run's live transfers and one core reset of the
+  `test_mode` run fall on other cycles than their cases expect, so those two
+  cases pass with zero-delay routes only. The gate-level runs simulate the
+  crossings with zero delay.
 - **CI time**: a local `.ci/run` on a clean clone of `bfb1d78` with an empty
   HOME printed 7 passed, 0 failed in 1,393 s beside a flow run, over the
   20-minute aim.
