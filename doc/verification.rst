@@ -312,14 +312,15 @@ most 78.7 ns after the later of the two pins rose (the bound in
 failed: 252 errors at zero delay, 63 zero words landed with ``apb_down``
 600 ps late, and 48 extra landings with ``core_down`` a cycle late.
 
-Every case under every one of 16 route settings (each of the seven routes of
-both crossings at 1,100 ps or a cycle late, and combinations) passed on the
-repaired RTL, except two runs whose cases fix their timing at zero delay. The
-``clip`` run's live reads and clears act a cycle later when the request
-routes are late, so their counts differ by one. In the ``test_mode`` run with
-the configuration request a cycle late, ``rst_n`` falls one ``clk`` cycle
-after the last beat of the traffic before it, and the bypassed reset drops
-that beat's output (357 of 358 beats arrived). The bench leaves a
+Every case ran on the repaired RTL under 20 route settings (no delay, each of
+the seven routes of both crossings at 1,100 ps or a cycle late, and five
+combinations), 240 runs. All passed except 9 runs of two cases that fix their
+timing at zero delay. The ``clip`` run failed under the six settings that make
+a request route late: its live reads and clears act a cycle later, so their
+counts differ by one. The ``test_mode`` run failed under the three settings
+that make the configuration request late: ``rst_n`` then falls one ``clk``
+cycle after the last beat of the traffic before it, and the bypassed reset
+drops that beat's output (357 of 358 beats arrived). The bench leaves a
 ``pclk``-dependent wait between the last beat and a core reset with a read at
 its start, which is that short at this phase.
 

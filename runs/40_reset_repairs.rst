@@ -119,8 +119,9 @@ Check                                          Result
                                                (12 runs from three random starts and all
                                                ones); the final netlist has no database
                                                yet, so the check fails
-every case under 16 route settings             238 of 240 runs pass; ``clip`` and
-                                               ``test_mode`` fail with a late request route
+every case under 20 route settings             231 of 240 runs pass; ``clip`` fails under
+                                               six settings and ``test_mode`` under three,
+                                               all with a late request route
 random reset probe, 90 runs of 300 resets      no error; ``tready`` at most 78.7 ns after
                                                the later pin rose
 =============================================  =============================================
