@@ -240,7 +240,7 @@ of release 1.2).
 | Item | Value |
 |---|---|
 | Release commit | none yet |
-| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` at `1e2bcb8`: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20 (doc/verification.rst, runs/40) |
+| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` at `1e2bcb8`: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20 (Verification, Release 1.2 checks; runs/40) |
 | RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`); synthesized with the release's settings, not yet laid out |
 | Release 1.1 rebuilt | runs 37 and 39: GDS, SPEF and netlist with run 36's content sums |
 | ECO stage | run 39: 634 cells added, 400 removed, none moved; the touched nets alone routed around the held release wires (0 router markers); timing ECO +3.00 ps setup, +0.13 ps hold (flow); 2,408 s against 8,915 s for release 1.1 to GDS |
