@@ -281,17 +281,20 @@ except = [
   "u_regs.cell_3",
 ]
 # end: generated
-reason = "the saturation count, its clock gate and the clock buffer behind the gate, the clear bit's registers, the APB decode and response and the readback select of release 1.2, delay cells on the new scan links, and a delay cell on the release scan link into u_output.error_average[1], whose hold the new gate's load on its branch takes below zero"
+reason = "release 1.2's own cells: the saturation count, its clock gate and the clock buffer behind the gate, the clear bit's registers, the APB decode and response and the readback select, the reset repairs at the ports and in both crossings (registers added, changed and removed with their cones, and the output and enable buffers that carry them), delay cells on the new scan links, and a delay cell on the release scan link into u_output.error_average[1], whose hold the new gate's load on its branch takes below zero"
 
-# the change's size, set before the stage ran: about 20 registers, one
-# clock gate and the copied cones (695 cells in the first derivation)
+# The change's size, set from the plan before the stage ran: 23 registers
+# and gates added, 3 removed, 816 cells copied and 147 inputs reconnected in
+# the derivation of the count with the reset repairs (695 cells for the count
+# alone), with room for ties, delay, clock and enable buffers and the
+# repair rounds' reroutes.
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1200
 
 [[goal]]
 figure = "cells_removed"
-max = 800
+max = 1000
 
 [[goal]]
 figure = "cells_moved"
@@ -299,4 +302,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 4000
