@@ -318,9 +318,12 @@ step fails if KLayout still reports a joined path. The SRAM models have no layou
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2 adds the ``CLIP`` count to release 1.1 by a functional ECO on its
-final database. The RTL, bench, model and case changes are one patch,
-``eco/clip_count.patch``, and release 1.1's files stay as they are, so
+Release 1.2 adds the ``CLIP`` count and the reset repairs at the ports and
+in both crossings to release 1.1 by a functional ECO on its final database.
+The RTL, bench, model and case changes are one patch,
+``eco/clip_count.patch``, written by ``eco/scripts/write_patch.sh``
+(``make eco-patch-write ECO_TREE=DIR``) from an edited copy of the patched
+sources, and release 1.1's files stay as they are, so
 ``make gds`` still builds release 1.1. ``make signoff`` builds release 1.1,
 then the ECO on it, and signs off ``signoff/sdeq_eco.toml`` on the ECO's
 database. The ECO's files go to ``build/sdeq_eco``:
@@ -333,7 +336,8 @@ eco-synth           ``synth.tcl``                ``1_synth.v``               the
 eco-plan            ``derive.py``                ``2_plan.txt``              registers matched, cones to copy
 eco-patch           ``patch.tcl``                ``3_patch.odb``             cones, placement, clocks, scan, GRT
 eco-scratch         ``hold.py``, ``route.tcl``   ``4_scratch.odb``           released wires held, open nets routed
-eco-route           ``splice.py``                ``4_route.odb``             new wires copied in, checked
+eco-route           ``splice.py``,               ``4_route.odb``             new wires copied in, repair rounds,
+                    ``repair_open.tcl``                                      checked
 eco-timing          ``eco.tcl``                  ``5_eco.odb``               the release's timing ECO
 eco-final           ``final.tcl``, ``links.tcl`` ``final.odb``, ``.v``,      fill, views, extraction, scan links
                                                  ``.def``, ``.spef``
@@ -352,12 +356,13 @@ ports, macros and ties. Where the keys differ, because synthesis has
 restructured a changed unit, the cones are simulated on 65,536 random
 patterns (exhaustively up to 16 leaves), and z3 proves the rest equal. Only an
 input whose function differs is changed, so a restructured but equal cone
-stays as it is. In the plan, a net of the patched netlist whose structural key
+stays as it is. Output ports are compared the same way. The comparisons run
+in parallel (``--jobs``, 8). A register that the release has and the patched
+netlist has not goes. In the plan, a net of the patched netlist whose structural key
 equals that of a net of the release reuses that net, if its driver is still
 in the final database (``build/sdeq/final.v``). Every other cell of a new or
-changed cone is copied, named ``eco_`` with its unit's prefix. The patch
-changes 54 register and clock-gate inputs, adds 18 registers and one clock
-gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
+changed cone is copied, named ``eco_`` with its unit's prefix. The plan's
+size is in ``build/sdeq_eco/reports/derive.txt``.
 
 ``eco/scripts/patch.tcl`` applies the plan to release 1.1's ``final.odb``:
 
@@ -365,8 +370,14 @@ gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
    guides;
 #. create the cells of the plan, new registers as their scan twins, and
    connect their inputs;
-#. move each changed input to its new cone, and remove the cells that then
-   drive nothing, back through their fan-in (combinational cells only);
+#. move each changed input to its new cone, on every copy that the tree
+   made of a changed clock gate (``NAME_cloneN``) too, drive each changed
+   output port from its new cone through the release's output buffer, and
+   remove the cells that then drive nothing, back through their fan-in
+   (combinational cells only). A register that goes loses its next-state
+   cone first, and then, driving only its scan link, is removed with the
+   link closed around it. Copied logic reads an input port behind the
+   release's input buffer;
 #. place each new cell at the centre of its connections, eight times over,
    then legalize with every other cell locked, so that no cell of the
    release moves;
@@ -386,7 +397,9 @@ gate, and copies about 600 cells (``build/sdeq_eco/reports/derive.txt``).
    of their own, are chained together in front of the nearest scan register
    of the output unit, with a delay cell (``ECO_DELAY_CELL``) on each of the
    two links between leaves, since the timing ECO only swaps masters and
-   cannot slow a bare wire. The new clock gate's test enable comes from the
+   cannot slow a bare wire. Each group of new registers takes its scan enable
+from one buffer of its own (``ECO_ENABLE_BUFFER``) on the enable net of the
+register in front of which it goes. The new clock gate's test enable comes from the
    nearest clock gate of the output unit. Each register that
    ``ECO_HOLD_LINKS`` names gets a delay cell in front of its scan input: the
    new gate's load on the averaging gate's branch took the release link into
@@ -422,13 +435,19 @@ pin access gives it now, and a worker whose box held the wire's end but not
 the access point could not rip the net up. Removing that net's wire and
 starting again reproduced the same run up to that point. Routing every
 signal net again on its guides ended clean but changed nearly every wire,
-including that of a release scan link whose hold then failed. The special
-wires are the way that ``signoff help closing`` gives for holding other wires in an
-ECO route.
-In runs/39 this route ended with 0 router markers, but the sign-off
-command's checker found 247 corner-spacing and end-of-line markers between
-new wires and held ones: the router does not hold its wires to those rules
-against special wires. That is open.
+including that of a release scan link whose hold then failed.
+
+The router does not hold its new wires to the corner-spacing and
+end-of-line rules against special wires, so the scratch route can end with
+no marker of its own while the checker finds them in the spliced database
+(247 in runs/39). Repair rounds follow the splice, up to
+``ECO_REPAIR_ROUNDS`` (4): ``eco/scripts/repair_open.tcl`` runs the router's
+checker (``drt::check_drc``) on the spliced database, takes the wires off
+every net of each marker that a net of the ECO's route is part of, and
+``hold.py``, ``route.tcl`` and ``splice.py`` route those nets again around
+every other wire, which the next round checks. The last database goes to
+``route_check.tcl``. Markers that touch no net of the ECO's route are
+counted and left to sign-off.
 The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard), and the final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
