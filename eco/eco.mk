@@ -29,6 +29,12 @@ eco-patch-write:
 	@test -n "$(ECO_TREE)" || { echo "eco-patch-write: set ECO_TREE"; exit 1; }
 	eco/scripts/write_patch.sh $(ECO_TREE) $(ECO_PATCH) $(ECO_INPUTS)
 
+# The bench runs at the block's FF_TAPS (4); this plays the patched model's
+# cases at another size through the patched RTL of that size.
+.PHONY: eco-taps-sim
+eco-taps-sim: eco-sources
+	eco/scripts/taps_sim.sh $(FF_TAPS)
+
 # The stage, on release 1.1's final database
 ECO_START   = $(FINAL_DB)
 ECO_SYNTH   = $(ECO_BUILD)/1_synth.v
