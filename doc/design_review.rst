@@ -8,7 +8,9 @@ fix now in :doc:`spec` (or the reason for none), and the test or run that
 covers it. Rows DR-1 to DR-12 are from the first review and SR-1 to SR-3 from
 the second. Rows DR-13 to DR-16 are from the review of the release 1.2 change
 (the ``CLIP`` count, a functional ECO), which had the requirements, the plan
-and the released design's documents and sources.
+and the released design's documents and sources. Row DR-17 is a failure found
+in simulation at 5 to 7 feedforward taps, whose fix moves the reference tap at
+those sizes.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,20 @@ and the released design's documents and sources.
        0x038 up stay unmapped.
      - Bench run ``clip`` (every ``CLIP`` read, and a read of 0x038 ending
        with ``apb_pslverr``); the ``apb`` run's read of 0x034.
+   * - DR-17
+     - With the reference on tap 2 at 5 to 7 taps, feedforward tap 4 holds the
+       symbol of feedback tap 1, and at 7 taps tap 6 that of feedback tap 2.
+       The error cannot see a change that moves such a pair alike, so the pair
+       walks. On a noise-free channel at 7 taps, feedback tap 1 reached 342
+       and feedforward tap 4 337 in 250,000 symbols, and 1 decision in 93 of
+       the last 50,000 was wrong.
+     - high
+     - The reference is the last even tap (2, 4, 4 and 6 for 4 to 7 taps), so
+       every feedback tap holds a symbol older than any feedforward sample.
+       The pipeline, the traceback and the output timing do not change, and
+       a symbol is decided ``R/2`` beats after it is sent. The block's 4 taps
+       keep tap 2, and its netlist does not change.
+     - Model test of shared symbols (none at 4 to 7 taps, and both pairs
+       found with the reference on tap 2); ``make eco-taps-sim`` at 5 to 7
+       taps. The model test of a noise-free channel at 4 to 7 taps still
+       fails, on the truncation bias of Q.

@@ -104,8 +104,10 @@ After both resets, the block runs on the register defaults: both branches
 enabled, adaptation on, step exponents 6, no deskew delay. Write the
 configuration while no samples flow, and wait 64 ``clk`` cycles before the
 first sample so that it applies from that sample on. Output beats start 521
-accepted symbols after the first one. ``STATUS.LOCK`` rises once the error
-average falls below ``LOCK.LOCK_ON``.
+accepted symbols after the first one. The decision in each beat is that of the
+symbol sent one beat earlier, because the block's 4 taps keep the reference on
+tap 2. Other sizes are in :doc:`spec` (Feedforward filter). ``STATUS.LOCK``
+rises once the error average falls below ``LOCK.LOCK_ON``.
 
 Views
 -----
@@ -442,3 +444,9 @@ figure are from run 36.
 - In test mode, a core reset shorter than one ``pclk`` cycle can be missed by
   the APB side. Hold ``rst_n`` low for at least one ``pclk`` cycle in test
   mode as in operation.
+- The Q decisions have less margin than the I decisions. Each feedforward
+  product is truncated down, and Q adds two of them per tap where I subtracts
+  them, so Q lies about half an LSB low for every product with a non-zero
+  coefficient. In the model, on a noise-free channel at the default ``STEP``,
+  Q lay 3.9 LSB low on average, and 1 of 59,478 decisions was wrong, on Q
+  (runs/40).

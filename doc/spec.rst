@@ -145,17 +145,21 @@ the tap data are::
 
 so even taps hold symbol-instant samples. Tap 0 is the newest sample.
 
-The reference tap is the even tap nearest the centre of the line, ties going to
-the lower index. It starts at 1.0, and every other tap starts at 0:
+The reference tap ``R`` is the last even tap, which holds the oldest
+symbol-instant sample of the line. It starts at 1.0, and every other tap starts
+at 0. The other taps hold later samples, and with 4 and 6 taps also the sample
+half a symbol older than the reference, so no feedforward tap holds a symbol
+that a feedback tap holds (Adaptation). The symbol decided for deskewed beat
+``r`` is the one whose instant is ``s(2r - R)``, in beat ``r - R/2``:
 
-==========  ===============  ==============================
-FF_TAPS     Centre           Reference tap
-==========  ===============  ==============================
-4           1.5              2
-5           2                2
-6           2.5              2
-7           3                2 (tie between 2 and 4)
-==========  ===============  ==============================
+==========  =================  =========================
+FF_TAPS     Reference tap R    Decided symbol instant
+==========  =================  =========================
+4           2                  ``s(2r - 2)``, beat r - 1
+5           4                  ``s(2r - 4)``, beat r - 2
+6           4                  ``s(2r - 4)``, beat r - 2
+7           6                  ``s(2r - 6)``, beat r - 3
+==========  =================  =========================
 
 Coefficients are 12-bit two's complement with 10 fraction bits (1.0 is 1024).
 Each product is truncated to an integer before summing, as in the paper. For
@@ -303,12 +307,15 @@ rounded to the nearest integer with ties toward zero::
 
     floor((v + 2^(mu-1) - 1 + neg) / 2^mu)      neg = 1 if v < 0, else 0
 
-The ties must not be rounded one way. A feedback value ``16*(+-LI +-LQ)`` is a
-multiple of 32, so at ``mu`` 6 half of the feedback increments are exact
-halves. Feedforward tap 4 sees the same symbol as feedback tap 1, so the error
-cannot see a drift that moves both together, and rounding every tie up walks
-them that way until the decisions fail (in the model, within 2,000 symbols on
-a clean channel at the default ``STEP``).
+Ties go toward zero so that the rounding does not bias the increments. A
+feedback value ``16*(+-LI +-LQ)`` is a multiple of 32, so at ``mu`` 6 half of
+the feedback increments are exact halves.
+
+No feedforward tap may hold the symbol of a feedback tap. Such a pair adds and
+subtracts the same value, so the error cannot see a change that moves both
+taps alike, nothing holds them back along it, and they walk until the
+decisions fail. The reference tap is placed so that every feedback tap holds a
+symbol older than the sample on any feedforward tap (Feedforward filter).
 
 **Feedforward taps (stage 10).** For a symbol at stage 10 that carries the
 branch's enable, with ``ADAPT_FF`` set, each enabled tap ``j`` adds the

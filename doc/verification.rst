@@ -159,6 +159,38 @@ coefficients at every ``FF_TAPS`` from 4 to 7, a single echo on feedback tap 2
 that the tap converges to, and the candidate spread of the add-compare-select,
 which the model asserts stays at most 2046 in every step of every case.
 
+Two tests cover the reference tap (:doc:`spec`, Adaptation). One plays 600
+symbols of a noise-free channel without echoes at every ``FF_TAPS`` from 4 to
+7 and fails if a feedforward tap and a feedback tap hold the same value in
+more than half of the updates. Unrelated taps agree in one update in 64. With
+the reference on tap 2 at 7 taps, as in release 1.1, it finds feedforward tap
+4 with feedback tap 1 and tap 6 with feedback tap 2, and a third test checks
+that it does. The other decides 60,000 symbols of the same channel, with every
+register at its default, and fails on any of its 59,476 to 59,478 decisions
+that differs from the symbol sent. It fails at every size, before and after
+the reference moved:
+
+=======  ===========================  ===========================
+FF_TAPS  Wrong decisions, reference   Wrong decisions, reference
+         on tap 2                     as specified
+=======  ===========================  ===========================
+4        1                            1 (the same model)
+5        9                            10
+6        77                           78
+7        311                          295
+=======  ===========================  ===========================
+
+Nearly all of these errors are on Q. Each product of the FIR is truncated
+down, and Q adds two truncated products per tap where I subtracts them, so
+the Q part of the equalized sample lies about half an LSB low for every
+product with a non-zero coefficient. On this channel its mean error is -3.9
+LSB at 4 taps, -4.8 at 5 and -6.8 at 7, against a decision half-distance of
+16. A trial model that also rounded the products decided every symbol right
+at 5, 6 and 7 taps, but rounding changes the FIR at 4 taps, so it is not made.
+The moved reference removes the walk. Over 250,000 symbols at 7 taps the rate of the last 50,000
+fell from 1 in 93 to 1 in 214, and feedback tap 1 ended at 6 + 11j against
+342 - 30j (runs/40).
+
 The tests also play the ``limits`` case and check that each of the 16 level-2
 candidates ``z[q][s]`` becomes the sample of an output beat with its I part and
 with its Q part beyond the 10-bit range, in both signs (64 combinations). The
@@ -199,8 +231,18 @@ Check                                              Result
                                                    30 over all modules and 20 of 20 in control
 ``--only design,bench,mutants --seed 2``           mutants 28 of 30 and 18 of 20 (one set
                                                    aside)
-``model-test`` in a copy patched alike             9 tests pass
+``model-test`` in a copy patched alike             11 of 12 tests pass; the noise-free
+                                                   channel fails at 4 to 7 taps (Model tests)
+``make eco-taps-sim`` with ``FF_TAPS`` 5, 6 and 7  11 of 12 runs pass at each size; ``apb``
+                                                   reads 2 from ``PARAM`` bits 7:4 where the
+                                                   reference is 4 or 6
 =================================================  ===========================================
+
+The bench runs at the block's 4 taps only, because the bench may not override
+a parameter. ``make eco-taps-sim FF_TAPS=N`` writes every case of the patched
+model at N taps and plays them through a copy of the patched RTL whose
+``sdeq`` has N as its default. It is not in CI. With the reference left on tap
+2 in the RTL, every run at 7 taps failed on its first beats.
 
 The two mutants that survive the default draw are the RAM mutants described
 below, as in release 1.1. The default draw put three mutants in the count's
@@ -330,6 +372,22 @@ The scan and reset checks have these weaknesses, found by reading them:
   and capture and test coverage are checked by nothing yet.
 * The planted reset fault is one flop that is never reset; a fault that leaves
   an output known but wrong after reset is not tried.
+
+The reference tap checks have these weaknesses:
+
+* ``PARAM`` bits 7:4 hold a constant 2 in the APB slave, so at 5 to 7 taps
+  they do not give the reference that :doc:`spec` places there, and the
+  ``apb`` run fails on it in ``make eco-taps-sim``.
+* The noise-free channel test fails at every size on the truncation bias of
+  Q, so on its own it cannot show the walk. The test of shared symbols and
+  the 250,000-symbol runs of runs/40 do.
+* A combination of the mid-symbol taps with the feedback taps is nearly
+  unseen by the error as well. The smallest eigenvalue of the taps' data on a
+  noise-free channel is 7.0e-4 of the largest at 4 and 5 taps and 6.6e-4 at 6
+  and 7 taps with the moved reference, against 0 with the reference on tap 2
+  (runs/40).
+* Neither the model's tests of the patched copy nor ``make eco-taps-sim``
+  run in CI.
 
 The ``CLIP`` checks have these weaknesses:
 

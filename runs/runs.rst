@@ -339,3 +339,13 @@ what each run decided.
      - 0 scratch-route markers; 247 checker markers in sign-off
      - 121,024
      - 13,291.0 (cells)
+   * - 40
+     - e311ce9 (patched RTL), ECO synthesis at 4, 5, 6 and 7 taps, development checkout
+     - synthesis; the 4-tap netlist byte for byte the one before the change
+     - not timed
+     -
+     -
+     -
+     -
+     - 101,619; 113,130; 118,783; 119,236
+     - 12,841.2; 14,122.5; 14,819.4; 15,128.7 (synthesis)

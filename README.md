@@ -222,12 +222,19 @@ off `signoff/sdeq_eco.toml`, which includes the locked
 1.1's final database. The flow document describes the stage (Functional ECO
 of release 1.2).
 
+The same patch moves the feedforward reference at 5, 6 and 7 taps to the last
+even tap (4, 4 and 6), so that no feedforward tap holds the symbol of a
+feedback tap. With the reference on tap 2 such a pair walked until the
+decisions failed (runs/40, design review DR-17). The block's 4 taps keep tap
+2, and its synthesized netlist is byte for byte the one before.
+
 | Item | Value |
 |---|---|
 | Release commit | none yet |
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants`: 12 runs pass (the eleven of release 1.1 and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control (doc/verification.rst) |
 | Release 1.1 rebuilt | runs 37 and 39: GDS, SPEF and netlist with run 36's content sums |
 | ECO stage | run 39: 634 cells added, 400 removed, none moved; the touched nets alone routed around the held release wires (0 router markers); timing ECO +3.00 ps setup, +0.13 ps hold (flow); 2,408 s against 8,915 s for release 1.1 to GDS |
+| Feedforward reference | runs/40: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`), the `apb` run aside |
 | Sign-off of the ECO's layout | run 39 (not one command from an empty folder: resumed at the patch step after a fix): SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical |
 
 What is still open for release 1.2 (runs/39):
@@ -266,6 +273,16 @@ What is still open for release 1.2 (runs/39):
 - **CI time**: a local `.ci/run` on a clean clone of `bfb1d78` with an empty
   HOME printed 7 passed, 0 failed in 1,393 s beside a flow run, over the
   20-minute aim.
+- **Decisions on a noise-free channel** (runs/40): the model's test fails at
+  every size, 1, 10, 78 and 295 of about 59,478 decisions wrong at 4 to 7
+  taps. Each FIR product is truncated down, and Q adds two per tap, so Q
+  lies about half an LSB low for each non-zero product. Rounding the
+  products cures it in the model but changes the 4-tap FIR.
+- **`PARAM` bits 7:4** read 2 at 5 to 7 taps, where the reference is now 4
+  or 6; the APB slave holds the value.
+- **The moved reference** has not had the review that an architectural
+  change asks for, and the ECO was not laid out again for it (the 4-tap
+  netlist is unchanged).
 - Every open item of release 1.1 below stands.
 
 ## Release 1.1
