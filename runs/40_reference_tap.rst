@@ -119,7 +119,8 @@ FF_TAPS  Netlist                                 Cells     Area (um2)
 7        after the change, 159 s                 119,236   15,128.7
 =======  ======================================  ========  ===============
 
-The two 4-tap netlists are byte for byte the same::
+The two 4-tap netlists are byte for byte the same, and so is the one of
+``055dd36``, whose patch changes a comment only::
 
     08db1d450f56bd3cb47b11d0e6d23bd8b57c5948fb88812538c17f27a98db59d  before4.v
     08db1d450f56bd3cb47b11d0e6d23bd8b57c5948fb88812538c17f27a98db59d  after4.v
@@ -134,8 +135,11 @@ Bench
 ``signoff run signoff/sdeq_eco.toml --only design,bench --out
 build/signoff-ffe`` at 4 taps::
 
-    PASS  design       14 of 14 items passed, 11 s
-    PASS  bench        16 of 16 items passed, 25 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 22 s
+
+``--only design,bench,coverage`` gave lines 99.40% and branches 99.27%, as
+before the change. The mutant check was not run again.
 
 ``make eco-taps-sim`` at 5, 6 and 7 taps passed 11 of 12 runs at each size,
 every output beat equal to the model's. The ``apb`` run failed on ``PARAM``::
