@@ -29,6 +29,11 @@ eco-patch-write:
 	@test -n "$(ECO_TREE)" || { echo "eco-patch-write: set ECO_TREE"; exit 1; }
 	eco/scripts/write_patch.sh $(ECO_TREE) $(ECO_PATCH) $(ECO_INPUTS)
 
+# run the patched model's own tests in the patched copy
+.PHONY: eco-model-test
+eco-model-test: eco-sources
+	$(MAKE) -C $(ECO_SRC) -f model/model.mk model-test
+
 # The bench runs at the block's FF_TAPS (4); this plays the patched model's
 # cases at another size through the patched RTL of that size.
 .PHONY: eco-taps-sim

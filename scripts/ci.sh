@@ -51,7 +51,8 @@ launch flow make global_place
 launch function signoff run signoff/sdeq.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-ci-function
 launch model make model-test
-launch eco_bench bash -c "make eco-sources && signoff run signoff/sdeq_eco.toml --only design,bench --out build/signoff-ci-eco"
+launch eco_bench bash -c "make eco-sources && signoff run signoff/sdeq_eco.toml --only design,bench --out build/signoff-ci-eco \
+  && make eco-model-test"
 collect function model eco_bench flow
 
 # checks on the placed database
