@@ -9,8 +9,8 @@ covers it. Rows DR-1 to DR-12 are from the first review and SR-1 to SR-3 from
 the second. Rows DR-13 to DR-16 are from the review of the release 1.2 change
 (the ``CLIP`` count, a functional ECO), which had the requirements, the plan
 and the released design's documents and sources. Row DR-17 is a failure found
-in simulation at 5 to 7 feedforward taps, whose fix moves the reference tap at
-those sizes.
+in simulation at 5 to 7 feedforward taps, whose fix moves the reference tap
+and rounds the FIR products at those sizes.
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +208,20 @@ those sizes.
        The error cannot see a change that moves such a pair alike, so the pair
        walks. On a noise-free channel at 7 taps, feedback tap 1 reached 342
        and feedforward tap 4 337 in 250,000 symbols, and 1 decision in 93 of
-       the last 50,000 was wrong.
+       the last 50,000 was wrong. With the reference moved, the truncated
+       FIR products still left Q about half an LSB low per non-zero product,
+       and 10, 78 and 295 of about 59,477 noise-free decisions were wrong at
+       5, 6 and 7 taps.
      - high
      - The reference is the last even tap (2, 4, 4 and 6 for 4 to 7 taps), so
        every feedback tap holds a symbol older than any feedforward sample.
        The pipeline, the traceback and the output timing do not change, and
-       a symbol is decided ``R/2`` beats after it is sent. The block's 4 taps
-       keep tap 2, and its netlist does not change.
+       a symbol is decided ``R/2`` beats after it is sent. At 5 to 7 taps
+       each FIR product is rounded to nearest, which removes the Q bias, and
+       ``PARAM`` bits 7:4 give the reference. The block's 4 taps keep tap 2
+       and truncation, and its netlist does not change.
      - Model test of shared symbols (none at 4 to 7 taps, and both pairs
-       found with the reference on tap 2); ``make eco-taps-sim`` at 5 to 7
-       taps. The model test of a noise-free channel at 4 to 7 taps still
-       fails, on the truncation bias of Q.
+       found with the reference on tap 2); the model test of a noise-free
+       channel (no wrong decision at 5 to 7 taps, 1 at 4 taps, where it
+       fails); ``make eco-taps-sim`` at 5 to 7 taps (12 of 12 runs at
+       each size).

@@ -444,9 +444,10 @@ figure are from run 36.
 - In test mode, a core reset shorter than one ``pclk`` cycle can be missed by
   the APB side. Hold ``rst_n`` low for at least one ``pclk`` cycle in test
   mode as in operation.
-- The Q decisions have less margin than the I decisions. Each feedforward
-  product is truncated down, and Q adds two of them per tap where I subtracts
-  them, so Q lies about half an LSB low for every product with a non-zero
-  coefficient. In the model, on a noise-free channel at the default ``STEP``,
-  Q lay 3.9 LSB low on average, and 1 of 59,478 decisions was wrong, on Q
-  (runs/40).
+- The Q decisions of the 4-tap block have less margin than the I decisions.
+  Each feedforward product is truncated down, and Q adds two of them per tap
+  where I subtracts them, so Q lies about half an LSB low for every product
+  with a non-zero coefficient. In the model, on a noise-free channel at the
+  default ``STEP``, Q lay 3.9 LSB low on average, and 1 of 59,478 decisions
+  was wrong, on Q (runs/41). A build with 5 to 7 taps rounds the products
+  and has no such bias (:doc:`spec`, Feedforward filter).

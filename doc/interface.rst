@@ -95,7 +95,8 @@ Offset   Name            Access  Reset         Fields
 0x010    ``LOCK``        RW      0x04000200    14:0 ``LOCK_ON`` (512), 30:16 ``LOCK_OFF`` (1024)
 0x014    ``COEF_SEL``    RW      0x00000000    2:0 ``TAP``, 4:3 ``GROUP``; selects the coefficient
                                                that ``COEF`` returns
-0x018    ``PARAM``       RO      constant      3:0 ``FF_TAPS``, 7:4 reference tap (2 with 4 taps)
+0x018    ``PARAM``       RO      constant      3:0 ``FF_TAPS``, 7:4 reference tap (2, 4, 4 and 6 with 4
+                                               to 7 taps, see :doc:`spec`, Feedforward filter)
 0x01C    ``CLEAR``       WO      reads 0       0 ``MISMATCH``: writing 1 clears the status bit;
                                                1 ``CLIP``: writing 1 clears the count
 0x020    ``STATUS``      core    0x00000000    0 ``MISMATCH`` (sticky), 1 ``LOCK``, 2 ``READY``

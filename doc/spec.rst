@@ -162,11 +162,16 @@ FF_TAPS     Reference tap R    Decided symbol instant
 ==========  =================  =========================
 
 Coefficients are 12-bit two's complement with 10 fraction bits (1.0 is 1024).
-Each product is truncated to an integer before summing, as in the paper. For
-coefficient ``c`` and tap data ``d``, during stage 2::
+Each product is brought to an integer before summing. With 5 to 7 taps it is
+rounded to the nearest integer, ties up. With 4 taps it is truncated, as in
+the paper, because the block was laid out that way. Q adds two products per
+tap, so truncation leaves it about half an LSB low for every product with a
+non-zero coefficient, and from 5 taps on that bias costs decisions on a clean
+channel. For coefficient ``c`` and tap data ``d``, with ``h`` 0 at 4 taps and
+512 at 5 to 7 taps, during stage 2::
 
-    pI_j = floor(cI*dI / 1024) - floor(cQ*dQ / 1024)
-    pQ_j = floor(cI*dQ / 1024) + floor(cQ*dI / 1024)
+    pI_j = floor((cI*dI + h) / 1024) - floor((cQ*dQ + h) / 1024)
+    pQ_j = floor((cI*dQ + h) / 1024) + floor((cQ*dI + h) / 1024)
 
 and during stage 3 the branch output is ``y = sum over j of p_j`` (13 bits
 each part, which cannot overflow). The coefficients used for a symbol are

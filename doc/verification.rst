@@ -167,29 +167,27 @@ the reference on tap 2 at 7 taps, as in release 1.1, it finds feedforward tap
 4 with feedback tap 1 and tap 6 with feedback tap 2, and a third test checks
 that it does. The other decides 60,000 symbols of the same channel, with every
 register at its default, and fails on any of its 59,476 to 59,478 decisions
-that differs from the symbol sent. It fails at every size, before and after
-the reference moved:
+that differs from the symbol sent. It passes at 5, 6 and 7 taps and fails at 4
+taps:
 
-=======  ===========================  ===========================
-FF_TAPS  Wrong decisions, reference   Wrong decisions, reference
-         on tap 2                     as specified
-=======  ===========================  ===========================
-4        1                            1 (the same model)
-5        9                            10
-6        77                           78
-7        311                          295
-=======  ===========================  ===========================
+=======  ==========  ===============  ==================================
+FF_TAPS  Products    Wrong decisions  Before the products were rounded
+=======  ==========  ===============  ==================================
+4        truncated   1                1
+5        rounded     0                10
+6        rounded     0                78
+7        rounded     0                295
+=======  ==========  ===============  ==================================
 
-Nearly all of these errors are on Q. Each product of the FIR is truncated
-down, and Q adds two truncated products per tap where I subtracts them, so
-the Q part of the equalized sample lies about half an LSB low for every
-product with a non-zero coefficient. On this channel its mean error is -3.9
-LSB at 4 taps, -4.8 at 5 and -6.8 at 7, against a decision half-distance of
-16. A trial model that also rounded the products decided every symbol right
-at 5, 6 and 7 taps, but rounding changes the FIR at 4 taps, so it is not made.
-The moved reference removes the walk. Over 250,000 symbols at 7 taps the rate of the last 50,000
-fell from 1 in 93 to 1 in 214, and feedback tap 1 ended at 6 + 11j against
-342 - 30j (runs/40).
+The wrong decision at 4 taps is at beat 38,317, long after acquisition, with
+a Q part of -98 where -80 was sent. The 4-tap FIR truncates its products
+(:doc:`spec`, Feedforward filter), and Q adds two of them per tap, so on this
+channel Q lies 3.9 LSB low on average against a decision half-distance of 16.
+The test keeps its bar of zero at every size, so it fails at 4 taps until the
+4-tap FIR rounds its products too. The moved reference removes the walk. Over
+250,000 symbols at 7 taps, with truncated products, the rate of the last
+50,000 fell from 1 in 93 to 1 in 214, and feedback tap 1 ended at 6 + 11j
+against 342 - 30j (runs/41).
 
 The tests also play the ``limits`` case and check that each of the 16 level-2
 candidates ``z[q][s]`` becomes the sample of an output beat with its I part and
@@ -231,12 +229,14 @@ Check                                              Result
                                                    30 over all modules and 20 of 20 in control
 ``--only design,bench,mutants --seed 2``           mutants 28 of 30 and 18 of 20 (one set
                                                    aside)
-``model-test`` in a copy patched alike             11 of 12 tests pass; the noise-free
-                                                   channel fails at 4 to 7 taps (Model tests)
-``make eco-taps-sim`` with ``FF_TAPS`` 5, 6 and 7  11 of 12 runs pass at each size; ``apb``
-                                                   reads 2 from ``PARAM`` bits 7:4 where the
-                                                   reference is 4 or 6
+``make eco-model-test``                            11 of 12 tests pass; the noise-free
+                                                   channel fails at 4 taps (Model tests)
+``make eco-taps-sim`` with ``FF_TAPS`` 5, 6 and 7  12 of 12 runs pass at each size
 =================================================  ===========================================
+
+``make eco-model-test`` runs the model's tests in the patched copy. CI runs
+it after the patched bench, in the step that runs beside the flow, so that
+step fails while the noise-free test fails at 4 taps.
 
 The bench runs at the block's 4 taps only, because the bench may not override
 a parameter. ``make eco-taps-sim FF_TAPS=N`` writes every case of the patched
@@ -375,19 +375,23 @@ The scan and reset checks have these weaknesses, found by reading them:
 
 The reference tap checks have these weaknesses:
 
-* ``PARAM`` bits 7:4 hold a constant 2 in the APB slave, so at 5 to 7 taps
-  they do not give the reference that :doc:`spec` places there, and the
-  ``apb`` run fails on it in ``make eco-taps-sim``.
-* The noise-free channel test fails at every size on the truncation bias of
-  Q, so on its own it cannot show the walk. The test of shared symbols and
-  the 250,000-symbol runs of runs/40 do.
+* The noise-free channel test fails at 4 taps on the truncation bias of Q.
+  At 5 to 7 taps it passes, but 60,000 symbols are too few to show the walk
+  on their own. The test of shared symbols and the 250,000-symbol runs of
+  runs/41 do.
+* The ``clip`` case is written differently at 5 to 7 taps. Rounded products
+  at a gain near 2.0 give even outputs only, so there the two branches take
+  different words and the combiner's halved sum reaches the odd values. At
+  4 taps the case is unchanged.
 * A combination of the mid-symbol taps with the feedback taps is nearly
   unseen by the error as well. The smallest eigenvalue of the taps' data on a
   noise-free channel is 7.0e-4 of the largest at 4 and 5 taps and 6.6e-4 at 6
   and 7 taps with the moved reference, against 0 with the reference on tap 2
-  (runs/40).
-* Neither the model's tests of the patched copy nor ``make eco-taps-sim``
-  run in CI.
+  (runs/41). With 1.5 LSB of noise, after 60,000 symbols, feedback tap 1
+  stood at 185 at 4 taps and 230 at 6 taps, and the mid-symbol tap just
+  older than the reference at 312 and 387. Whether these keep growing was
+  not checked.
+* ``make eco-taps-sim`` does not run in CI.
 
 The ``CLIP`` checks have these weaknesses:
 

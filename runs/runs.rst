@@ -339,13 +339,13 @@ what each run decided.
      - 0 scratch-route markers; 247 checker markers in sign-off
      - 121,024
      - 13,291.0 (cells)
-   * - 40
-     - e311ce9 (patched RTL), ECO synthesis at 4, 5, 6 and 7 taps, development checkout
-     - synthesis; the 4-tap netlist byte for byte the one before the change
+   * - 41
+     - e311ce9, then a4605ca (patched RTL), ECO synthesis at 4, 5, 6 and 7 taps, development checkout
+     - synthesis; the 4-tap netlist byte for byte the one before either change
      - not timed
      -
      -
      -
      -
-     - 101,619; 113,130; 118,783; 119,236
-     - 12,841.2; 14,122.5; 14,819.4; 15,128.7 (synthesis)
+     - 101,619; 113,130; 118,783; 119,236 (e311ce9); 101,619; 110,473; 119,347; 119,290 (a4605ca)
+     - 12,841.2; 14,122.5; 14,819.4; 15,128.7 (e311ce9); 12,841.2; 13,839.4; 14,853.5; 15,142.1 (a4605ca, synthesis)

@@ -225,8 +225,10 @@ of release 1.2).
 The same patch moves the feedforward reference at 5, 6 and 7 taps to the last
 even tap (4, 4 and 6), so that no feedforward tap holds the symbol of a
 feedback tap. With the reference on tap 2 such a pair walked until the
-decisions failed (runs/40, design review DR-17). The block's 4 taps keep tap
-2, and its synthesized netlist is byte for byte the one before.
+decisions failed (runs/41, design review DR-17). At those sizes the FIR
+products are also rounded to nearest, which removes a downward bias of Q, and
+`PARAM` bits 7:4 give the reference. The block's 4 taps keep tap 2 and
+truncation, and its synthesized netlist is byte for byte the one before.
 
 | Item | Value |
 |---|---|
@@ -234,7 +236,7 @@ decisions failed (runs/40, design review DR-17). The block's 4 taps keep tap
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants`: 12 runs pass (the eleven of release 1.1 and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control (doc/verification.rst) |
 | Release 1.1 rebuilt | runs 37 and 39: GDS, SPEF and netlist with run 36's content sums |
 | ECO stage | run 39: 634 cells added, 400 removed, none moved; the touched nets alone routed around the held release wires (0 router markers); timing ECO +3.00 ps setup, +0.13 ps hold (flow); 2,408 s against 8,915 s for release 1.1 to GDS |
-| Feedforward reference | runs/40: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`), the `apb` run aside |
+| Feedforward reference | runs/41: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size) |
 | Sign-off of the ECO's layout | run 39 (not one command from an empty folder: resumed at the patch step after a fix): SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical |
 
 What is still open for release 1.2 (runs/39):
@@ -273,13 +275,13 @@ What is still open for release 1.2 (runs/39):
 - **CI time**: a local `.ci/run` on a clean clone of `bfb1d78` with an empty
   HOME printed 7 passed, 0 failed in 1,393 s beside a flow run, over the
   20-minute aim.
-- **Decisions on a noise-free channel** (runs/40): the model's test fails at
-  every size, 1, 10, 78 and 295 of about 59,478 decisions wrong at 4 to 7
-  taps. Each FIR product is truncated down, and Q adds two per tap, so Q
-  lies about half an LSB low for each non-zero product. Rounding the
-  products cures it in the model but changes the 4-tap FIR.
-- **`PARAM` bits 7:4** read 2 at 5 to 7 taps, where the reference is now 4
-  or 6; the APB slave holds the value.
+- **Decisions on a noise-free channel** (runs/41): the model's test fails at
+  4 taps, 1 of 59,478 decisions wrong (beat 38,317, on Q), and with it CI's
+  `eco_bench` step, which runs the patched model's tests. The 4-tap FIR
+  truncates each product, and Q adds two per tap, so Q lies about half an
+  LSB low for each non-zero product. At 5 to 7 taps the products are
+  rounded and no decision is wrong. Rounding at 4 taps changes the laid-out
+  FIR.
 - **The moved reference** has not had the review that an architectural
   change asks for, and the ECO was not laid out again for it (the 4-tap
   netlist is unchanged).
@@ -410,12 +412,13 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, design and bench of the patched sources on `signoff/sdeq_eco.toml`, the model's tests, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, design and bench of the patched sources on `signoff/sdeq_eco.toml`, the model's tests on the released and on the patched model, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make signoff` | release 1.1 to GDS, the ECO of release 1.2 on it (`build/sdeq_eco`), the abstract and timing views of the ECO's database, then `signoff run signoff/sdeq_eco.toml` (every check, modes `func` and `shift`) beside the project's own checks on the ECO's final database and netlist; `RECORD=1` renews `runs/signoff.csv` and `views/`, and `RELEASE=1` adds a second run of the command with the release bars |
 | `make signoff-release-1.1` | the same for release 1.1 alone, with `signoff/sdeq.toml` |
 | `make eco-sources`, `eco-synth`, `eco-plan`, `eco-patch`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds` | the ECO of release 1.2 up to a step, in `build/sdeq_eco`; `make eco-frozen-list` rewrites the frozen exceptions of `signoff/sdeq_eco.toml` from the stage's reports |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
+| `make eco-model-test` | the same tests on the patched model, in `build/sdeq_eco/src` |
 | `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
 | `make picture CHECK_DB=...` | a picture of a database's layout in `build/sdeq/reports/layout.png` |
 | `make placement-picture DB=...` | the placed cells coloured by unit, the SRAMs and the pins by interface, in `build/figures/placement.png` (needs ImageMagick's `magick`) |
