@@ -111,8 +111,10 @@ After both resets, the block runs on the register defaults: both branches
 enabled, adaptation on, step exponents 6, no deskew delay. Write the
 configuration while no samples flow, and wait 64 ``clk`` cycles before the
 first sample so that it applies from that sample on. Output beats start 521
-accepted symbols after the first one. ``STATUS.LOCK`` rises once the error
-average falls below ``LOCK.LOCK_ON``.
+accepted symbols after the first one. The decision in each beat is that of the
+symbol sent one beat earlier, because the block's 4 taps keep the reference on
+tap 2. Other sizes are in :doc:`spec` (Feedforward filter). ``STATUS.LOCK``
+rises once the error average falls below ``LOCK.LOCK_ON``.
 
 Views
 -----
@@ -446,3 +448,10 @@ figure are from run 36.
   Estimates): the timing of the SRAM paths at SS and FF, with 10% derates in
   place of corner views, the SRAMs' 29.8 mW at full load, and the IR drop,
   with 3 mW assumed for each SRAM.
+- The Q decisions of the 4-tap block have less margin than the I decisions.
+  Each feedforward product is truncated down, and Q adds two of them per tap
+  where I subtracts them, so Q lies about half an LSB low for every product
+  with a non-zero coefficient. In the model, on a noise-free channel at the
+  default ``STEP``, Q lay 3.9 LSB low on average, and 1 of 59,478 decisions
+  was wrong, on Q (runs/41). A build with 5 to 7 taps rounds the products
+  and has no such bias (:doc:`spec`, Feedforward filter).

@@ -209,6 +209,36 @@ coefficients at every ``FF_TAPS`` from 4 to 7, a single echo on feedback tap 2
 that the tap converges to, and the candidate spread of the add-compare-select,
 which the model asserts stays at most 2046 in every step of every case.
 
+Two tests cover the reference tap (:doc:`spec`, Adaptation). One plays 600
+symbols of a noise-free channel without echoes at every ``FF_TAPS`` from 4 to
+7 and fails if a feedforward tap and a feedback tap hold the same value in
+more than half of the updates. Unrelated taps agree in one update in 64. With
+the reference on tap 2 at 7 taps, as in release 1.1, it finds feedforward tap
+4 with feedback tap 1 and tap 6 with feedback tap 2, and a third test checks
+that it does. The other decides 60,000 symbols of the same channel, with every
+register at its default, and fails on any of its 59,476 to 59,478 decisions
+that differs from the symbol sent. It passes at 5, 6 and 7 taps and fails at 4
+taps:
+
+=======  ==========  ===============  ==================================
+FF_TAPS  Products    Wrong decisions  Before the products were rounded
+=======  ==========  ===============  ==================================
+4        truncated   1                1
+5        rounded     0                10
+6        rounded     0                78
+7        rounded     0                295
+=======  ==========  ===============  ==================================
+
+The wrong decision at 4 taps is at beat 38,317, long after acquisition, with
+a Q part of -98 where -80 was sent. The 4-tap FIR truncates its products
+(:doc:`spec`, Feedforward filter), and Q adds two of them per tap, so on this
+channel Q lies 3.9 LSB low on average against a decision half-distance of 16.
+The test keeps its bar of zero at every size, so it fails at 4 taps until the
+4-tap FIR rounds its products too. The moved reference removes the walk. Over
+250,000 symbols at 7 taps, with truncated products, the rate of the last
+50,000 fell from 1 in 93 to 1 in 214, and feedback tap 1 ended at 6 + 11j
+against 342 - 30j (runs/41).
+
 The tests also play the ``limits`` case and check that each of the 16 level-2
 candidates ``z[q][s]`` becomes the sample of an output beat with its I part and
 with its Q part beyond the 10-bit range, in both signs (64 combinations). The
@@ -255,7 +285,20 @@ Check                                              Result
 ``model-test`` in a copy patched alike             9 tests pass
 ``--only gatesim``, synthesized netlist            48 of 48 runs pass (the final netlist waits
                                                    for the ECO's layout)
+``make eco-model-test``                            11 of 12 tests pass; the noise-free
+                                                   channel fails at 4 taps (Model tests)
+``make eco-taps-sim`` with ``FF_TAPS`` 5, 6 and 7  12 of 12 runs pass at each size
 =================================================  ===========================================
+
+``make eco-model-test`` runs the model's tests in the patched copy. CI runs
+it after the patched bench, in the step that runs beside the flow, so that
+step fails while the noise-free test fails at 4 taps.
+
+The bench runs at the block's 4 taps only, because the bench may not override
+a parameter. ``make eco-taps-sim FF_TAPS=N`` writes every case of the patched
+model at N taps and plays them through a copy of the patched RTL whose
+``sdeq`` has N as its default. It is not in CI. With the reference left on tap
+2 in the RTL, every run at 7 taps failed on its first beats.
 
 The two mutants that survive the default draw are the RAM mutants described
 below, as in release 1.1. The second draw leaves four survivors: ``pwrite``
@@ -444,6 +487,26 @@ The scan and reset checks have these weaknesses, found by reading them:
   and capture and test coverage are checked by nothing yet.
 * The planted reset fault is one flop that is never reset; a fault that leaves
   an output known but wrong after reset is not tried.
+
+The reference tap checks have these weaknesses:
+
+* The noise-free channel test fails at 4 taps on the truncation bias of Q.
+  At 5 to 7 taps it passes, but 60,000 symbols are too few to show the walk
+  on their own. The test of shared symbols and the 250,000-symbol runs of
+  runs/41 do.
+* The ``clip`` case is written differently at 5 to 7 taps. Rounded products
+  at a gain near 2.0 give even outputs only, so there the two branches take
+  different words and the combiner's halved sum reaches the odd values. At
+  4 taps the case is unchanged.
+* A combination of the mid-symbol taps with the feedback taps is nearly
+  unseen by the error as well. The smallest eigenvalue of the taps' data on a
+  noise-free channel is 7.0e-4 of the largest at 4 and 5 taps and 6.6e-4 at 6
+  and 7 taps with the moved reference, against 0 with the reference on tap 2
+  (runs/41). With 1.5 LSB of noise, after 60,000 symbols, feedback tap 1
+  stood at 185 at 4 taps and 230 at 6 taps, and the mid-symbol tap just
+  older than the reference at 312 and 387. Whether these keep growing was
+  not checked.
+* ``make eco-taps-sim`` does not run in CI.
 
 The ``CLIP`` checks have these weaknesses:
 
