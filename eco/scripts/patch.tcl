@@ -337,6 +337,7 @@ foreach name $registers {
 }
 set links {}
 set delay_index 0
+set enable_index 0
 foreach leaf_name [dict keys $groups] {
   set group [dict get $groups $leaf_name]
   set leaf [$block findNet $leaf_name]
@@ -401,7 +402,8 @@ foreach leaf_name [dict keys $groups] {
   # The group's scan enables hang on a buffer of their own: on the next
   # register's enable net, unbuffered, the count's 16 pins slewed at 0.52 ns
   # against the 0.32 ns limit (runs/39).
-  set enable_buffer [new_inst "[unit_of [$first getName]].eco_scan_enable$delay_index" $::env(ECO_ENABLE_BUFFER)]
+  set enable_buffer [new_inst "[unit_of [$first getName]].eco_scan_enable$enable_index" $::env(ECO_ENABLE_BUFFER)]
+  incr enable_index
   [$enable_buffer findITerm A] connect $enable
   set group_enable [[$enable_buffer findITerm Y] getNet]
   set xs 0

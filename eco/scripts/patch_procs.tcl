@@ -31,8 +31,11 @@ proc plan_net {ref user} {
       # every released load does, so that the port drives one pin.
       set net [$bterm getNet]
       set loads [$net getITerms]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+          return [[$buffer findITerm Y] getNet]
+        }
       }
       return $net
     }
