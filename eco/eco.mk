@@ -103,7 +103,7 @@ $(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
 $(ECO_STAMPS)/route.sha: FORCE | $(ECO_SCRATCH)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_SCRATCH) $(ECO_REPORTS)/route_nets.txt eco/scripts/splice.py \
 	  eco/scripts/route_check.tcl eco/scripts/repair_open.tcl eco/scripts/hold.py eco/scripts/route.tcl $(LOAD) $(SDC) \
-	  -- $(ECO_REPAIR_ROUNDS) $(COMMON_SETTINGS)
+	  -- $(ECO_REPAIR_ROUNDS) $(ECO_CHECK_WINDOWS) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
 	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
@@ -161,7 +161,11 @@ $(ECO_SCRATCH): $(ECO_STAMPS)/scratch.sha
 # the nets of each checker marker on the ECO's wires are opened and routed
 # again in a scratch session that holds every other wire, as many rounds as
 # ECO_REPAIR_ROUNDS allows, and the last database is checked.
-ECO_REPAIR_ROUNDS = 4
+ECO_REPAIR_ROUNDS = 3
+# the checker's windows, in um (x0 y0 x1 y1 each): the two places where the
+# nets of the ECO's route gather
+ECO_CHECK_WINDOWS = 40 40 120 88 40 88 120 131.49 135 15 197.154 85
+export ECO_CHECK_WINDOWS
 
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
 	start=$$SECONDS && ECO_INPUT=$(ECO_PATCHED) ECO_SCRATCH=$(ECO_SCRATCH) \

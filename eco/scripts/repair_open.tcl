@@ -17,9 +17,20 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-# check the spliced database
-set markers_file $::env(REPORT_DIR)/$::env(ECO_ROUND)_markers.rpt
-drt::check_drc -output_file $markers_file
+# Check the spliced database in the windows where the ECO's nets lie. The
+# checker over the whole die ran out of 47 GB of memory, and one window of
+# 60 by 51 um took 16 GB.
+set lines {}
+set index 0
+foreach {x0 y0 x1 y1} $::env(ECO_CHECK_WINDOWS) {
+  set markers_file $::env(REPORT_DIR)/$::env(ECO_ROUND)_markers$index.rpt
+  drt::check_drc -box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] -output_file $markers_file
+  set report [open $markers_file]
+  set lines [concat $lines [split [read $report] "\n"]]
+  close $report
+  incr index
+}
 
 # read the markers and the nets of each
 set markers 0
@@ -27,9 +38,6 @@ set ours 0
 set others 0
 set open [dict create]
 set marker_nets {}
-set report [open $markers_file]
-set lines [split [read $report] "\n"]
-close $report
 lappend lines "violation type: end"
 foreach line $lines {
   set line [string trim $line]
