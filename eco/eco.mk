@@ -161,7 +161,7 @@ $(ECO_SCRATCH): $(ECO_STAMPS)/scratch.sha
 # the nets of each checker marker on the ECO's wires are opened and routed
 # again in a scratch session that holds every other wire, as many rounds as
 # ECO_REPAIR_ROUNDS allows, and the last database is checked.
-ECO_REPAIR_ROUNDS = 3
+ECO_REPAIR_ROUNDS = 2
 # the checker's windows, in um (x0 y0 x1 y1 each): the two places where the
 # nets of the ECO's route gather
 ECO_CHECK_WINDOWS = 40 40 120 88 40 88 120 131.49 135 15 197.154 85
@@ -187,7 +187,7 @@ $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
 	    ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
 	    $(OPENROAD_PYTHON) eco/scripts/hold.py > $(ECO_LOGS)/4_5_repair$${round}_hold.log 2>&1 || exit 1; \
 	  $(call eco_run,eco/scripts/route.tcl,4_5_repair$${round}_route,$${prefix}_hold.def,$${prefix}_scratch.odb,\
-	    ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt) || exit 1; \
+	    ECO_END_ITER=12 ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt) || exit 1; \
 	  ECO_INPUT=$${prefix}_open.odb ECO_SCRATCH=$${prefix}_scratch.odb ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
 	    OUTPUT=$${prefix}.odb $(OPENROAD_PYTHON) eco/scripts/splice.py > $(ECO_LOGS)/4_5_repair$${round}_splice.log 2>&1 || exit 1; \
 	  sort -u $(ECO_REPORTS)/routed_nets.txt $(ECO_REPORTS)/repair$${round}_open.txt -o $(ECO_REPORTS)/routed_nets.txt; \
