@@ -102,7 +102,7 @@ $(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
 
 $(ECO_STAMPS)/route.sha: FORCE | $(ECO_SCRATCH)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_SCRATCH) $(ECO_REPORTS)/route_nets.txt eco/scripts/splice.py \
-	  eco/scripts/route_check.tcl eco/scripts/repair_open.tcl eco/scripts/hold.py eco/scripts/route.tcl $(LOAD) $(SDC) \
+	  eco/scripts/route_check.tcl eco/scripts/repair_open.tcl eco/scripts/hold.py eco/scripts/repair_route.tcl $(LOAD) $(SDC) \
 	  -- $(ECO_REPAIR_ROUNDS) $(ECO_CHECK_WINDOWS) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
@@ -186,7 +186,7 @@ $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
 	  ECO_INPUT=$${prefix}_open.odb ECO_PATCH_REPORT=$(ECO_REPORTS)/patch.txt ECO_RELEASE=0 \
 	    ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
 	    $(OPENROAD_PYTHON) eco/scripts/hold.py > $(ECO_LOGS)/4_5_repair$${round}_hold.log 2>&1 || exit 1; \
-	  $(call eco_run,eco/scripts/route.tcl,4_5_repair$${round}_route,$${prefix}_hold.def,$${prefix}_scratch.odb,\
+	  $(call eco_run,eco/scripts/repair_route.tcl,4_5_repair$${round}_route,$${prefix}_hold.def,$${prefix}_scratch.odb,\
 	    ECO_END_ITER=12 ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt) || exit 1; \
 	  ECO_INPUT=$${prefix}_open.odb ECO_SCRATCH=$${prefix}_scratch.odb ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
 	    OUTPUT=$${prefix}.odb $(OPENROAD_PYTHON) eco/scripts/splice.py > $(ECO_LOGS)/4_5_repair$${round}_splice.log 2>&1 || exit 1; \

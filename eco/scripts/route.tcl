@@ -28,10 +28,7 @@ foreach name $names {
 }
 puts "eco route: [llength $names] nets to route"
 
-# A repair round stops earlier and keeps its few markers for the next round's
-# check, since the held wires it meets cannot move.
-set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 30}]
-detailed_route -droute_end_iter $end_iter \
+detailed_route -droute_end_iter 30 \
   -output_drc $::env(REPORT_DIR)/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 set markers 0
@@ -45,7 +42,7 @@ if {[file exists $::env(REPORT_DIR)/droute_drc.rpt]} {
   close $report
 }
 puts "eco route: $markers router markers"
-if {$markers && ![info exists ::env(ECO_END_ITER)]} {
+if {$markers} {
   error "eco route: $markers router markers left"
 }
 set unrouted 0
