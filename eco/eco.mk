@@ -161,7 +161,7 @@ $(ECO_SCRATCH): $(ECO_STAMPS)/scratch.sha
 # the nets of each checker marker on the ECO's wires are opened and routed
 # again in a scratch session that holds every other wire, as many rounds as
 # ECO_REPAIR_ROUNDS allows, and the last database is checked.
-ECO_REPAIR_ROUNDS = 2
+ECO_REPAIR_ROUNDS = 1
 # the checker's windows, in um (x0 y0 x1 y1 each): the two places where the
 # nets of the ECO's route gather
 ECO_CHECK_WINDOWS = 40 40 120 88 40 88 120 131.49 135 15 197.154 85

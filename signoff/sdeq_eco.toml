@@ -211,7 +211,7 @@ except = [
   # tready cleared a cycle ahead of the core reset, and the clear bit's new register
   "u_control.mismatch$_SDFF_PP0_", "u_control.ready$_SDFF_PP0_",
   # registers whose scan input a new link, or a delay cell on a release link, now drives
-  "u_control.land_q",
+  "u_output.m_axis_tvalid$_SDFF_PP0_",
   # cells of the replaced cones that drove nothing once the new cones were in
   # the clear bit's registers, and the configuration crossing's reset report, absorbed requests and held data
   "u_cfg_cdc.cell_100", "u_cfg_cdc.cell_101", "u_cfg_cdc.cell_102", "u_cfg_cdc.cell_103",

@@ -251,13 +251,13 @@ foreach entry $clocks {
   set inst [$block findInst [odb_name $name]]
   lassign [$inst getLocation] x y
   # A new clock gate goes where the tree puts the release's gates: on the
-  # nearest branch of its clock that feeds a cell of its unit, which for the
-  # output unit is the delay branch of its averaging gate, so that the gate
-  # sees the latency that the tree gives that unit's gates. On a leaf of
-  # registers (clknet_2_2_0_clk_regs) the gate's own delay came on top of the
-  # leaf's, and the count's registers were clocked over 100 ps late (runs/39).
+  # nearest branch of its clock that feeds a clock gate of its unit, so that
+  # the gate sees the latency that the tree gives that unit's gates. On a
+  # leaf of registers the gate's own delay comes on top of the leaf's, and the
+  # count's registers were clocked late enough to fail hold on their scan
+  # links by 30 to 79 ps (runs/39, runs/42).
   # A register goes on a leaf of registers of its unit.
-  set sinks [expr {[string match ICG* [[$inst getMaster] getName]] ? "*" : "SDF*"}]
+  set sinks [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG*" : "SDF*"}]
   if {$kind eq "port"} {
     set leaves {}
     foreach net [clock_leaves [[$block findBTerm $source] getNet] $sinks] {
