@@ -385,13 +385,14 @@ size is in ``build/sdeq_eco/reports/derive.txt``.
    that already clocks registers of its unit, or of its clock gate's net,
    each register on a leaf counting as one micrometre of distance. The new
    clock gate goes where the tree puts the release's gates: on the nearest
-   branch of ``clk`` that feeds a cell of the output unit, which is the delay
-   branch of that unit's averaging gate, placed beside that gate so that its
-   stub adds the least wire to the branch. It drives the count's 16 registers
-   through one clock buffer (``ECO_CLOCK_BUFFER``), as the tree drives a
-   release gate's registers. In runs/39 the gate on a leaf of registers,
-   driving the count directly, clocked it 118 ps late and hold failed by
-   79 ps;
+   branch of ``clk`` that feeds a clock gate of the output unit, which is the
+   delay branch of that unit's averaging gate, placed beside that gate so
+   that its stub adds the least wire to the branch. It drives the count's 16
+   registers through one clock buffer (``ECO_CLOCK_BUFFER``), as the tree
+   drives a release gate's registers. On a leaf of registers the gate's own
+   delay comes on top of the leaf's, and the count's scan links failed hold
+   by 79 ps (runs/39, driving the count directly) and by 29.66 ps (runs/42,
+   through the buffer);
 #. stitch each new register into a chain of its clock, in front of the
    nearest scan register on the same leaf. The count's registers, on a leaf
    of their own, are chained together in front of the nearest scan register
@@ -441,13 +442,19 @@ The router does not hold its new wires to the corner-spacing and
 end-of-line rules against special wires, so the scratch route can end with
 no marker of its own while the checker finds them in the spliced database
 (247 in runs/39). Repair rounds follow the splice, up to
-``ECO_REPAIR_ROUNDS`` (4): ``eco/scripts/repair_open.tcl`` runs the router's
-checker (``drt::check_drc``) on the spliced database, takes the wires off
-every net of each marker that a net of the ECO's route is part of, and
-``hold.py``, ``route.tcl`` and ``splice.py`` route those nets again around
-every other wire, which the next round checks. The last database goes to
-``route_check.tcl``. Markers that touch no net of the ECO's route are
-counted and left to sign-off.
+``ECO_REPAIR_ROUNDS``: ``eco/scripts/repair_open.tcl`` runs the router's
+checker (``drt::check_drc``) on the spliced database in the windows
+``ECO_CHECK_WINDOWS``, where the ECO's nets gather (over the whole die it
+ran out of 47 GB), takes the wires off every net of each marker that a net
+of the ECO's route is part of, and ``hold.py``, ``repair_route.tcl`` and
+``splice.py`` route those nets again around every other wire, which the next
+round checks. The last round only checks and reports. The last database goes
+to ``route_check.tcl``. Markers that touch no net of the ECO's route are
+counted and left to sign-off. The rounds do not converge: in runs/42 one
+rerouting round of 643 nets took the ECO's markers in the windows from 463
+to 320, since the new wires again meet held ones whose rules the router
+does not see. ``ECO_REPAIR_ROUNDS`` is 1, a check that reports, and the
+route against held wires stays open.
 The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard), and the final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
