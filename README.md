@@ -21,13 +21,13 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 of full-scale output beats as a functional ECO on release 1.1's routed
 database, and repairs how the ports and the clock-domain crossings behave
 across resets (Release 1.2 below). Its RTL passes the bench, coverage and
-mutant checks. The ECO of the reset repairs has not been laid out yet. The
-ECO stage runs to GDS on the `CLIP` patch alone, and its first sign-off (run 39)
-printed SIGNOFF FAIL: three copied `prdata` cones differ from the RTL, the
-route of the touched nets left 247 spacing markers against the held wires,
-and the count's scan enable slews too slowly. Release 1.1 below remains the
+mutant checks. The ECO stage laid out the count with the reset repairs on
+release 1.1 rebuilt (runs/42), whose sign-off has not run yet. Its first
+sign-off on the `CLIP` patch alone (run 39) printed SIGNOFF FAIL, and the
+route of the touched nets against the held wires still leaves spacing
+markers that the stage's repair rounds do not remove. Release 1.1 below remains the
 released block, and `make gds` still builds it: in runs 37 and 39 its GDS,
-SPEF and netlist came out with run 36's content sums.
+SPEF and netlist came out with run 36's content sums, and again in run 42.
 
 **Release 1.1 (commit `bb3578f`, run 36): not signed off at every target
 of the specification.** One `make signoff RECORD=1 RELEASE=1 THREADS=8` in a
@@ -252,41 +252,42 @@ truncation, and its synthesized netlist is byte for byte the one before.
 |---|---|
 | Release commit | none yet |
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` at `1e2bcb8`: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20 (Verification, Release 1.2 checks; runs/40) |
-| RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`); synthesized with the release's settings, not yet laid out |
-| Release 1.1 rebuilt | runs 37 and 39: GDS, SPEF and netlist with run 36's content sums |
-| ECO stage | run 39: 634 cells added, 400 removed, none moved; the touched nets alone routed around the held release wires (0 router markers); timing ECO +3.00 ps setup, +0.13 ps hold (flow); 2,408 s against 8,915 s for release 1.1 to GDS |
+| RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 |
+| Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
+| ECO stage | run 39 (the count alone): 634 cells added, 400 removed, none moved, timing ECO +3.00 ps setup, +0.13 ps hold (flow). Run 42 (the count with the reset repairs): derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 854 cells added, 638 removed, none moved, 1,312 nets touched; see runs/42 for the route and the timing ECO |
 | Feedforward reference | runs/41: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size) |
-| Sign-off of the ECO's layout | run 39 (not one command from an empty folder: resumed at the patch step after a fix): SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical |
+| Sign-off of the ECO's layout | run 39: SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical. Not run on run 42's layout |
 
-What is still open for release 1.2 (runs/39 and runs/40):
+What is still open for release 1.2 (runs/39 to runs/42):
 
-- **ECO of the reset repairs**: the ECO stage and the sign-off of
-  `signoff/sdeq_eco.toml` have to run again on the patch of `b22c35e`, whose
-  changed cones (the crossings' handshake registers, the held word and the
-  status value losing their reset, the port registers' resets) the stage
-  derives, and the frozen list has to be written again from its reports.
-
-- **Function of the ECO's netlist**: `equiv` and `rtl` find the next
-  states of `u_apb.prdata[4]` to `prdata[6]` different from the patched RTL,
-  and gate-level simulation fails the `core_reset`, `apb_reset` and `apb`
-  runs. The cause in the derivation or the patch is not found yet.
-- **Route of the touched nets**: the scratch route ended with 0 markers, but
-  the sign-off command's checker finds 247 (corner spacing on M2 to M4,
-  end-of-line rules) between new wires and held ones, and `drc` 40 in its
-  windows. The router did not hold new wires to these rules against the
-  special wires that stand for the held ones.
-- **Electrical**: the count's 16 scan-enable pins slew at 0.52 ns against
-  0.32 ns, and nine `apb_paddr` ports meet copied logic without the
-  release's input buffer.
-- **Frozen**: its goals pass (634 added, 400 removed, 0 moved, 2,183 nets
-  rerouted); one listed name, `u_output.error_average[1]`, matched no
-  change, and the list is rewritten (not yet run).
-- **Timing and layout targets that run 39 met on the ECO's database**, to be
-  shown again on the release run: setup +3.0 ps at SS and hold +1.191 ps at
-  FF (sign-off), clock insertion 330.2 ps and skew 59.5 ps, 6.01% SLVT,
-  IR drop and LVS passing, the same die, the LEF byte for byte release
-  1.1's, full-load standard-cell power 42.788 mW (-0.05% against run 36),
-  idle 2.95%, partial load 85.31% (open, as in release 1.1).
+- **Sign-off of the ECO with the reset repairs**: `make signoff` has not run
+  on run 42's layout, so every check of `signoff/sdeq_eco.toml` on it is
+  still to be shown, with the frozen list that the stage wrote.
+- **Function of the ECO's netlist**: in run 39 `equiv` and `rtl` found the
+  next states of `u_apb.prdata[4]` to `prdata[6]` different from the patched
+  RTL, and gate-level simulation failed the `core_reset`, `apb_reset` and
+  `apb` runs. The cause was not found. Run 42's patched database, compared
+  with the patched netlist by random simulation of every register input in
+  a debugging probe, showed no difference; that is no sign-off.
+- **Route of the touched nets**: the router does not hold new wires to the
+  corner-spacing and end-of-line rules against the held special wires. The
+  repair rounds do not converge (463 to 320 of the ECO's markers in the
+  checked windows after one round of 643 nets, runs/42), so the stage now
+  runs one round that only reports. The `routing` and `drc` checks are
+  expected to fail until the held wires are routed otherwise.
+- **Electrical**: the new registers' scan enables now have a buffer of their
+  own and copied logic reads the inputs behind the release's input buffers;
+  neither is yet shown by sign-off.
+- **Power figures of release 1.2**: the idle (2.95%) and partial-load
+  (85.31%) figures of run 39 came from power runs whose bench verdicts were
+  not kept, on a netlist that failed three gate-level runs, so they are
+  withdrawn. The power check now stops on a run without `BENCH PASS`; it has
+  not run on an ECO netlist since. Release 1.1's figures (runs/36) came from
+  passing runs.
+- **Timing and layout targets** met by run 39's ECO database (setup +3.0 ps
+  at SS, hold +1.191 ps at FF, clock insertion 330.2 ps, skew 59.5 ps, 6.01%
+  SLVT, IR drop, LVS, the same die, the LEF byte for byte release 1.1's) are
+  to be shown again on run 42's.
 - **The clean release run** with `make handoff` and its checks has not run on
   an ECO database that passes, so the views, `runs/signoff.csv` and the
   integration notes are still release 1.1's.
