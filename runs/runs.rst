@@ -359,3 +359,13 @@ what each run decided.
      -
      - 101,619; 113,130; 118,783; 119,236 (e311ce9); 101,619; 110,473; 119,347; 119,290 (a4605ca)
      - 12,841.2; 14,122.5; 14,819.4; 15,128.7 (e311ce9); 12,841.2; 13,839.4; 14,853.5; 15,142.1 (a4605ca, synthesis)
+   * - 42
+     - f8cea29 to the record's commit, development checkout, from an empty build folder, 8 threads; the ECO started again from the changed step after each stop
+     - release 1.1 with run 36's content sums; ECO of the count with the reset repairs to GDS; repair rounds did not converge; sign-off of sdeq_eco in runs/42
+     - +3.02 (ECO, flow)
+     -
+     - +0.12 (ECO, flow)
+     - 0
+     - 0 scratch-route markers; 473 checker markers on the ECO's nets in the checked windows
+     - 121,006
+     - 13,288.69 (cells)
