@@ -110,3 +110,40 @@ clk skew               59.5 ps               59.5 ps          59.2 ps
 The project's own checks on the final database passed: scan shift, reset
 simulation, clock tree (0 of 4,348 clock pins unclocked), cells and the
 timing views (86 s).
+
+Sign-off of ``sdeq_eco``
+------------------------
+
+``make signoff THREADS=8`` (not recorded) on this build printed::
+
+    SIGNOFF FAIL sdeq_eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, frozen, routing, drc, electrical, rebuilt, record; not applicable: antenna, levels, faults
+
+- ``slack`` passed (42 of 42), as did ``crossings``, ``bench``, ``design``,
+  ``coverage``, ``mutants``, ``lvs``, ``ir``, ``clocks``, ``power``,
+  ``placement``, ``lock`` and ``goals`` (8 of 8: cells added, removed and
+  moved, nets rerouted within their bounds).
+- ``equiv`` and ``rtl``: the next states of ``u_apb.prdata[4]`` to
+  ``prdata[6]`` differ from the synthesized netlist and from the RTL, as in
+  run 39. The random-simulation probe of the patched database (2,048
+  patterns an input) did not see it, so the difference lies under a rare
+  input condition or arises after the patch step. Not found.
+- ``gatesim``: the ``apb`` run and the ``core_reset`` and ``apb_reset``
+  runs with their route settings fail on the final netlist, at every seed;
+  taken to be the same fault, not shown.
+- ``routing``: 447 checker markers (corner spacing on M2 to M5, end-of-line
+  rules on M2 to M5, three spacing markers on M4) between new and held
+  wires; ``drc`` 24 on M2.S.6 and 72 on M3.S.6 in the windows it drew.
+- ``frozen``: one change outside the list, the cell or an input of
+  ``u_cfg_cdc.u_request_sync.stage1_q``; not yet looked into.
+- ``electrical``: five clock-gate enables of ``u_rsse`` (copies of the
+  survivor gate and a selected-path gate) slew at 0.3239 ns against 0.32 ns
+  at SS.
+- ``rebuilt`` compares with the committed views, which are release 1.1's,
+  and ``record`` needs a recorded run; neither was renewed, since the run
+  failed.
+
+The project's own power check ran the workload, idle and partial runs on the
+final netlist, each with ``BENCH PASS``: full load 42.798 mW of standard
+cells (run 36: 42.809 mW), idle 1.265 mW (3.0%), partial load 36.517 mW
+(85.3%, against at most 60%, listed in ``signoff/pending`` as for release
+1.1). The views, ``runs/signoff.csv`` and ``make handoff`` were not renewed.

@@ -256,38 +256,36 @@ truncation, and its synthesized netlist is byte for byte the one before.
 | Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
 | ECO stage | run 39 (the count alone): 634 cells added, 400 removed, none moved, timing ECO +3.00 ps setup, +0.13 ps hold (flow). Run 42 (the count with the reset repairs): derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 854 cells added, 638 removed, none moved, 1,312 nets touched; see runs/42 for the route and the timing ECO |
 | Feedforward reference | runs/41: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size) |
-| Sign-off of the ECO's layout | run 39: SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical. Not run on run 42's layout |
+| Sign-off of the ECO's layout | run 39: SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical. Run 42 (not recorded): SIGNOFF FAIL, 22 passed (slack, crossings, bench, lvs, ir, goals among them); failed gatesim, equiv, rtl, frozen, routing, drc, electrical, rebuilt, record |
 
 What is still open for release 1.2 (runs/39 to runs/42):
 
-- **Sign-off of the ECO with the reset repairs**: `make signoff` has not run
-  on run 42's layout, so every check of `signoff/sdeq_eco.toml` on it is
-  still to be shown, with the frozen list that the stage wrote.
-- **Function of the ECO's netlist**: in run 39 `equiv` and `rtl` found the
-  next states of `u_apb.prdata[4]` to `prdata[6]` different from the patched
-  RTL, and gate-level simulation failed the `core_reset`, `apb_reset` and
-  `apb` runs. The cause was not found. Run 42's patched database, compared
-  with the patched netlist by random simulation of every register input in
-  a debugging probe, showed no difference; that is no sign-off.
+- **Sign-off of the ECO with the reset repairs** (runs/42): SIGNOFF FAIL.
+  `slack` passes (setup and hold in both modes), and so do the crossings,
+  the bench, LVS, IR drop and the frozen goals.
+- **Function of the ECO's netlist**: in runs 39 and 42 `equiv` and `rtl`
+  find the next states of `u_apb.prdata[4]` to `prdata[6]` different from
+  the patched netlist and RTL, and gate-level simulation fails the `apb`
+  run and the `core_reset` and `apb_reset` runs with their route settings.
+  The cause is not found; a random-simulation probe of run 42's patched
+  database did not see it.
+- **Frozen**: one change outside the list (`u_cfg_cdc.u_request_sync.stage1_q`).
+- **Electrical**: five `u_rsse` clock-gate enables slew at 0.3239 ns against
+  0.32 ns at SS (run 42).
 - **Route of the touched nets**: the router does not hold new wires to the
   corner-spacing and end-of-line rules against the held special wires. The
   repair rounds do not converge (463 to 320 of the ECO's markers in the
   checked windows after one round of 643 nets, runs/42), so the stage now
   runs one round that only reports. The `routing` and `drc` checks are
   expected to fail until the held wires are routed otherwise.
-- **Electrical**: the new registers' scan enables now have a buffer of their
-  own and copied logic reads the inputs behind the release's input buffers;
-  neither is yet shown by sign-off.
-- **Power figures of release 1.2**: the idle (2.95%) and partial-load
-  (85.31%) figures of run 39 came from power runs whose bench verdicts were
-  not kept, on a netlist that failed three gate-level runs, so they are
-  withdrawn. The power check now stops on a run without `BENCH PASS`; it has
-  not run on an ECO netlist since. Release 1.1's figures (runs/36) came from
-  passing runs.
-- **Timing and layout targets** met by run 39's ECO database (setup +3.0 ps
-  at SS, hold +1.191 ps at FF, clock insertion 330.2 ps, skew 59.5 ps, 6.01%
-  SLVT, IR drop, LVS, the same die, the LEF byte for byte release 1.1's) are
-  to be shown again on run 42's.
+- **Power of release 1.2** (runs/42, own check on the final netlist, every
+  power run with `BENCH PASS`): full load 42.798 mW, idle 3.0%, partial load
+  85.3% against at most 60%, listed in `signoff/pending` as in release 1.1.
+  Run 39's figures came from runs whose verdicts were not kept and are
+  withdrawn.
+- **Timing and layout on run 42's database**: sign-off slack passes;
+  flow figures +3.02 ps setup, +0.12 ps hold, clock insertion 330.2 ps,
+  skew 59.2 ps, 5.97% SLVT, 121,006 placed cells (runs/42).
 - **The clean release run** with `make handoff` and its checks has not run on
   an ECO database that passes, so the views, `runs/signoff.csv` and the
   integration notes are still release 1.1's.
