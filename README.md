@@ -22,7 +22,7 @@ of full-scale output beats as a functional ECO on release 1.1's routed
 database, and repairs how the ports and the clock-domain crossings behave
 across resets (Release 1.2 below). Its RTL passes the bench, coverage and
 mutant checks. The ECO stage laid out the count with the reset repairs on
-release 1.1 rebuilt (runs/42), whose sign-off has not run yet. Its first
+release 1.1 rebuilt (runs/42), and its sign-off printed SIGNOFF FAIL (runs/42). Its first
 sign-off on the `CLIP` patch alone (run 39) printed SIGNOFF FAIL, and the
 route of the touched nets against the held wires still leaves spacing
 markers that the stage's repair rounds do not remove. Release 1.1 below remains the
