@@ -53,7 +53,7 @@ launch function signoff run signoff/sdeq.toml --only lock,design,bench,coverage,
 launch model make model-test
 launch power_faults make -s -f scripts/power/power.mk power-faults POWER_DIR=build/ci-power
 launch eco_bench bash -c "make eco-sources && signoff run signoff/sdeq_eco.toml --only design,bench --out build/signoff-ci-eco \
-  && make eco-model-test"
+  && make eco-model-test && make eco-derive-test"
 collect function model power_faults eco_bench flow
 
 # checks on the placed database

@@ -263,6 +263,13 @@ def main():
     def copy_name(name):
         return re.sub(r"(^|\.)([^.]+)$", r"\1eco_\2", name)
 
+    def constant(bit):
+        """The value of a bit whose cone reaches only ties, or None."""
+        _, leaves = cone(new, bit)
+        if not leaves or not all(k.startswith(("TIE:", "CONST")) for k in leaves):
+            return None
+        return simulate(new, new_hash, functions, bit, {}, 1)
+
     def reference(bit):
         """How the database reaches the value of a new-netlist bit."""
         if bit in net_ref:
@@ -270,6 +277,12 @@ def main():
         key = new_hash.key(bit)
         if bit.startswith("CONST") or key.startswith("TIE:"):
             ref = "tie " + ("1" if bit == "CONST1" or key == "TIE:1" else "0")
+        # A constant that the synthesized netlist buffers from a tie gets a tie
+        # of its own: the release's cell of the same structure may have been
+        # rewired after synthesis (scan stitching drives the scan_out buffers
+        # from the chain ends), so its net need not be constant any more.
+        elif not key.startswith(("PORT:", "LEAF:", "UNDRIVEN:")) and constant(bit) is not None:
+            ref = f"tie {constant(bit)}"
         elif key.startswith("PORT:"):
             ref = "port " + key[5:]
         elif key.startswith("UNDRIVEN:"):
