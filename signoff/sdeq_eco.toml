@@ -210,8 +210,8 @@ except = [
   "u_status_cdc.waiting_q",
   # tready cleared a cycle ahead of the core reset, and the clear bit's new register
   "u_control.mismatch$_SDFF_PP0_", "u_control.ready$_SDFF_PP0_",
-  # registers whose scan input a new link, or a delay cell on a release link, now drives
-  "u_output.m_axis_tvalid$_SDFF_PP0_",
+  # registers whose scan input a new link, a closed link or a delay cell on a release link now drives
+  "u_cfg_cdc.u_request_sync.stage1_q", "u_output.m_axis_tvalid$_SDFF_PP0_",
   # cells of the replaced cones that drove nothing once the new cones were in
   # the clear bit's registers, and the configuration crossing's reset report, absorbed requests and held data
   "u_cfg_cdc.cell_100", "u_cfg_cdc.cell_101", "u_cfg_cdc.cell_102", "u_cfg_cdc.cell_103",

@@ -185,6 +185,9 @@ foreach inst $gone_insts {
     $iterm disconnect
     $iterm connect $scan_in
     dict set touched [$scan_in getName] $scan_in
+    if {$pin eq "SI"} {
+      puts $report "scan link closed: $name's scan input now drives [$load getName]"
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
