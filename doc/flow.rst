@@ -335,10 +335,8 @@ eco-sources         ``patch -p1``                ``src/``                    cop
 eco-synth           ``synth.tcl``                ``1_synth.v``               the patched RTL, release settings
 eco-plan            ``derive.py``                ``2_plan.txt``              registers matched, cones to copy
 eco-patch           ``patch.tcl``                ``3_patch.odb``             cones, placement, clocks, scan, GRT
-eco-scratch         ``hold.py``, ``route.tcl``   ``4_scratch.odb``           released wires held, open nets routed
-eco-route           ``splice.py``,               ``4_route.odb``             new wires copied in, repair rounds,
-                    ``repair_open.tcl``                                      checked
-eco-timing          ``eco.tcl``                  ``5_eco.odb``               the release's timing ECO
+eco-route           ``reroute.tcl``              ``4_route.odb``             every net routed again on its guides
+eco-timing          ``eco.tcl``, ``slew.tcl``    ``5_eco.odb``               the release's timing ECO, slew drivers
 eco-final           ``final.tcl``, ``links.tcl`` ``final.odb``, ``.v``,      fill, views, extraction, scan links
                                                  ``.def``, ``.spef``
 eco-gds             KLayout                      ``final.gds``               stream, as for the release
@@ -360,7 +358,14 @@ stays as it is. Output ports are compared the same way. The comparisons run
 in parallel (``--jobs``, 8). A register that the release has and the patched
 netlist has not goes. In the plan, a net of the patched netlist whose structural key
 equals that of a net of the release reuses that net, if its driver is still
-in the final database (``build/sdeq/final.v``). Every other cell of a new or
+in the final database (``build/sdeq/final.v``). A net whose cone reaches
+only ties is a constant and gets a tie cell of its own instead: the
+release's synthesized netlist buffers the RTL's scan_out tie-offs, and scan
+stitching later drives those buffers from the chain ends, so a buffer with
+the same name and structure in the final database is no longer constant
+(runs/39 to runs/42 read three bits of ``TAP_EN`` from the end of chain 7
+that way). ``make eco-derive-test`` runs the script on small netlists with
+that case. Every other cell of a new or
 changed cone is copied, named ``eco_`` with its unit's prefix. The plan's
 size is in ``build/sdeq_eco/reports/derive.txt``.
 
@@ -409,54 +414,40 @@ register in front of which it goes. The new clock gate's test enable comes from 
 #. destroy the wires of every touched net and end incremental global
    routing.
 
-The route then takes the touched nets alone, in three steps:
+``eco/scripts/reroute.tcl`` then routes the whole block again: it takes the
+wires off every signal and clock net, fails on a net with pins and no guide,
+and runs the release's detailed route (at most 30 iterations) on the
+guides, which the patch's incremental global route has brought up to date
+for the touched nets. It fails on a router marker or an unrouted net. The
+number of nets is in ``reports/reroute.txt``.
 
-#. ``eco/scripts/hold.py`` writes the patched design as a DEF in which every
-   signal net that kept its wires is a special net, its wires special wires
-   of the same shapes, and writes the global-route guides of the nets to
-   route. A released wire on M1 or M2, or a via down to them, that lies over
-   an added cell (within one M2 pitch) would short or crowd the new cell's
-   pins where the router cannot move it, so such a net is routed again too;
-#. ``eco/scripts/route.tcl`` reads that DEF and the guides in a scratch
-   session and routes it with the release's detailed-route settings. The
-   router never reroutes a special net, so it routes only the open nets,
-   around every released wire, and must end with no marker;
-#. ``eco/scripts/splice.py`` copies the new wires, opcode by opcode, into
-   the patched database, in place of the released wires of the nets that
-   step 1 released, and ``eco/scripts/route_check.tcl`` checks that every net
-   is routed, checks antennas and writes ``4_route.odb``.
+Two partial routes were used or tried first, and their scripts
+(``hold.py``, ``route.tcl``, ``splice.py``, ``repair_open.tcl``,
+``repair_route.tcl``, ``route_check.tcl``) stay in ``eco/scripts``, outside
+the build; they run at commit 450fc20 through that commit's
+``eco/eco.mk``. Routed in the patched database around the released wires
+(runs/37 and runs/38), the router stopped in its second optimization pass
+with DRT-1231 (no access point) on ``u_rsse.candidate[73]/D``, a pin that the
+patch had not touched: its released wire meets the pin's M2 shape 0.11 um
+from the access point that pin access gives it now, and a worker whose box
+held the wire's end but not the access point could not rip the net up.
+Routed in a scratch design in which every released wire was a special wire
+(runs/38 to runs/42), the router ended with no marker of its own, but it
+does not hold its new wires to the corner-spacing and end-of-line rules
+against special wires, and sign-off found 447 markers in runs/42; repair
+rounds did not converge (463 markers to 320 in one round). A full route
+was tried in runs/38 and changed nearly every wire, including that of a
+release scan link whose hold then failed; here the timing ECO's hold steps
+and ``links.tcl`` follow it.
 
-Two other ways were tried first (runs/37 and runs/38). Routed in the patched
-database around the released wires, the router took every net of the design
-into its workers, reported 2,866 violations over the die after its first
-pass, and stopped in the second optimization pass with DRT-1231 (no access
-point) on ``u_rsse.candidate[73]/D``, a pin that the patch had not touched:
-its released wire meets the pin's M2 shape 0.11 um from the access point that
-pin access gives it now, and a worker whose box held the wire's end but not
-the access point could not rip the net up. Removing that net's wire and
-starting again reproduced the same run up to that point. Routing every
-signal net again on its guides ended clean but changed nearly every wire,
-including that of a release scan link whose hold then failed.
-
-The router does not hold its new wires to the corner-spacing and
-end-of-line rules against special wires, so the scratch route can end with
-no marker of its own while the checker finds them in the spliced database
-(247 in runs/39). Repair rounds follow the splice, up to
-``ECO_REPAIR_ROUNDS``: ``eco/scripts/repair_open.tcl`` runs the router's
-checker (``drt::check_drc``) on the spliced database in the windows
-``ECO_CHECK_WINDOWS``, where the ECO's nets gather (over the whole die it
-ran out of 47 GB), takes the wires off every net of each marker that a net
-of the ECO's route is part of, and ``hold.py``, ``repair_route.tcl`` and
-``splice.py`` route those nets again around every other wire, which the next
-round checks. The last round only checks and reports. The last database goes
-to ``route_check.tcl``. Markers that touch no net of the ECO's route are
-counted and left to sign-off. The rounds do not converge: in runs/42 one
-rerouting round of 643 nets took the ECO's markers in the windows from 463
-to 320, since the new wires again meet held ones whose rules the router
-does not see. ``ECO_REPAIR_ROUNDS`` is 1, a check that reports, and the
-route against held wires stays open.
 The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
-steps and the 25 ps guard), and the final stage fills the rows, writes the
+steps and the 25 ps guard). Its power recovery and slower twins on hold
+paths come after its slew step and can take a net over the slew limit again
+(five clock-gate enables in ``u_rsse`` at 0.3239 ns in runs/42), so
+``eco/scripts/slew.tcl`` extracts the swapped database, gives the driver of
+each net still over the limit its SLVT twin, and fails if a net stays over,
+or if setup or hold then fails; ``eco_apply.tcl`` makes those swaps too.
+``flow/scripts/eco.tcl`` itself is release 1.1's and stays as it is. The final stage fills the rows, writes the
 netlist, DEF and SPEF under ``build/sdeq_eco``, and ``links.tcl`` reports
 the worst hold path at FF into the scan input of every register on a new
 link (``reports/scan_link_hold.txt``); it fails on a negative one.

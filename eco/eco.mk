@@ -34,6 +34,11 @@ eco-patch-write:
 eco-model-test: eco-sources
 	$(MAKE) -C $(ECO_SRC) -f model/model.mk model-test
 
+# the functional patch's derivation on small netlists
+.PHONY: eco-derive-test
+eco-derive-test:
+	ECO_LIBERTY='$(SYNTH_LIBS)' python3 -B eco/tests/test_derive.py -v
+
 # The bench runs at the block's FF_TAPS (4); this plays the patched model's
 # cases at another size through the patched RTL of that size.
 .PHONY: eco-taps-sim
@@ -45,7 +50,6 @@ ECO_START   = $(FINAL_DB)
 ECO_SYNTH   = $(ECO_BUILD)/1_synth.v
 ECO_PLAN    = $(ECO_BUILD)/2_plan.txt
 ECO_PATCHED = $(ECO_BUILD)/3_patch.odb
-ECO_SCRATCH = $(ECO_BUILD)/4_scratch.odb
 ECO_ROUTED  = $(ECO_BUILD)/4_route.odb
 ECO_TIMED   = $(ECO_BUILD)/5_eco.odb
 ECO_FINAL   = $(ECO_BUILD)/final.odb
@@ -74,13 +78,12 @@ eco_run = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && start=$$SECONDS && \
   $(5) INPUT=$(3) OUTPUT=$(4) REPORT_DIR=$(ECO_REPORTS) $(OPENROAD) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log > /dev/null && \
   echo "$(2): $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/$(2).log
 
-.PHONY: eco-synth eco-plan eco-patch eco-scratch eco-route eco-timing eco-final eco-gds
+.PHONY: eco-synth eco-plan eco-patch eco-route eco-timing eco-final eco-gds
 
 eco-synth: $(ECO_SYNTH)
 eco-plan: $(ECO_PLAN)
 eco-patch: $(ECO_PATCHED)
 eco-route: $(ECO_ROUTED)
-eco-scratch: $(ECO_SCRATCH)
 eco-timing: $(ECO_TIMED)
 eco-final: $(ECO_FINAL)
 eco-gds: $(ECO_GDS)
@@ -96,17 +99,11 @@ $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
 	  -- $(ECO_DELAY_CELL) $(ECO_CLOCK_BUFFER) $(ECO_ENABLE_BUFFER) $(ECO_HOLD_LINKS) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
 
-$(ECO_STAMPS)/scratch.sha: FORCE | $(ECO_PATCHED)
-	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_REPORTS)/patch.txt eco/scripts/hold.py eco/scripts/route.tcl \
-	  flow/scripts/common.tcl $(LEFS) -- $(COMMON_SETTINGS)
-
-$(ECO_STAMPS)/route.sha: FORCE | $(ECO_SCRATCH)
-	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) $(ECO_SCRATCH) $(ECO_REPORTS)/route_nets.txt eco/scripts/splice.py \
-	  eco/scripts/route_check.tcl eco/scripts/repair_open.tcl eco/scripts/hold.py eco/scripts/repair_route.tcl $(LOAD) $(SDC) \
-	  -- $(ECO_REPAIR_ROUNDS) $(ECO_CHECK_WINDOWS) $(COMMON_SETTINGS)
+$(ECO_STAMPS)/route.sha: FORCE | $(ECO_PATCHED)
+	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) eco/scripts/reroute.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_ROUTED)
-	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl $(LOAD) $(SDC) \
+	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl eco/scripts/slew.tcl $(LOAD) $(SDC) \
 	  -- $(ECO_PARASITICS) $(ECO_SLVT_MAX_PERCENT) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_RECOVER_SLACKS) \
 	  $(ECO_HOLD_FIX_MARGIN) $(ECO_HOLD_SETUP_GUARD) $(SLVT_MAX_PERCENT) $(COMMON_SETTINGS)
 
@@ -146,60 +143,19 @@ eco-frozen-list:
 	python3 -B eco/scripts/frozen_except.py signoff/sdeq_eco.toml --derive $(ECO_REPORTS)/derive.txt \
 	  --patch $(ECO_REPORTS)/patch.txt
 
-# Route the nets that the patch left open, around every released wire: hold
-# the released wires as special wires in a scratch design and route it,
-$(ECO_SCRATCH): $(ECO_STAMPS)/scratch.sha
-	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	start=$$SECONDS && ECO_INPUT=$(ECO_PATCHED) ECO_PATCH_REPORT=$(ECO_REPORTS)/patch.txt \
-	  ECO_HOLD_DEF=$(ECO_BUILD)/4_hold.def ECO_GUIDES=$(ECO_BUILD)/4_open.guide ECO_OPEN=$(ECO_REPORTS)/route_nets.txt \
-	  $(OPENROAD_PYTHON) eco/scripts/hold.py 2>&1 | tee $(ECO_LOGS)/4_1_hold.log > /dev/null && \
-	  echo "4_1_hold: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/4_1_hold.log
-	$(call eco_run,eco/scripts/route.tcl,4_2_route,$(ECO_BUILD)/4_hold.def,$@,\
-	  ECO_HOLD_DEF=$(ECO_BUILD)/4_hold.def ECO_GUIDES=$(ECO_BUILD)/4_open.guide ECO_OPEN=$(ECO_REPORTS)/route_nets.txt)
-
-# then copy the new wires into the patched database. Repair rounds follow:
-# the nets of each checker marker on the ECO's wires are opened and routed
-# again in a scratch session that holds every other wire, as many rounds as
-# ECO_REPAIR_ROUNDS allows, and the last database is checked.
-ECO_REPAIR_ROUNDS = 1
-# the checker's windows, in um (x0 y0 x1 y1 each): the two places where the
-# nets of the ECO's route gather
-ECO_CHECK_WINDOWS = 40 40 120 88 40 88 120 131.49 135 15 197.154 85
-export ECO_CHECK_WINDOWS
-
+# Route the block again from the patched database's guides: every net's
+# wires, as the release's detailed route did (eco/scripts/reroute.tcl says
+# why the partial routes were given up).
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
-	start=$$SECONDS && ECO_INPUT=$(ECO_PATCHED) ECO_SCRATCH=$(ECO_SCRATCH) \
-	  ECO_OPEN=$(ECO_REPORTS)/route_nets.txt OUTPUT=$(ECO_BUILD)/4_spliced.odb \
-	  $(OPENROAD_PYTHON) eco/scripts/splice.py 2>&1 | tee $(ECO_LOGS)/4_3_splice.log > /dev/null && \
-	  echo "4_3_splice: $$((SECONDS - start)) s" | tee -a $(ECO_LOGS)/4_3_splice.log
-	cp $(ECO_REPORTS)/route_nets.txt $(ECO_REPORTS)/routed_nets.txt
-	current=$(ECO_BUILD)/4_spliced.odb; \
-	for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
-	  prefix=$(ECO_BUILD)/4_repair$$round; \
-	  $(call eco_run,eco/scripts/repair_open.tcl,4_5_repair$${round}_open,$$current,$${prefix}_open.odb,\
-	    ECO_ROUND=repair$$round ECO_ROUTED_NETS=$(ECO_REPORTS)/routed_nets.txt \
-	    ECO_ROUND_NETS=$(ECO_REPORTS)/repair$${round}_nets.txt) || exit 1; \
-	  grep "eco repair:" $(ECO_LOGS)/4_5_repair$${round}_open.log; \
-	  if [ ! -s $(ECO_REPORTS)/repair$${round}_nets.txt ]; then break; fi; \
-	  if [ $$round -eq $(ECO_REPAIR_ROUNDS) ]; then \
-	    echo "eco repair: markers remain after $(ECO_REPAIR_ROUNDS) rounds; the last spliced database goes on"; break; fi; \
-	  ECO_INPUT=$${prefix}_open.odb ECO_PATCH_REPORT=$(ECO_REPORTS)/patch.txt ECO_RELEASE=0 \
-	    ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
-	    $(OPENROAD_PYTHON) eco/scripts/hold.py > $(ECO_LOGS)/4_5_repair$${round}_hold.log 2>&1 || exit 1; \
-	  $(call eco_run,eco/scripts/repair_route.tcl,4_5_repair$${round}_route,$${prefix}_hold.def,$${prefix}_scratch.odb,\
-	    ECO_END_ITER=12 ECO_HOLD_DEF=$${prefix}_hold.def ECO_GUIDES=$${prefix}_open.guide ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt) || exit 1; \
-	  ECO_INPUT=$${prefix}_open.odb ECO_SCRATCH=$${prefix}_scratch.odb ECO_OPEN=$(ECO_REPORTS)/repair$${round}_open.txt \
-	    OUTPUT=$${prefix}.odb $(OPENROAD_PYTHON) eco/scripts/splice.py > $(ECO_LOGS)/4_5_repair$${round}_splice.log 2>&1 || exit 1; \
-	  sort -u $(ECO_REPORTS)/routed_nets.txt $(ECO_REPORTS)/repair$${round}_open.txt -o $(ECO_REPORTS)/routed_nets.txt; \
-	  current=$${prefix}.odb; \
-	done; \
-	cp $$current $(ECO_BUILD)/4_repaired.odb
-	$(call eco_run,eco/scripts/route_check.tcl,4_4_check,$(ECO_BUILD)/4_repaired.odb,$@)
+	$(call eco_run,eco/scripts/reroute.tcl,4_route,$(ECO_PATCHED),$@)
 
-# the release's timing ECO, with its margins
+# the release's timing ECO, with its margins, then the drivers of nets that
+# its later swaps took over the slew limit
 $(ECO_TIMED): $(ECO_STAMPS)/timing.sha
 	$(call eco_run,flow/scripts/eco.tcl,5_eco,$(ECO_ROUTED),$(ECO_BUILD)/5_eco.swaps,ECO_SWAPS=$(ECO_BUILD)/5_eco.swaps)
-	$(call eco_run,flow/scripts/eco_apply.tcl,5_eco_apply,$(ECO_ROUTED),$@,ECO_SWAPS=$(ECO_BUILD)/5_eco.swaps)
+	$(call eco_run,flow/scripts/eco_apply.tcl,5_eco_apply,$(ECO_ROUTED),$(ECO_BUILD)/5_swapped.odb,ECO_SWAPS=$(ECO_BUILD)/5_eco.swaps)
+	$(call eco_run,eco/scripts/slew.tcl,5_slew,$(ECO_BUILD)/5_swapped.odb,$(ECO_BUILD)/5_slew.swaps)
+	$(call eco_run,flow/scripts/eco_apply.tcl,5_slew_apply,$(ECO_BUILD)/5_swapped.odb,$@,ECO_SWAPS=$(ECO_BUILD)/5_slew.swaps)
 
 # fill, netlist, DEF and extraction, then hold at FF on the new scan links
 $(ECO_FINAL): $(ECO_STAMPS)/final.sha
