@@ -369,3 +369,13 @@ what each run decided.
      - 0 scratch-route markers; 473 checker markers on the ECO's nets in the checked windows
      - 121,006
      - 13,288.69 (cells)
+   * - 43
+     - b527618 to 8d8ab15, development checkout, on run 42's build of release 1.1, 8 threads; the ECO from the plan
+     - ECO to GDS with every net routed again; sign-off of sdeq_eco: SIGNOFF PASS (recorded, not a release run)
+     - +2.88 (ECO, flow); +2.882 (sign-off, SS)
+     - 0
+     - +0.46 (ECO, flow); +1.486 (sign-off, FF)
+     - 0
+     - 0 router markers; 0 routing and drc violations in sign-off
+     - 121,007
+     - 13,288.74 (cells)

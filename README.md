@@ -17,17 +17,20 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ## Status
 
-**Release 1.2 is in progress and not released.** It adds the `CLIP` count
-of full-scale output beats as a functional ECO on release 1.1's routed
-database, and repairs how the ports and the clock-domain crossings behave
-across resets (Release 1.2 below). Its RTL passes the bench, coverage and
-mutant checks. The ECO stage laid out the count with the reset repairs on
-release 1.1 rebuilt (runs/42), and its sign-off printed SIGNOFF FAIL (runs/42). Its first
-sign-off on the `CLIP` patch alone (run 39) printed SIGNOFF FAIL, and the
-route of the touched nets against the held wires still leaves spacing
-markers that the stage's repair rounds do not remove. Release 1.1 below remains the
-released block, and `make gds` still builds it: in runs 37 and 39 its GDS,
-SPEF and netlist came out with run 36's content sums, and again in run 42.
+**Release 1.2 is signed off in a development run and not yet released.** It
+adds the `CLIP` count of full-scale output beats as a functional ECO on
+release 1.1's routed database, and repairs how the ports and the
+clock-domain crossings behave across resets (Release 1.2 below). Its RTL
+passes the bench, coverage and mutant checks. In run 43 the ECO stage laid
+out the count with the reset repairs on release 1.1 rebuilt, routing every
+net again, and one `make signoff RECORD=1 THREADS=8` printed:
+
+    SIGNOFF PASS sdeq_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+That run used the build folder of run 42 and started the ECO from its plan,
+so it is not the clean release run, which is still to come. Release 1.1
+below remains the released block, and `make gds` still builds it: in runs
+37, 39 and 42 its GDS, SPEF and netlist came out with run 36's content sums.
 
 **Release 1.1 (commit `bb3578f`, run 36): not signed off at every target
 of the specification.** One `make signoff RECORD=1 RELEASE=1 THREADS=8` in a
@@ -248,47 +251,40 @@ products are also rounded to nearest, which removes a downward bias of Q, and
 `PARAM` bits 7:4 give the reference. The block's 4 taps keep tap 2 and
 truncation, and its synthesized netlist is byte for byte the one before.
 
+![Routed wiring of the release 1.2 ECO, run 43](runs/layout_eco.png)
+
+*Routed wiring of the ECO's final database by layer, with the SRAMs and the upper supply straps (`make routed-picture DB=build/sdeq_eco/final.odb`, run 43, not a release).*
+
 | Item | Value |
 |---|---|
 | Release commit | none yet |
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` at `1e2bcb8`: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20 (Verification, Release 1.2 checks; runs/40) |
 | RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 |
 | Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
-| ECO stage | run 39 (the count alone): 634 cells added, 400 removed, none moved, timing ECO +3.00 ps setup, +0.13 ps hold (flow). Run 42 (the count with the reset repairs): derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 854 cells added, 638 removed, none moved, 1,312 nets touched; see runs/42 for the route and the timing ECO |
+| ECO stage | run 43: derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 855 cells added, 638 removed, none moved; every net routed again (0 router markers, 3,614 s); timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
 | Feedforward reference | runs/41: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size) |
-| Sign-off of the ECO's layout | run 39: SIGNOFF FAIL, 23 passed; failed gatesim, equiv, rtl, frozen, routing, drc, electrical. Run 42 (not recorded): SIGNOFF FAIL, 22 passed (slack, crossings, bench, lvs, ir, goals among them); failed gatesim, equiv, rtl, frozen, routing, drc, electrical, rebuilt, record |
+| Sign-off of the ECO's layout | run 43 (recorded): SIGNOFF PASS sdeq_eco, 30 passed; setup +2.882 ps at SS, hold +1.486 ps at FF, 0 routing and drc violations, IR drop 1.99%. Runs 39 and 42 failed (runs/39, runs/42) |
+| Layout of the ECO | 121,007 placed cells, 13,288.74 um2 of cells, 7,044 SLVT (5.82%), clk insertion 329.5 ps, skew 58.9 ps, wire 512,955 um (run 43) |
 
-What is still open for release 1.2 (runs/39 to runs/42):
+What is still open for release 1.2 (runs/43):
 
-- **Sign-off of the ECO with the reset repairs** (runs/42): SIGNOFF FAIL.
-  `slack` passes (setup and hold in both modes), and so do the crossings,
-  the bench, LVS, IR drop and the frozen goals.
-- **Function of the ECO's netlist**: in runs 39 and 42 `equiv` and `rtl`
-  find the next states of `u_apb.prdata[4]` to `prdata[6]` different from
-  the patched netlist and RTL, and gate-level simulation fails the `apb`
-  run and the `core_reset` and `apb_reset` runs with their route settings.
-  The cause is not found; a random-simulation probe of run 42's patched
-  database did not see it.
-- **Frozen**: one change outside the list (`u_cfg_cdc.u_request_sync.stage1_q`).
-- **Electrical**: five `u_rsse` clock-gate enables slew at 0.3239 ns against
-  0.32 ns at SS (run 42).
-- **Route of the touched nets**: the router does not hold new wires to the
-  corner-spacing and end-of-line rules against the held special wires. The
-  repair rounds do not converge (463 to 320 of the ECO's markers in the
-  checked windows after one round of 643 nets, runs/42), so the stage now
-  runs one round that only reports. The `routing` and `drc` checks are
-  expected to fail until the held wires are routed otherwise.
-- **Power of release 1.2** (runs/42, own check on the final netlist, every
-  power run with `BENCH PASS`): full load 42.798 mW, idle 3.0%, partial load
+- **The clean release run**: `make signoff RECORD=1 RELEASE=1` in a fresh
+  clone from an empty build folder has not run on release 1.2, so there is
+  no release commit. The recorded run of run 43 renewed the timing views in
+  `views/` and the `sdeq_eco` rows of `runs/signoff.csv`, and the
+  integration notes' figures are still release 1.1's where they differ.
+- **Hold margin**: sign-off hold is +1.486 ps at FF, on a scan link inside
+  `u_rsse` (+0.46 ps in the flow's own timing), after the full reroute moved
+  nearly every wire (run 43).
+- **Power of release 1.2** (runs/43, own check on the final netlist, every
+  power run with `BENCH PASS`): full load 42.805 mW, idle 3.0%, partial load
   85.3% against at most 60%, listed in `signoff/pending` as in release 1.1.
-  Run 39's figures came from runs whose verdicts were not kept and are
-  withdrawn.
-- **Timing and layout on run 42's database**: sign-off slack passes;
-  flow figures +3.02 ps setup, +0.12 ps hold, clock insertion 330.2 ps,
-  skew 59.2 ps, 5.97% SLVT, 121,006 placed cells (runs/42).
-- **The clean release run** with `make handoff` and its checks has not run on
-  an ECO database that passes, so the views, `runs/signoff.csv` and the
-  integration notes are still release 1.1's.
+- **Scripts no longer in the build**: the held-wire route of runs 38 to 42
+  (`eco/scripts/hold.py`, `route.tcl`, `splice.py`, `repair_open.tcl`,
+  `repair_route.tcl`, `route_check.tcl`) stays in the tree and runs at
+  commit `450fc20` through that commit's `eco/eco.mk`. It left 447 spacing
+  markers against the held wires, which is why the stage now routes every
+  net again.
 - **Three release 1.1 cases changed**: the `apb` case read 0x034 and expected
   `apb_pslverr`, which the new register contradicts; that read now expects
   `CLIP` (0). The `core_reset` and `apb_reset` cases keep their commands and
@@ -302,9 +298,9 @@ What is still open for release 1.2 (runs/39 to runs/42):
   `test_mode` run fall on other cycles than their cases expect, so those two
   cases pass with zero-delay routes only. The gate-level runs simulate the
   crossings with zero delay.
-- **CI time**: a local `.ci/run` on a clean clone of `bfb1d78` with an empty
-  HOME printed 7 passed, 0 failed in 1,393 s beside a flow run, over the
-  20-minute aim.
+- **CI time**: a local `.ci/run` on a clean clone of `8d8ab15` with an empty
+  HOME and 4 threads printed 8 passed, 0 failed in about 1,196 s beside a
+  sign-off run (run 43), just under the 20-minute aim with no margin.
 - **Decisions on a noise-free channel** (runs/41): the model's test fails at
   4 taps, 1 of 59,478 decisions wrong (beat 38,317, on Q). It is kept as an
   expected failure in the patched model's tests, which CI runs. The 4-tap FIR
@@ -442,13 +438,14 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, design and bench of the patched sources on `signoff/sdeq_eco.toml`, the model's tests on the released and on the patched model, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants through `signoff`, design and bench of the patched sources on `signoff/sdeq_eco.toml`, the model's tests on the released and on the patched model, the ECO derivation's tests, the flow through global placement, the planted faults that the stage checks must stop, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make signoff` | release 1.1 to GDS, the ECO of release 1.2 on it (`build/sdeq_eco`), the abstract and timing views of the ECO's database, then `signoff run signoff/sdeq_eco.toml` (every check, modes `func` and `shift`) beside the project's own checks on the ECO's final database and netlist; `RECORD=1` renews `runs/signoff.csv` and `views/`, and `RELEASE=1` adds a second run of the command with the release bars |
 | `make signoff-release-1.1` | the same for release 1.1 alone, with `signoff/sdeq.toml` |
 | `make eco-sources`, `eco-synth`, `eco-plan`, `eco-patch`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds` | the ECO of release 1.2 up to a step, in `build/sdeq_eco`; `make eco-frozen-list` rewrites the frozen exceptions of `signoff/sdeq_eco.toml` from the stage's reports |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
 | `make eco-model-test` | the same tests on the patched model, in `build/sdeq_eco/src` |
+| `make eco-derive-test` | the ECO's functional patch derived from three small netlist pairs (a constant buffered from a tie, an inverted one, reuse of released logic); run by `make ci` |
 | `make synth`, `make floorplan`, ..., `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | the flow up to a stage; databases in `build/sdeq/` |
 | `make picture CHECK_DB=...` | a picture of a database's layout in `build/sdeq/reports/layout.png` |
 | `make placement-picture DB=...` | the placed cells coloured by unit, the SRAMs and the pins by interface, in `build/figures/placement.png` (needs ImageMagick's `magick`) |
