@@ -10,7 +10,11 @@ the second. Rows DR-13 to DR-16 are from the review of the release 1.2 change
 (the ``CLIP`` count, a functional ECO), which had the requirements, the plan
 and the released design's documents and sources. Row DR-17 is a failure found
 in simulation at 5 to 7 feedforward taps, whose fix moves the reference tap
-and rounds the FIR products at those sizes.
+and rounds the FIR products at those sizes. Rows DR-18 to DR-20 are from the
+review of that move, which had the requirements and the plan only. Its cases
+were worked with a scratch model of the specification's arithmetic, with a
+slicer in place of the trellis; they have not been run on the project's
+model or RTL.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +234,43 @@ and rounds the FIR products at those sizes.
        channel (no wrong decision at 5 to 7 taps, 1 at 4 taps, where it
        fails); ``make eco-taps-sim`` at 5 to 7 taps (12 of 12 runs at
        each size).
+   * - DR-18
+     - At 4 and 6 taps, the tap after the reference (tap R+1) holds the sample
+       half a symbol before the decided instant, which carries the tail of
+       the symbol on feedback tap 1. At 6 taps on a channel whose half-symbol
+       response is [1, 0.5] (an echo half a symbol after the main ray), tap 5
+       holds exactly half of feedback tap 1's value, so moving both branches'
+       tap 5 by 2 and feedback tap 1 by 1 changes no output. With STEP 0x0606
+       on a noise-free channel, branch A's tap 5 reached -2041 of the -2048
+       rail in 1.52 million symbols and feedback tap 1 -1014. At 4 taps tap 3
+       walked the same way (-2016 in 1.6 million symbols), with 4 wrong
+       decisions by 320,000 symbols and 101 by 1.52 million. At 5 and 7 taps
+       feedback tap 1 stayed within 16.
+     - medium
+     - None yet. The proposed fixes, holding tap R+1 at zero at 4 and 6 taps
+       or giving it leakage, change the adaptation of the laid-out 4-tap
+       FIR and the expected output of every case, so they need a change,
+       review and layout of their own. The block's 4 taps have had this pair
+       since release 1.0.
+     - None in the project's tests. The review's scratch model only.
+   * - DR-19
+     - The block's 4 taps keep truncated FIR products, and the model gives 1
+       wrong decision in 59,478 on a noise-free channel at the default STEP,
+       with Q about 3.9 LSB low, a quarter of the 16-LSB decision margin.
+     - medium
+     - None yet. Rounding at 4 taps changes the laid-out FIR and every case,
+       as in DR-18.
+     - The model test of a noise-free channel, kept as an expected failure at
+       4 taps.
+   * - DR-20
+     - At 5 to 7 taps a write of ``TAP_EN`` 0x00007F0F (the 4-tap reset value)
+       clears the reference tap's ``FF_EN`` bit, so the reference is set to
+       zero at the end of the step, and setting the bit again restores 0,
+       not 1.0. With 5 taps on a channel without echo, 19,482 of about
+       19,800 decisions were wrong. The same holds for tap 2 at 4 taps.
+     - low
+     - The interface tells you to keep the reference tap's bit set and says
+       that only a core reset returns the reference to 1.0. A bit that reads
+       as 1 and ignores writes, or a re-enabled reference that restarts at
+       1.0, would change the laid-out register file and is not made.
+     - None.

@@ -328,19 +328,19 @@ sources, and release 1.1's files stay as they are, so
 then the ECO on it, and signs off ``signoff/sdeq_eco.toml`` on the ECO's
 database. The ECO's files go to ``build/sdeq_eco``:
 
-==================  ===========================  ==========================  ======================================
-Target              Script                       Output                      Work
-==================  ===========================  ==========================  ======================================
-eco-sources         ``patch -p1``                ``src/``                    copy of the sources, patched
-eco-synth           ``synth.tcl``                ``1_synth.v``               the patched RTL, release settings
-eco-plan            ``derive.py``                ``2_plan.txt``              registers matched, cones to copy
-eco-patch           ``patch.tcl``                ``3_patch.odb``             cones, placement, clocks, scan, GRT
-eco-route           ``reroute.tcl``              ``4_route.odb``             every net routed again on its guides
-eco-timing          ``eco.tcl``, ``slew.tcl``    ``5_eco.odb``               the release's timing ECO, slew drivers
-eco-final           ``final.tcl``, ``links.tcl`` ``final.odb``, ``.v``,      fill, views, extraction, scan links
-                                                 ``.def``, ``.spef``
-eco-gds             KLayout                      ``final.gds``               stream, as for the release
-==================  ===========================  ==========================  ======================================
+==================  ==============================  ==========================  ========================================
+Target              Script                          Output                      Work
+==================  ==============================  ==========================  ========================================
+eco-sources         ``patch -p1``                   ``src/``                    copy of the sources, patched
+eco-synth           ``synth.tcl``                   ``1_synth.v``               the patched RTL, release settings
+eco-plan            ``derive.py``                   ``2_plan.txt``              registers matched, cones to copy
+eco-patch           ``patch.tcl``                   ``3_patch.odb``             cones, placement, clocks, scan, GRT
+eco-route           ``reroute.tcl``                 ``4_route.odb``             every net routed again on its guides
+eco-timing          ``eco.tcl``, ``slew.tcl``       ``5_eco.odb``               the release's timing ECO, slew drivers
+eco-final           ``final.tcl``, ``links.tcl``    ``final.odb``, ``.v``,      fill, views, extraction, scan links
+                                                    ``.def``, ``.spef``
+eco-gds             KLayout                         ``final.gds``               stream, as for the release
+==================  ==============================  ==========================  ========================================
 
 The stages are content-stamped like the release's, in ``build/sdeq_eco/stamps``.
 
@@ -404,9 +404,9 @@ size is in ``build/sdeq_eco/reports/derive.txt``.
    of the output unit, with a delay cell (``ECO_DELAY_CELL``) on each of the
    two links between leaves, since the timing ECO only swaps masters and
    cannot slow a bare wire. Each group of new registers takes its scan enable
-from one buffer of its own (``ECO_ENABLE_BUFFER``) on the enable net of the
-register in front of which it goes. The new clock gate's test enable comes from the
-   nearest clock gate of the output unit. Each register that
+   from one buffer of its own (``ECO_ENABLE_BUFFER``) on the enable net of the
+   register in front of which it goes. The new clock gate's test enable comes
+   from the nearest clock gate of the output unit. Each register that
    ``ECO_HOLD_LINKS`` names gets a delay cell in front of its scan input: the
    new gate's load on the averaging gate's branch took the release link into
    ``u_output.error_average[1]`` to -0.93 ps of hold in runs/38, which no

@@ -119,8 +119,9 @@ rises once the error average falls below ``LOCK.LOCK_ON``.
 Views
 -----
 
-The views of release 1.1 were made by run 36 on release 1.1's layout. The
-four Liberty files are new in run 36, and the LEF is byte for byte release
+The committed Liberty files were made by run 43 on the layout of release
+1.2's ECO, which is signed off but not yet released. Release 1.1's came from
+run 36 and are in that release's commit. The LEF is byte for byte release
 1.0.1's (run 32), since the pins and the straps did not move. The LEF and the
 four Liberty files are committed in
 ``views/``, and the sign-off command's rebuilt check holds them equal to the

@@ -173,7 +173,10 @@ Offset   Name            Access  Reset         Fields
 
 ``TAP_EN`` resets with one ``FF_EN`` bit set for each of the ``FF_TAPS`` taps and
 all seven ``FB_EN`` bits set (0x00007F0F with 4 taps). ``FF_EN`` bits at and
-above ``FF_TAPS`` read as zero and ignore writes.
+above ``FF_TAPS`` read as zero and ignore writes. Keep the reference tap's ``FF_EN`` bit (``PARAM`` bits
+7:4) set. A tap whose bit is cleared is set to zero, and the reference tap
+returns to 1.0 only at a core reset, so clearing that bit removes the
+decided symbol from the output until then (design review DR-20).
 
 ``STATUS.READY`` is 1 while ``tready`` is high, that is, once the
 configuration that the core requests at the end of its reset has landed.

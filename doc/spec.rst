@@ -151,8 +151,12 @@ so even taps hold symbol-instant samples. Tap 0 is the newest sample.
 The reference tap ``R`` is the last even tap, which holds the oldest
 symbol-instant sample of the line. It starts at 1.0, and every other tap starts
 at 0. The other taps hold later samples, and with 4 and 6 taps also the sample
-half a symbol older than the reference, so no feedforward tap holds a symbol
-that a feedback tap holds (Adaptation). The symbol decided for deskewed beat
+half a symbol older than the reference. No feedforward tap holds the
+symbol instant of a feedback tap. That older half-symbol sample, however,
+carries the tail of the symbol that feedback tap 1 holds, so on a channel
+whose echo lies half a symbol after the main ray it is a multiple of that
+symbol, and with feedback tap 1 it forms a pair that can walk (Adaptation,
+design review DR-18). The symbol decided for deskewed beat
 ``r`` is the one whose instant is ``s(2r - R)``, in beat ``r - R/2``:
 
 ==========  =================  =========================
@@ -169,8 +173,9 @@ Each product is brought to an integer before summing. With 5 to 7 taps it is
 rounded to the nearest integer, ties up. With 4 taps it is truncated, as in
 the paper, because the block was laid out that way. Q adds two products per
 tap, so truncation leaves it about half an LSB low for every product with a
-non-zero coefficient, and from 5 taps on that bias costs decisions on a clean
-channel. For coefficient ``c`` and tap data ``d``, with ``h`` 0 at 4 taps and
+non-zero coefficient, and that bias costs decisions on a clean channel. The
+model gives 1 wrong decision in 59,478 at 4 taps, and 10 to 295 at 5 to 7
+taps with truncation (design review DR-17 and DR-19). For coefficient ``c`` and tap data ``d``, with ``h`` 0 at 4 taps and
 512 at 5 to 7 taps, during stage 2::
 
     pI_j = floor((cI*dI + h) / 1024) - floor((cQ*dQ + h) / 1024)
@@ -323,7 +328,10 @@ No feedforward tap may hold the symbol of a feedback tap. Such a pair adds and
 subtracts the same value, so the error cannot see a change that moves both
 taps alike, nothing holds them back along it, and they walk until the
 decisions fail. The reference tap is placed so that every feedback tap holds a
-symbol older than the sample on any feedforward tap (Feedforward filter).
+symbol older than the sample on any feedforward tap (Feedforward filter). At
+4 and 6 taps the tap after the reference still holds the tail of feedback
+tap 1's symbol, and on a channel with an echo half a symbol after the main
+ray that pair walks. This is open (design review DR-18).
 
 **Feedforward taps (stage 10).** For a symbol at stage 10 that carries the
 branch's enable, with ``ADAPT_FF`` set, each enabled tap ``j`` adds the

@@ -73,18 +73,18 @@ run 42's database it had given ``u_rsse.cell_54696`` (OR2x4) its SLVT twin
 and cleared the five clock-gate enables that sign-off failed there. The
 worst hold on the 28 new scan links at FF is +14.63 ps.
 
-====================  ===================  ====================  ====================
-Figure                Run 36 (1.1)         Run 42 (ECO)          Run 43 (ECO)
-====================  ===================  ====================  ====================
-Setup, SS             +3.023 ps (sign-off) +3.02 ps (flow)       +2.882 ps (sign-off)
-Hold, FF              n/a                  +0.12 ps (flow)       +1.486 ps (sign-off)
-SLVT cells            8,333 (6.9%)         7,228 (5.97%)         7,044 (5.82%)
-Placed standard cells 120,790              121,006               121,007
-Cell area             13,268.3 um2         13,288.69 um2         13,288.74 um2
-clk insertion, max    330.3 ps             330.2 ps              329.5 ps
-clk skew              59.5 ps              59.2 ps               58.9 ps
-Wire length           505,979 um           not kept              512,955 um
-====================  ===================  ====================  ====================
+======================  =====================  ================  =====================
+Figure                  Run 36 (1.1)           Run 42 (ECO)      Run 43 (ECO)
+======================  =====================  ================  =====================
+Setup, SS               +3.023 ps (sign-off)   +3.02 ps (flow)   +2.882 ps (sign-off)
+Hold, FF                +1.195 ps (sign-off)   +0.12 ps (flow)   +1.486 ps (sign-off)
+SLVT cells              8,333 (6.9%)           7,228 (5.97%)     7,044 (5.82%)
+Placed standard cells   120,790                121,006           121,007
+Cell area               13,268.3 um2           13,288.69 um2     13,288.74 um2
+clk insertion, max      330.3 ps               330.2 ps          329.5 ps
+clk skew                59.5 ps                59.2 ps           58.9 ps
+Wire length             505,979 um             not kept          512,955 um
+======================  =====================  ================  =====================
 
 Stage times: plan 78 s, patch 52 s, route 3,614 s, timing ECO 914 + 17 s,
 slew 123 + 18 s, final 202 s, scan links 63 s, GDS 15 s (5,083 s from the
@@ -125,7 +125,14 @@ release 1.1).
 What was not done
 -----------------
 
-This was not the release run: the build folder was run 42's, the stage ran
-from the plan, and ``--release`` was run on its own on this build afterwards
-(below). The hold margin at FF is 1.5 ps. The run took the 4-tap netlist
-only; 5 to 7 taps are simulated in RTL only.
+This was not the release run: the build folder was run 42's and the stage
+ran from the plan. ``signoff run signoff/sdeq_eco.toml --release`` on this
+build afterwards, with the record and views committed, printed::
+
+    SIGNOFF PASS sdeq_eco: 31 passed; not applicable: antenna, levels, faults
+
+The hold margin at FF is 1.5 ps (1.2 ps in release 1.1). Only the 4-tap
+netlist is laid out; 5 to 7 taps are simulated in RTL only. The review of
+the moved reference (design review DR-18 to DR-20) found a feedforward and
+feedback pair that still walks at 4 and 6 taps on a channel with a
+half-symbol echo; it is open and not covered by any test of the project.

@@ -308,9 +308,16 @@ What is still open for release 1.2 (runs/43):
   LSB low for each non-zero product. At 5 to 7 taps the products are
   rounded and no decision is wrong. Rounding at 4 taps changes the laid-out
   FIR.
-- **The moved reference** has not had the review that an architectural
-  change asks for, and the ECO was not laid out again for it (the 4-tap
-  netlist is unchanged).
+- **Review of the moved reference** (design review DR-18 to DR-20, worked
+  with a scratch model of the specification, not yet run on the project's
+  model or RTL): at 4 and 6 taps the tap after the reference still forms a
+  pair with feedback tap 1 on a channel whose echo lies half a symbol after
+  the main ray, and the pair walked to the coefficient rail in about 1.5
+  million symbols, with 101 wrong decisions by then at 4 taps (medium,
+  open; the block's 4 taps have had it since release 1.0). The 4-tap
+  truncation bias is DR-19 (medium, open). Clearing the reference tap's
+  `FF_EN` bit zeroes it until a core reset (low, documented in the
+  interface). The fixes of DR-18 and DR-19 change the laid-out FIR.
 - Every open item of release 1.1 below stands.
 
 ## Release 1.1
