@@ -252,7 +252,12 @@ model or RTL.
        FIR and the expected output of every case, so they need a change,
        review and layout of their own. The block's 4 taps have had this pair
        since release 1.0.
-     - None in the project's tests. The review's scratch model only.
+     - None in the project's tests. A probe with the project's model, whose
+       channel includes the pulse shape, at 4 taps with a noise-free echo of
+       0.2 or 0.3 half a symbol after the main ray on both branches, saw no
+       walk in 600,000 symbols (tap 3 near -200 and 50, feedback tap 1 within
+       214), but 26 to 43 and about 1,600 wrong decisions in every 19,000.
+       The same at 6 taps with 0.3 gave about 1,700.
    * - DR-19
      - The block's 4 taps keep truncated FIR products, and the model gives 1
        wrong decision in 59,478 on a noise-free channel at the default STEP,

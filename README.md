@@ -314,7 +314,10 @@ What is still open for release 1.2 (runs/43):
   pair with feedback tap 1 on a channel whose echo lies half a symbol after
   the main ray, and the pair walked to the coefficient rail in about 1.5
   million symbols, with 101 wrong decisions by then at 4 taps (medium,
-  open; the block's 4 taps have had it since release 1.0). The 4-tap
+  open; the block's 4 taps have had it since release 1.0). A probe with
+  the project's model, whose channel includes the pulse shape, did not see
+  the walk in 600,000 symbols at 4 taps with echoes of 0.2 and 0.3, but
+  those noise-free channels gave about 0.2% and 8% wrong decisions. The 4-tap
   truncation bias is DR-19 (medium, open). Clearing the reference tap's
   `FF_EN` bit zeroes it until a core reset (low, documented in the
   interface). The fixes of DR-18 and DR-19 change the laid-out FIR.
