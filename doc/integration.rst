@@ -54,25 +54,25 @@ against these figures.
 What the block leaves of its share is the worst slack of the paths from or to
 each group of ports, with these budgets, the drivers and loads above, the
 derates and the clock uncertainty of the functional constraints, and the
-flow's extraction (run 36, release 1.1, ``make port-figures``). Setup is read at SS and
+flow's extraction (run 43, release 1.2's ECO, ``make port-figures``). Setup is read at SS and
 hold at FF, where each is tightest.
 
 =====================  =====  ==================  =================
 Ports                  Bits   Setup slack, SS     Hold slack, FF
 =====================  =====  ==================  =================
-``s_axis_*`` in        66     +375.5 ps           +19.7 ps
-``s_axis_*_tready``    2      +290.1 ps           +136.3 ps
-``m_axis_*``           33     +356.9 ps           +48.4 ps
-``apb_*`` in           47     +2,181.7 ps         +7.8 ps
-``apb_*`` out          34     +2,550.3 ps         +43.3 ps
+``s_axis_*`` in        66     +378.4 ps           +18.1 ps
+``s_axis_*_tready``    2      +314.1 ps           +127.7 ps
+``m_axis_*``           33     +356.9 ps           +49.8 ps
+``apb_*`` in           47     +2,203.3 ps         +9.6 ps
+``apb_*`` out          34     +2,523.5 ps         +45.6 ps
 =====================  =====  ==================  =================
 
 Hold at the inputs is the tightest figure. The block meets it with the full
-8 ps clock uncertainty, by 7.8 ps at the APB inputs and 19.7 ps at the sample
+8 ps clock uncertainty, by 9.6 ps at the APB inputs and 18.1 ps at the sample
 inputs. Flat timing of a top that holds blocks can read hold a few
 picoseconds worse than the block alone, so time these inputs flat, or give
 their wires a few picoseconds of hold margin at the top. In shift mode every port has 4 ns of budget, and the sign-off
-command's worst output path there left 5.573 ns at SS (run 36).
+command's worst output path there left 5.577 ns at SS (run 43).
 
 Power and ground
 ----------------
@@ -92,7 +92,7 @@ own M9 straps laid over the block's M9 straps, net for net, or with vias from
 your grid down to the block's M9 straps wherever they cross. The sign-off
 command fed each net over its M9 straps along their whole length, so a top
 that feeds the straps only at a few points adds drop of its own on the
-straps' M9, which is thin. In run 36 the block used 1.99% of the supply on
+straps' M9, which is thin. In run 43 the block used 1.99% of the supply on
 VSS (at ``u_deskew_b``) and 1.61% on VDD, at the full-load workload with
 3 mW for each SRAM.
 
@@ -244,9 +244,9 @@ the early view's are the ones that min analysis reads. Read as follows:
   tree delays the capture, the hold values of the sample inputs are positive.
 - Outputs have clock-to-output tables over the load on the pin (1.44 to
   92.16 fF), the latest arrival in the view and the earliest in the early
-  view. The earliest comes up to 10.79 ps before the latest at FF and
-  21.85 ps at SS on the data and APB outputs, and up to 32.92 ps on
-  ``scan_out`` (run 36). The earliest also counts the paths to ``scan_out``,
+  view. The earliest comes up to 10.40 ps before the latest at FF and
+  21.30 ps at SS on the data and APB outputs, and up to 32.76 ps on
+  ``scan_out`` (run 43). The earliest also counts the paths to ``scan_out``,
   which the functional constraints check for setup only.
 - ``rst_n`` and ``presetn`` have a recovery check against ``clk`` and
   ``pclk`` and no removal check, as the block's constraints treat them.
@@ -266,29 +266,29 @@ run 19). No port path passes through an SRAM, so the views do not rest on the
 SRAMs' typical-only timing.
 
 The figures below are the range of each view's arcs over the ports of each
-group, from run 36 (release 1.1), with the outputs at the loads of the
+group, from run 43 (release 1.2's ECO), with the outputs at the loads of the
 block's own constraints. The ``scan_in`` setup arcs are left out of the
 table.
 
 ===================  ===================  ===================  ===================
 Ports                Arc                  SS (ps)              FF (ps)
 ===================  ===================  ===================  ===================
-``s_axis_*`` in      setup                -107.4 to -45.4      -83.8 to -55.7
-``s_axis_*`` in      hold                 82.6 to 142.3        73.6 to 107.4
-``apb_*`` in         setup                -4.1 to 382.2        -11.7 to 188.7
-``apb_*`` in         hold                 -59.6 to 54.4        -18.7 to 40.3
-``rst_n``            recovery             -233.0               -152.1
-``presetn``          recovery             -81.4                -52.8
-``s_axis_*_tready``  clock-to-output      534.7 to 577.3       310.1 to 319.6
-``s_axis_*_tready``  earliest             514.7 to 555.5       299.8 to 308.8
-``m_axis_*``         clock-to-output      374.0 to 409.1       217.1 to 241.1
-``m_axis_*``         earliest             353.7 to 395.4       207.4 to 234.4
-``apb_*`` out        clock-to-output      212.0 to 264.0       119.3 to 144.3
-``apb_*`` out        earliest             200.2 to 250.1       113.7 to 137.0
-``scan_out``         clock-to-output      394.3 to 629.4       217.5 to 363.5
-``scan_out``         earliest             382.6 to 599.2       211.9 to 346.9
-``clk`` tree         latency, min to max  225.2 to 295.4       141.5 to 180.5
-``pclk`` tree        latency, min to max  89.2 to 109.1        56.0 to 66.2
+``s_axis_*`` in      setup                -108.0 to -45.6      -83.9 to -55.3
+``s_axis_*`` in      hold                 82.9 to 142.2        73.1 to 107.3
+``apb_*`` in         setup                -3.6 to 368.0        -11.5 to 173.5
+``apb_*`` in         hold                 -77.9 to 53.4        -29.4 to 39.6
+``rst_n``            recovery             -222.1               -145.2
+``presetn``          recovery             -73.9                -48.6
+``s_axis_*_tready``  clock-to-output      517.6 to 553.3       299.4 to 307.5
+``s_axis_*_tready``  earliest             498.3 to 532.3       289.4 to 297.2
+``m_axis_*``         clock-to-output      374.1 to 407.8       217.3 to 240.6
+``m_axis_*``         earliest             353.8 to 394.2       207.5 to 233.8
+``apb_*`` out        clock-to-output      215.1 to 290.5       121.0 to 158.2
+``apb_*`` out        earliest             203.8 to 275.3       115.5 to 150.0
+``scan_out``         clock-to-output      388.8 to 626.3       214.2 to 361.4
+``scan_out``         earliest             377.5 to 595.7       208.7 to 344.7
+``clk`` tree         latency, min to max  225.1 to 294.8       141.4 to 179.8
+``pclk`` tree        latency, min to max  89.9 to 110.1        56.3 to 66.7
 ===================  ===================  ===================  ===================
 
 Parasitics and constraints
@@ -315,7 +315,9 @@ bench, gzipped, with the block's signals under the scope
 ``trace_tb/shadow``. In run 36 (release 1.1) the block's standard cells
 drew 42.809 mW at full load, 1.274 mW idle and 36.520 mW at partial load,
 and the ratios were 3.0% (idle, limit 15%) and 85.3% (partial load, limit
-60%). Release 1.0.1 drew 48.220, 1.958 and 40.848 mW (run 32). The partial-load ratio misses its limit and
+60%). Release 1.2's ECO drew 42.805, 1.261 and 36.526 mW (run 43, every
+power run with ``BENCH PASS``), with the same ratios. Release 1.0.1 drew
+48.220, 1.958 and 40.848 mW (run 32). The partial-load ratio misses its limit and
 stands as an open item of sign-off.
 
 Checking the views
@@ -349,12 +351,13 @@ a top level with one instance of the block. It then requires the following:
 - ``rst_n`` and ``presetn`` have recovery arcs and no other.
 
 The clock-to-output tolerance covers the wire between the port's driver and
-the pin, which the view's load table leaves out. On run 36 the largest
-differences were 0.78 ps (SS) and 0.77 ps (FF) in the latest clock-to-output,
-0.84 ps and 0.78 ps in the earliest, and under 0.005 ps in every check, over
+the pin, which the view's load table leaves out. On run 43 the largest
+differences were 0.65 ps (SS) and 0.65 ps (FF) in the latest clock-to-output,
+0.67 ps and 0.64 ps in the earliest, and under 0.005 ps in every check, over
 232 setup, 216 hold, 2 recovery and 144 latest and 144 earliest
 clock-to-output arcs at each corner. OpenROAD's 288 output arrivals at each
-corner equalled OpenSTA's to 0.001 ps. On M1 to M7 the abstract covered
+corner equalled OpenSTA's to 0.001 ps (``make handoff-check`` on the ECO's
+build). On M1 to M7 the abstract covered
 100% of the outline, with 101 openings on M4 and 103 on M5, and the GDS held
 no metal in any opening but the pins' own.
 
