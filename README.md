@@ -259,11 +259,12 @@ truncation, and its synthesized netlist is byte for byte the one before.
 |---|---|
 | Release commit | none yet |
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` at `1e2bcb8`: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20 (Verification, Release 1.2 checks; runs/40) |
-| RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 |
+| RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 and again, signed off, in runs/43 |
 | Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
 | ECO stage | run 43: derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 855 cells added, 638 removed, none moved; every net routed again (0 router markers, 3,614 s); timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
 | Feedforward reference | runs/41: 4-tap netlist unchanged; at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size) |
-| Sign-off of the ECO's layout | run 43 (recorded): SIGNOFF PASS sdeq_eco, 30 passed; setup +2.882 ps at SS, hold +1.486 ps at FF, 0 routing and drc violations, IR drop 1.99%. Runs 39 and 42 failed (runs/39, runs/42) |
+| Sign-off of the ECO's layout | run 43 (recorded): SIGNOFF PASS sdeq_eco, 30 passed; setup +2.882 ps at SS, hold +1.486 ps at FF, 0 routing and drc violations, IR drop 1.99%; with `--release` on the same build, SIGNOFF PASS, 31 passed. Runs 39 and 42 failed (runs/39, runs/42) |
+| Hand-off views | `make handoff`, `handoff-check` and `port-figures` on run 43's build: every view matches the netlist and the block's own timing, and the integration notes give its port slack and view arcs |
 | Layout of the ECO | 121,007 placed cells, 13,288.74 um2 of cells, 7,044 SLVT (5.82%), clk insertion 329.5 ps, skew 58.9 ps, wire 512,955 um (run 43) |
 
 What is still open for release 1.2 (runs/43):
@@ -272,7 +273,10 @@ What is still open for release 1.2 (runs/43):
   clone from an empty build folder has not run on release 1.2, so there is
   no release commit. The recorded run of run 43 renewed the timing views in
   `views/` and the `sdeq_eco` rows of `runs/signoff.csv`, and the
-  integration notes' figures are still release 1.1's where they differ.
+  integration notes give run 43's port and view figures. The hand-off set
+  (`make handoff`) is built from a development run, and its route trial over
+  the abstract (`make handoff-route`) was not run again, since the LEF is
+  unchanged.
 - **Hold margin**: sign-off hold is +1.486 ps at FF, on a scan link inside
   `u_rsse` (+0.46 ps in the flow's own timing), after the full reroute moved
   nearly every wire (run 43).
