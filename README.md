@@ -302,9 +302,10 @@ What is still open for release 1.2 (runs/43):
   `test_mode` run fall on other cycles than their cases expect, so those two
   cases pass with zero-delay routes only. The gate-level runs simulate the
   crossings with zero delay.
-- **CI time**: a local `.ci/run` on a clean clone of `8d8ab15` with an empty
-  HOME and 4 threads printed 8 passed, 0 failed in about 1,196 s beside a
-  sign-off run (run 43), just under the 20-minute aim with no margin.
+- **CI time**: a local `.ci/run` on a clean clone of `fd3b4be` with an empty
+  HOME and 4 threads printed 8 passed, 0 failed in about 1,113 s (1,196 s
+  on `8d8ab15` beside a sign-off run), under the 20-minute aim with little
+  margin.
 - **Decisions on a noise-free channel** (runs/41): the model's test fails at
   4 taps, 1 of 59,478 decisions wrong (beat 38,317, on Q). It is kept as an
   expected failure in the patched model's tests, which CI runs. The 4-tap FIR
