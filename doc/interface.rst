@@ -49,7 +49,9 @@ Port                   Reset        Last transfer  After it
 =====================  ===========  =============  =====================================================
 ``s_axis_*_tready``    ``rst_n``    edge 2         Low from edge 3 on, until the configuration requested
                                                    at the end of the reset has landed. The beats taken at
-                                                   edges 1 and 2 are dropped by the reset.
+                                                   edges 1 and 2 are dropped by the reset. The core still
+                                                   counts and processes them, so a read served with the
+                                                   value from before the reset can include them.
 ``m_axis_tvalid``      ``rst_n``    edge 3         A beat formed before the reset can still leave at
                                                    edges 1 to 3. From edge 4 on ``m_axis_tvalid`` and
                                                    ``m_axis_tdata`` are low until the first beat after
