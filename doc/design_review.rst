@@ -13,8 +13,9 @@ in simulation at 5 to 7 feedforward taps, whose fix moves the reference tap
 and rounds the FIR products at those sizes. Rows DR-18 to DR-20 are from the
 review of that move, which had the requirements and the plan only. Its cases
 were worked with a scratch model of the specification's arithmetic, with a
-slicer in place of the trellis; they have not been run on the project's
-model or RTL.
+slicer in place of the trellis. The fixes of DR-18 and DR-19, the leak and the
+rounding at 4 taps, are a later change to the adaptation, reviewed in the same
+way in rows DR-21 onward.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +228,12 @@ model or RTL.
        The pipeline, the traceback and the output timing do not change, and
        a symbol is decided ``R/2`` beats after it is sent. At 5 to 7 taps
        each FIR product is rounded to nearest, which removes the Q bias, and
-       ``PARAM`` bits 7:4 give the reference. The block's 4 taps keep tap 2
-       and truncation, and its netlist does not change.
+       ``PARAM`` bits 7:4 give the reference. The block's 4 taps keep tap 2.
+       The 4-tap products are rounded too since DR-19.
      - Model test of shared symbols (none at 4 to 7 taps, and both pairs
        found with the reference on tap 2); the model test of a noise-free
-       channel (no wrong decision at 5 to 7 taps, 1 at 4 taps, where it
-       fails); ``make eco-taps-sim`` at 5 to 7 taps (12 of 12 runs at
-       each size).
+       channel (no wrong decision at 4 to 7 taps); ``make eco-taps-sim`` at
+       5 to 7 taps.
    * - DR-18
      - At 4 and 6 taps, the tap after the reference (tap R+1) holds the sample
        half a symbol before the decided instant, which carries the tail of
@@ -247,26 +247,29 @@ model or RTL.
        decisions by 320,000 symbols and 101 by 1.52 million. At 5 and 7 taps
        feedback tap 1 stayed within 16.
      - medium
-     - None yet. The proposed fixes, holding tap R+1 at zero at 4 and 6 taps
-       or giving it leakage, change the adaptation of the laid-out 4-tap
-       FIR and the expected output of every case, so they need a change,
-       review and layout of their own. The block's 4 taps have had this pair
-       since release 1.0.
-     - None in the project's tests. A probe with the project's model, whose
-       channel includes the pulse shape, at 4 taps with a noise-free echo of
-       0.2 or 0.3 half a symbol after the main ray on both branches, saw no
-       walk in 600,000 symbols (tap 3 near -200 and 50, feedback tap 1 within
-       214), but 26 to 43 and about 1,600 wrong decisions in every 19,000.
-       The same at 6 taps with 0.3 gave about 1,700.
+     - Every feedforward tap leaks one LSB toward its starting value in 64
+       updates at the default step (DR-21 and DR-22 set the rest). Moving the
+       reference or holding tap R+1 at zero is not enough. On a pulse of 0.3
+       half a symbol either side with an echo of
+       0.3 half a symbol late, the project's model walked at every size
+       without the leak: at 4 taps with the reference moved to the oldest tap
+       (tap 2 at -455 - 1,498j after 1.2 million symbols), and at 5 to 7 taps
+       with rounded products (the 7-tap reference at 578 + 212j) (runs/44).
+     - Model test of that channel at 4 to 7 taps over 300,000 symbols (no
+       part beyond 128 from its start, at most 5 wrong decisions), which
+       fails on the model without the leak at every size; the ``taps`` run
+       of the bench (60,000 symbols of the channel, bit-exact against the
+       model).
    * - DR-19
      - The block's 4 taps keep truncated FIR products, and the model gives 1
        wrong decision in 59,478 on a noise-free channel at the default STEP,
        with Q about 3.9 LSB low, a quarter of the 16-LSB decision margin.
      - medium
-     - None yet. Rounding at 4 taps changes the laid-out FIR and every case,
-       as in DR-18.
-     - The model test of a noise-free channel, kept as an expected failure at
-       4 taps.
+     - Every product is rounded to nearest at 4 taps too, as at 5 to 7 taps.
+     - The model test of a noise-free channel (no wrong decision at 4 taps).
+       On DR-18's channel a probe with the leak and truncated products made
+       13 to 24 wrong decisions in 580,000 symbols at 4 taps, and none with
+       rounded ones (runs/44).
    * - DR-20
      - At 5 to 7 taps a write of ``TAP_EN`` 0x00007F0F (the 4-tap reset value)
        clears the reference tap's ``FF_EN`` bit, so the reference is set to
@@ -275,7 +278,61 @@ model or RTL.
        19,800 decisions were wrong. The same holds for tap 2 at 4 taps.
      - low
      - The interface tells you to keep the reference tap's bit set and says
-       that only a core reset returns the reference to 1.0. A bit that reads
-       as 1 and ignores writes, or a re-enabled reference that restarts at
-       1.0, would change the laid-out register file and is not made.
+       that a re-enabled reference restarts from zero and comes back toward
+       1.0 only by the leak, or at once at a core reset. A bit that reads as
+       1 and ignores writes, or a re-enabled reference that restarts at 1.0,
+       would change the laid-out register file and is not made.
      - None.
+   * - DR-21
+     - With a fixed leak period of 64, ``MU_FF`` 9 to 15 leaves every
+       feedforward increment at zero (``|v|`` is at most 256), so the leak
+       alone acts. On one branch at 5 taps with an early ray (T/2 response
+       0.075, 0.25, 0.375, 1, 0.3 at gain 0.85), trained at ``MU_FF`` 6 to
+       tap 0 at 71, tap 2 at -299 and the reference at 1216, setting
+       ``MU_FF`` 9 gave the first wrong decision 3,563 symbols later and 70%
+       wrong after that. At ``MU_FF`` 8, where only ``|v|`` of 129 or more
+       gives an increment, the same channel at gain 0.55 failed after 14,469
+       symbols.
+     - high
+     - The leak period is 64 updates up to ``MU_FF`` 6, 128 at 7 and 256 at
+       8, and there is no leak from 9, where the taps cannot move. With a
+       period of 256 at ``MU_FF`` 8 the gain-0.55 case made no wrong decision
+       in 4 million symbols.
+     - The bench's ``taps`` run adapts at ``MU_FF`` 8 and its ``limits`` run
+       at 15, bit-exact against the model. No case adapts at ``MU_FF`` 7, and
+       no test plays a trained channel at ``MU_FF`` 7 to 15.
+   * - DR-22
+     - With both branches enabled and no leak on the reference taps, the two
+       references and feedback tap 1 can move together unseen. Branch A with
+       the 0.3 pulse and branch B with the same pulse plus an echo of 0.2 one
+       symbol late at gain 0.9, noise-free at 4 taps: after 4 million
+       symbols branch B's reference reached the rail (2008 + 2021j) and A's
+       245 - 1803j. With 1 LSB of noise the error power was 1.6 dB above that
+       with the references held equal, a loss of margin and of diversity
+       gain. No decision failed in 20 million symbols.
+     - medium
+     - The reference taps leak too, their I part toward 1024 and their Q
+       part toward 0. Both cases then held over 10 million symbols, and a
+       single branch whose reference needs 1854 settled at 1859 against 1849.
+     - Probe of the two-branch case with the project's model (runs/44).
+   * - DR-23
+     - The leak count's rule left open whether it advances while ``FF_EN``
+       enables no tap. The two readings put every later leak 36 symbols
+       apart after 100 symbols with ``FF_EN`` at 0, so a model and RTL that
+       read it differently would not match.
+     - low
+     - The count advances for every symbol at stage 10 that carries the
+       branch's enable while ``ADAPT_FF`` is set, whatever ``FF_EN`` holds.
+     - The bench runs bit-exact against the model, whose count follows
+       that rule; no case holds ``FF_EN`` at 0 with ``ADAPT_FF`` set.
+   * - DR-24
+     - The specification formed the rounded product as its truncated value
+       plus its half bit, added at stage 3, which reads as adding every half
+       bit. The ``cQ*dQ`` product of ``pI`` is subtracted, so its half bit
+       must be too (``cQ`` 8, ``dQ`` 64 gives -1 by the formula and 0 the
+       other way).
+     - low
+     - The specification gives the formula alone. The RTL adds each half bit
+       with its product's sign, so the ``cQ*dQ`` half bit is subtracted.
+     - The bench, bit-exact against the model, whose products follow the
+       formula.

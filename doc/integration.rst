@@ -452,10 +452,7 @@ figure are from run 36.
   Estimates): the timing of the SRAM paths at SS and FF, with 10% derates in
   place of corner views, the SRAMs' 29.8 mW at full load, and the IR drop,
   with 3 mW assumed for each SRAM.
-- The Q decisions of the 4-tap block have less margin than the I decisions.
-  Each feedforward product is truncated down, and Q adds two of them per tap
-  where I subtracts them, so Q lies about half an LSB low for every product
-  with a non-zero coefficient. In the model, on a noise-free channel at the
-  default ``STEP``, Q lay 3.9 LSB low on average, and 1 of 59,478 decisions
-  was wrong, on Q (runs/41). A build with 5 to 7 taps rounds the products
-  and has no such bias (:doc:`spec`, Feedforward filter).
+- Every feedforward tap leaks toward its starting value by one LSB in 64
+  updates at the default step, and less often at ``MU_FF`` 7 and 8
+  (:doc:`spec`, Adaptation). The converged taps of a channel therefore lie a
+  little nearer their starting values than without the leak.

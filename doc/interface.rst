@@ -177,8 +177,13 @@ Offset   Name            Access  Reset         Fields
 all seven ``FB_EN`` bits set (0x00007F0F with 4 taps). ``FF_EN`` bits at and
 above ``FF_TAPS`` read as zero and ignore writes. Keep the reference tap's ``FF_EN`` bit (``PARAM`` bits
 7:4) set. A tap whose bit is cleared is set to zero, and the reference tap
-returns to 1.0 only at a core reset, so clearing that bit removes the
-decided symbol from the output until then (design review DR-20).
+restarts from zero when the bit is set again. The leak then moves it back
+toward 1.0 by one LSB in 64 updates, and a core reset returns it to 1.0 at
+once, so clearing that bit removes the decided symbol from the output for a
+long time (design review DR-20).
+
+While ``ADAPT_FF`` is set, every feedforward tap leaks toward its starting
+value by one LSB in 64 updates at the default step (:doc:`spec`, Adaptation).
 
 ``STATUS.READY`` is 1 while ``tready`` is high, that is, once the
 configuration that the core requests at the end of its reset has landed.

@@ -152,11 +152,7 @@ The reference tap ``R`` is the last even tap, which holds the oldest
 symbol-instant sample of the line. It starts at 1.0, and every other tap starts
 at 0. The other taps hold later samples, and with 4 and 6 taps also the sample
 half a symbol older than the reference. No feedforward tap holds the
-symbol instant of a feedback tap. That older half-symbol sample, however,
-carries the tail of the symbol that feedback tap 1 holds, so on a channel
-whose echo lies half a symbol after the main ray it is a multiple of that
-symbol, and with feedback tap 1 it forms a pair that can walk (Adaptation,
-design review DR-18). The symbol decided for deskewed beat
+symbol instant of a feedback tap. The symbol decided for deskewed beat
 ``r`` is the one whose instant is ``s(2r - R)``, in beat ``r - R/2``:
 
 ==========  =================  =========================
@@ -169,17 +165,14 @@ FF_TAPS     Reference tap R    Decided symbol instant
 ==========  =================  =========================
 
 Coefficients are 12-bit two's complement with 10 fraction bits (1.0 is 1024).
-Each product is brought to an integer before summing. With 5 to 7 taps it is
-rounded to the nearest integer, ties up. With 4 taps it is truncated, as in
-the paper, because the block was laid out that way. Q adds two products per
-tap, so truncation leaves it about half an LSB low for every product with a
-non-zero coefficient, and that bias costs decisions on a clean channel. The
-model gives 1 wrong decision in 59,478 at 4 taps, and 10 to 295 at 5 to 7
-taps with truncation (design review DR-17 and DR-19). For coefficient ``c`` and tap data ``d``, with ``h`` 0 at 4 taps and
-512 at 5 to 7 taps, during stage 2::
+Each product is rounded to the nearest integer, ties up, before summing. The
+paper truncates instead, but Q adds two products per tap, so truncation leaves
+it about half an LSB low for every product with a non-zero coefficient, and
+that bias costs decisions on a clean channel (design review DR-17 and DR-19).
+For coefficient ``c`` and tap data ``d``, during stage 2::
 
-    pI_j = floor((cI*dI + h) / 1024) - floor((cQ*dQ + h) / 1024)
-    pQ_j = floor((cI*dQ + h) / 1024) + floor((cQ*dI + h) / 1024)
+    pI_j = floor((cI*dI + 512) / 1024) - floor((cQ*dQ + 512) / 1024)
+    pQ_j = floor((cI*dQ + 512) / 1024) + floor((cQ*dI + 512) / 1024)
 
 and during stage 3 the branch output is ``y = sum over j of p_j`` (13 bits
 each part, which cannot overflow). The coefficients used for a symbol are
@@ -326,17 +319,51 @@ the feedback increments are exact halves.
 
 No feedforward tap may hold the symbol of a feedback tap. Such a pair adds and
 subtracts the same value, so the error cannot see a change that moves both
-taps alike, nothing holds them back along it, and they walk until the
-decisions fail. The reference tap is placed so that every feedback tap holds a
-symbol older than the sample on any feedforward tap (Feedforward filter). At
-4 and 6 taps the tap after the reference still holds the tail of feedback
-tap 1's symbol, and on a channel with an echo half a symbol after the main
-ray that pair walks. This is open (design review DR-18).
+taps alike. The reference tap is placed so that every feedback tap holds a
+symbol older than the sample on any feedforward tap (Feedforward filter).
+
+A T/2-spaced line still has such directions whenever the channel's response
+is short against it. The samples on the taps are then sums of fewer symbols
+than there are feedforward taps and feedback taps, so some change of several
+taps together leaves every output unchanged. A noise-free pulse of 0.3 half a
+symbol either side of its peak, with or without an echo half a symbol after
+the main ray, gives one at every tap count, and at 4 and 6 taps the tap after
+the reference and feedback tap 1 take part in it. With both branches enabled,
+the two reference taps and feedback tap 1 form another one. The sign-error
+update has nothing to hold the taps back along such a direction. The rounding
+of the products and of the increments pushes them along it instead, and they
+walk until a coefficient reaches its rail and the decisions fail. To avoid
+this, every feedforward tap leaks toward its starting value (design review
+DR-18 and DR-22).
 
 **Feedforward taps (stage 10).** For a symbol at stage 10 that carries the
 branch's enable, with ``ADAPT_FF`` set, each enabled tap ``j`` adds the
 increment formed from the tap data ``d_j`` with which that symbol was filtered
 and step ``MU_FF``, saturating at 12 bits.
+
+**Leak (stage 10).** Each branch counts, modulo 256 and from 0 after a core
+reset, the symbols at stage 10 that carry its enable while ``ADAPT_FF`` is
+set, whatever ``FF_EN`` holds. The leak acts in every ``P``-th of these
+updates, those made while the count modulo ``P`` is ``P - 1``:
+
+=========  =====================
+``MU_FF``  Leak period ``P``
+=========  =====================
+0 to 6     64
+7          128
+8          256
+9 to 15    none
+=========  =====================
+
+In such an update each enabled tap is first moved one LSB toward its starting
+value in each part (the reference's I part toward 1024, every other part
+toward 0, and a part already there stays), and the increment is then added.
+At the default step the leak is 1/64 LSB a symbol, about ten times the walk's
+rate on the channels above and small against the increments of a tap that the
+error drives. The period grows with ``MU_FF`` above 6 so that the leak stays
+small against the smaller increments. From ``MU_FF`` 9 every feedforward
+increment is zero (``|v|`` is at most 256), so the taps cannot walk and do not
+leak (design review DR-21).
 
 **Feedback taps (stage 10).** For a symbol at stage 10, with ``ADAPT_FB`` set,
 each enabled tap ``i`` subtracts the increment formed from the decision value

@@ -156,7 +156,12 @@ Run                    What it covers
 ``apb``                every register: reset values, writes, readback, read-only and
                        unmapped addresses, ``COEF`` of every group
 ``taps``               tap enables and step sizes changed in gaps, ``APPLIED`` read back,
-                       branch B disabled and enabled again in mid-traffic
+                       branch B disabled and enabled again in mid-traffic; then, after an
+                       APB reset and a core reset, 60,000 noise-free symbols of a pulse 0.3
+                       half a symbol either side of its peak with a 0.3 echo half a symbol
+                       late, and every feedforward tap read back (the generator refuses the
+                       case if more than one of the model's decisions from symbol 20,000 on
+                       is wrong or a tap has moved more than 128 from its start)
 ``limits``             full-scale and clipped inputs, rounding of the combiner and of the
                        updates, coefficient saturation, a severe channel at start-up, noise
                        bursts (large errors), and every level-2 candidate of the trellis
@@ -173,16 +178,16 @@ Run                    What it covers
 
 The ``clip`` run sets its output beats exactly. Feedforward taps 0 to 2 are
 grown to 2047 + 2047j with a step exponent of 0 and then held with adaptation
-off, and the other taps are disabled. Each part of an output is then a sum of
-``f(d) = floor(2047 d / 1024)`` over the I or Q parts of three samples (this
-beat's earlier sample and both samples of the beat before), and
-``gen_cases.py`` solves the beat words for the chosen outputs and checks every
-one against the model. The beats run 521 accepted symbols ahead of the output
-beats they set, so the steps of the case are listed in output order and
-placed in the stimulus by the generator. Two limits follow from that
-coefficient: I + Q is always even, and (I + Q) / 2 is at most 506. So 510
-appears on I and on Q but never on both at once, and a beat at 511 on both
-parts is reached by clipping (701 + 701j).
+off, and the other taps are disabled. Each rounded product of 2047 and a
+sample part ``d`` is ``2d``, so each branch gives even parts only, and the
+combiner's halved sum of the two branches reaches the odd values. Each part of
+an output is then a sum over the I or Q parts of three samples (this beat's
+earlier sample and both samples of the beat before) of both branches, and
+``gen_cases.py`` solves the two branches' beat words for the chosen outputs
+and checks every one against the model. The beats run 521 accepted symbols
+ahead of the output beats they set, so the steps of the case are listed in
+output order and placed in the stimulus by the generator. I + Q is always
+even, so a beat at 511 on both parts is reached by clipping (701 + 701j).
 
 The live steps and what they show:
 
@@ -209,35 +214,39 @@ coefficients at every ``FF_TAPS`` from 4 to 7, a single echo on feedback tap 2
 that the tap converges to, and the candidate spread of the add-compare-select,
 which the model asserts stays at most 2046 in every step of every case.
 
-Two tests cover the reference tap (:doc:`spec`, Adaptation). One plays 600
-symbols of a noise-free channel without echoes at every ``FF_TAPS`` from 4 to
-7 and fails if a feedforward tap and a feedback tap hold the same value in
-more than half of the updates. Unrelated taps agree in one update in 64. With
-the reference on tap 2 at 7 taps, as in release 1.1, it finds feedforward tap
-4 with feedback tap 1 and tap 6 with feedback tap 2, and a third test checks
-that it does. The other decides 60,000 symbols of the same channel, with every
-register at its default, and fails on any of its 59,476 to 59,478 decisions
-that differs from the symbol sent. It passes at 5, 6 and 7 taps and fails at 4
-taps:
+Four tests cover the reference tap and the walk (:doc:`spec`, Adaptation).
+One plays 600 symbols of a noise-free channel without echoes at every
+``FF_TAPS`` from 4 to 7 and fails if a feedforward tap and a feedback tap hold
+the same value in more than half of the updates. Unrelated taps agree in one
+update in 64. With the reference on tap 2 at 7 taps, as in release 1.1, it
+finds feedforward tap 4 with feedback tap 1 and tap 6 with feedback tap 2, and
+a second test checks that it does. A third decides 60,000 symbols of the same
+channel, with every register at its default, and fails on any of its 59,476 to
+59,478 decisions that differs from the symbol sent. Each size from 4 to 7
+makes none. Before the 4-tap FIR rounded its products, 4 taps made one (Q of
+beat 38,317, 3.9 LSB low on average from the truncation).
 
-=======  ==========  ===============  ==================================
-FF_TAPS  Products    Wrong decisions  Before the products were rounded
-=======  ==========  ===============  ==================================
-4        truncated   1                1
-5        rounded     0                10
-6        rounded     0                78
-7        rounded     0                295
-=======  ==========  ===============  ==================================
+The fourth plays 300,000 noise-free symbols of the channel in the ``taps``
+run at every ``FF_TAPS`` from 4 to 7, one process a size, with every register
+at its default. It fails if any feedforward part is ever more than 128 from its
+start (sampled every 10,000 symbols) or if more decisions from symbol 20,000 on
+are wrong than 1 in 59,478, rounded up (5), the rate that the truncated 4-tap
+FIR gave on a clean channel. A last test plays it at 4 taps without the leak
+and checks that the walk passes 128. In runs/44:
 
-The wrong decision at 4 taps is at beat 38,317, long after acquisition, with
-a Q part of -98 where -80 was sent. The 4-tap FIR truncates its products
-(:doc:`spec`, Feedforward filter), and Q adds two of them per tap, so on this
-channel Q lies 3.9 LSB low on average against a decision half-distance of 16.
-The test keeps its bar of zero at every size, so it fails at 4 taps until the
-4-tap FIR rounds its products too. The moved reference removes the walk. Over
-250,000 symbols at 7 taps, with truncated products, the rate of the last
-50,000 fell from 1 in 93 to 1 in 214, and feedback tap 1 ended at 6 + 11j
-against 342 - 30j (runs/41).
+=======  ===================  ==================  ======================
+FF_TAPS  Wrong decisions      Largest distance    Previous model (wrong,
+         (at most 5)          (at most 128)       distance)
+=======  ===================  ==================  ======================
+4        0                    31                  9, 262
+5        0                    32                  0, 206
+6        0                    32                  0, 397
+7        0                    36                  1, 274
+=======  ===================  ==================  ======================
+
+Without the leak, 4 taps walked to 400. The previous model is release 1.2's
+model before the leak, with truncated products at 4 taps, and fails the test
+at every size.
 
 The tests also play the ``limits`` case and check that each of the 16 level-2
 candidates ``z[q][s]`` becomes the sample of an output beat with its I part and
@@ -266,35 +275,30 @@ Release 1.2 checks
 
 Release 1.2 is checked on the patched copy that ``make eco-sources`` writes to
 ``build/sdeq_eco/src``, under its own configuration
-(``signoff/sdeq_eco.toml``). The release 1.1 runs pass on it with the same
-stimulus and the same expected beats, with three exceptions. The ``apb``
-case's read of 0x034 ended with ``apb_pslverr`` in release 1.1 and now reads
-``CLIP`` (0). The ``core_reset`` and ``apb_reset`` cases keep every command of
-release 1.1 and add the reset sections listed under Runs, and their runs take
-a route delay.
+(``signoff/sdeq_eco.toml``). The release 1.1 runs keep their stimulus with
+four exceptions, but every expected beat is written again by the patched
+model, because the rounded products and the leak change the equalized
+samples. The ``apb`` case's read of 0x034 ended with ``apb_pslverr`` in
+release 1.1 and now reads ``CLIP`` (0). The ``core_reset`` and ``apb_reset``
+cases keep every command of release 1.1 and add the reset sections listed
+under Runs, and their runs take a route delay. The ``taps`` case adds the
+channel with a half-symbol echo after its release 1.1 commands.
 
 =================================================  ===========================================
 Check                                              Result
 =================================================  ===========================================
-``--only design,bench``                            12 of 12 runs pass (1.6 s of simulation,
-                                                   114,096 ``clk`` cycles)
-``--only coverage,mutants``                        lines 99.4%, branches 99.3%; mutants 28 of
+``--only design,bench``                            12 of 12 runs pass (2.0 s of simulation,
+                                                   about 189,000 ``clk`` cycles)
+``--only coverage,mutants``                        lines 99.4%, branches 99.3%; mutants 27 of
                                                    30 over all modules and 20 of 20 in control
 ``--only mutants --seed 2``                        mutants 28 of 30 and 18 of 20 (one set
                                                    aside)
-``model-test`` in a copy patched alike             9 tests pass
-``--only gatesim``, synthesized netlist            48 of 48 runs pass (the final netlist waits
-                                                   for the ECO's layout)
-``make eco-model-test``                            12 of 13 tests pass; the noise-free
-                                                   channel at 4 taps is an expected
-                                                   failure, listed (Model tests)
+``make eco-model-test``                            14 of 14 tests pass (326 s)
 ``make eco-taps-sim`` with ``FF_TAPS`` 5, 6 and 7  12 of 12 runs pass at each size
 =================================================  ===========================================
 
 ``make eco-model-test`` runs the model's tests in the patched copy. CI runs
-it after the patched bench, in the step that runs beside the flow. The
-noise-free test at 4 taps is marked as an expected failure, so the step
-passes while that miss stands and fails if it starts to pass unnoticed.
+it after the patched bench, in the step that runs beside the flow.
 
 The bench runs at the block's 4 taps only, because the bench may not override
 a parameter. ``make eco-taps-sim FF_TAPS=N`` writes every case of the patched
@@ -302,8 +306,17 @@ model at N taps and plays them through a copy of the patched RTL whose
 ``sdeq`` has N as its default. It is not in CI. With the reference left on tap
 2 in the RTL, every run at 7 taps failed on its first beats.
 
-The two mutants that survive the default draw are the RAM mutants described
-below, as in release 1.1. The second draw leaves four survivors: ``pwrite``
+The default draw leaves three survivors. Two are the RAM mutants described
+below, as in release 1.1. The third, ``u_rsse.g_selected[3].metric_reg[25]``
+stuck at 0 where state 2 selects the magnitude of its survivor from
+predecessor 3, is in logic that release 1.1 already had and was drawn because
+the netlist changed. In a copy of the RTL that counts the cycles in which it
+acts, it acted at least 1,051 times in the ``limits`` run, 351 in
+``workload`` and 5,851 in ``taps``. Yet the mutated RTL passed the
+``limits`` and ``workload`` runs, also with reads of ``ERROR_AVG`` added
+right after each noise burst of ``limits``. Why was not found, and no test
+kills it. The second draw
+leaves four survivors: ``pwrite``
 stuck at 0 in the logic of ``apb_prdata`` (a write then returns a register's
 value on ``apb_prdata``, which no run checks), the ``!first`` term of
 traceback bank 2's write enable stuck at 1 and ``u_control.land_q`` inverted,
@@ -492,15 +505,13 @@ The scan and reset checks have these weaknesses, found by reading them:
 
 The reference tap checks have these weaknesses:
 
-* The noise-free channel test fails at 4 taps on the truncation bias of Q,
-  and is kept as an expected failure.
-  At 5 to 7 taps it passes, but 60,000 symbols are too few to show the walk
-  on their own. The test of shared symbols and the 250,000-symbol runs of
-  runs/41 do.
-* The ``clip`` case is written differently at 5 to 7 taps. Rounded products
-  at a gain near 2.0 give even outputs only, so there the two branches take
-  different words and the combiner's halved sum reaches the odd values. At
-  4 taps the case is unchanged.
+* The walk test sees a walk only as a distance of 128 from the start within
+  300,000 symbols. A slower walk, or one on another channel, is not caught.
+  Without the leak the 4-tap walk passes 128 before 300,000 symbols, and it
+  reached about 1,500 after 1.2 million (runs/44).
+* The bench plays 60,000 symbols of that channel, too few for a walk to show.
+  Its case fails on the RTL without the leak and the rounding, but at beat 11
+  of the run, on the rounding, and not on a walk.
 * A combination of the mid-symbol taps with the feedback taps is nearly
   unseen by the error as well. The smallest eigenvalue of the taps' data on a
   noise-free channel is 7.0e-4 of the largest at 4 and 5 taps and 6.6e-4 at 6
@@ -521,7 +532,7 @@ The ``CLIP`` checks have these weaknesses:
 * A read and a clear acting at one edge cannot be produced from the APB port
   (:doc:`spec`, Full-scale count), so that row of the interface table is not
   tested.
-* 510 on both parts at once is not reached, for the reason given under Runs.
+* 510 on both parts at once is not in the case.
 * A read issued right after a ``CLEAR`` while a configuration transfer is in
   flight is not tested.
 * The ``clip`` run holds 68,764 of the twelve runs' 104,841 ``clk`` cycles,

@@ -13,6 +13,8 @@ from netlist import ConeHash, Netlist, TIE, is_output
 
 PATTERNS = 1 << 16
 EXHAUSTIVE_LEAVES = 16
+SIGNATURE_BITS = 256
+PROOF_CELLS = 1500
 
 
 def cone(netlist, bit):
@@ -121,6 +123,36 @@ def prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit):
     return answer == "unsat"
 
 
+def signatures(netlist, hashes, functions):
+    """Random-pattern values of every bit, the same for a leaf key in either netlist."""
+    mask = (1 << SIGNATURE_BITS) - 1
+    values = {}
+    for bit in list(netlist.driver) + list(netlist.inputs):
+        order = [bit]
+        while order:
+            current = order[-1]
+            if current in values:
+                order.pop()
+                continue
+            key = hashes.key(current)
+            if current.startswith("CONST") or key.startswith("TIE:"):
+                values[current] = mask if current == "CONST1" or key == "TIE:1" else 0
+            elif key.startswith(("LEAF:", "PORT:", "UNDRIVEN:")):
+                values[current] = random.Random(key).getrandbits(SIGNATURE_BITS)
+            else:
+                name, pin = netlist.driver[current]
+                master, pins = netlist.cells[name]
+                inputs = {p: b for p, b in pins.items() if not is_output(p)}
+                missing = [b for b in inputs.values() if b not in values]
+                if missing:
+                    order.extend(missing)
+                    continue
+                values[current] = liberty.evaluate(functions[master][pin], {p: values[b] for p, b in inputs.items()},
+                                                   mask)
+            order.pop()
+    return values
+
+
 CONTEXT = None
 
 
@@ -161,6 +193,22 @@ def compare(job):
     if proved is None:
         return True, f"changed {label} (undecided by z3, copied, {len(keys)} leaves)", 1
     return True, f"changed {label} (told apart by z3, {len(keys)} leaves)", 0
+
+
+def prove_reuse(job):
+    """The first release net of a list that z3 proves equal to a new-netlist bit."""
+    new_bit, candidates = job
+    old, old_hash, new, new_hash, functions = CONTEXT
+    cells, _ = cone(new, new_bit)
+    if len(cells) > PROOF_CELLS:
+        return new_bit, None
+    for old_bit in candidates:
+        old_cells, _ = cone(old, old_bit)
+        if len(old_cells) > PROOF_CELLS:
+            continue
+        if prove_equal(old, old_hash, new, new_hash, functions, old_bit, new_bit):
+            return new_bit, old_bit
+    return new_bit, None
 
 
 def main():
@@ -256,6 +304,8 @@ def main():
     net_ref = {}
     copied = {}
     counter = [0]
+    proven = {}
+    dry_run = [False]
 
     def unit(name):
         return name.split(".")[0] if "." in name else "top"
@@ -296,19 +346,61 @@ def main():
         elif any(c[0] in existing for c in old_driver_of_key.get(key, [])):
             candidates = [c for c in old_driver_of_key[key] if c[0] in existing]
             ref = "db " + " | ".join(f"{n} {p}" for n, p in candidates)
+        elif bit in proven:
+            ref = "db {} {}".format(*old.driver[proven[bit]])
         else:
             name, pin = new.driver[bit]
+            if dry_run[0]:
+                to_copy.append(bit)
             if name not in copied:
                 master, pins = new.cells[name]
                 copied[name] = copy_name(name)
-                plan.write(f"cell {copied[name]} {master}\n")
+                if not dry_run[0]:
+                    plan.write(f"cell {copied[name]} {master}\n")
                 for p, b in sorted(pins.items()):
                     if is_output(p):
                         continue
-                    plan.write(f"connect {copied[name]} {p} {reference(b)}\n")
+                    source = reference(b)
+                    if not dry_run[0]:
+                        plan.write(f"connect {copied[name]} {p} {source}\n")
             ref = f"new {copied[name]}.{pin}"
         net_ref[bit] = ref
         return ref
+
+    # Find the bits that the plan would copy, and look in the release for a
+    # net of the same function behind each, first by random patterns, then
+    # by z3. A copy then stops at such a net: synthesis restructures logic
+    # that the patch leaves alone, and copying it whole made the plan of the
+    # feedforward leak and rounding 19,424 cells (runs/44).
+    to_copy = []
+    dry_run[0] = True
+    for name in added:
+        for pin, bit in sorted(new.cells[name][1].items()):
+            if not is_output(pin) and pin != "CLK":
+                reference(bit)
+    for name, pin in changed:
+        reference(new.cells[name][1][pin])
+    for port in changed_ports:
+        reference(new.canonical(port))
+    print(f"derive: {len(to_copy)} bits to copy by structure; matching them against the release by function")
+    new_values = signatures(new, new_hash, functions)
+    old_values = signatures(old, old_hash, functions)
+    full = (1 << SIGNATURE_BITS) - 1
+    old_by_value = {}
+    for bit, (name, pin) in old.driver.items():
+        if name in existing and not old.is_leaf_cell(name) and old_values[bit] not in (0, full):
+            old_by_value.setdefault(old_values[bit], []).append(bit)
+    jobs = [(bit, old_by_value[new_values[bit]][:3]) for bit in to_copy if new_values.get(bit) in old_by_value]
+    print(f"derive: {len(jobs)} of them match a release net by random patterns; proving in {args.jobs} processes")
+    with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        for new_bit, old_bit in pool.map(prove_reuse, jobs, chunksize=8):
+            if old_bit is not None:
+                proven[new_bit] = old_bit
+                report.write(f"reused {new_bit} as {old.driver[old_bit][0]} {old.driver[old_bit][1]}\n")
+    print(f"derive: {len(proven)} proved equal by z3 and reused")
+    dry_run[0] = False
+    net_ref.clear()
+    copied.clear()
 
     # the registers that go, then the new registers and clock gates, then
     # every changed input

@@ -263,15 +263,24 @@ foreach entry $clocks {
   set sinks [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG*" : "SDF*"}]
   if {$kind eq "port"} {
     set leaves {}
+    set any_unit {}
     foreach net [clock_leaves [[$block findBTerm $source] getNet] $sinks] {
       foreach iterm [$net getITerms] {
         set sink [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match $sinks [[$sink getMaster] getName]] &&
-            [unit_of [$sink getName]] eq [unit_of $name]} {
-          lappend leaves $net
-          break
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match $sinks [[$sink getMaster] getName]]} {
+          lappend any_unit $net
+          if {[unit_of [$sink getName]] eq [unit_of $name]} {
+            lappend leaves $net
+            break
+          }
         }
       }
+    }
+    # A unit whose registers are all gated has no leaf of its own on the
+    # port's tree: take the nearest leaf of any unit.
+    if {![llength $leaves]} {
+      set leaves [lsort -unique $any_unit]
+      puts $report "clock $name: no ungated leaf of [unit_of $name], nearest of any unit"
     }
   } else {
     set gate [$block findInst [odb_name $source]]
@@ -531,8 +540,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# The rounding's half-bit cones (19,495 new cells against 7,165 removed) did
+# not fit within the default 500 sites and 100 rows of their connections
+# beside the feedforward multipliers: 702 cells found no site (runs/44).
 set_channels hard
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 set_channels soft
 foreach inst [$block getInsts] {
   set name [$inst getName]

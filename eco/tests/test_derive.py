@@ -133,6 +133,19 @@ class DeriveTest(unittest.TestCase):
         lines = self.connections(plan)
         self.assertTrue(any(line.endswith(" A db cell_2 Y") for line in lines), plan)
 
+    def test_restructured_logic_is_reused_by_function(self):
+        # d = !(a & q) with a & q formed as NOR(!a, !q): the release's AND2
+        # has another structure and the same function, and is reused
+        plan = derive(PATCHED_TEMPLATE.replace(
+            "{logic}", "INVx1_ASAP7_75t_R cell_7 (.A(a), .Y(not_a));\n"
+            "  INVx1_ASAP7_75t_R cell_8 (.A(q), .Y(not_q));\n"
+            "  NOR2xp33_ASAP7_75t_R cell_5 (.A(not_a), .B(not_q), .Y(both));\n"
+            "  INVx1_ASAP7_75t_R cell_6 (.A(both), .Y(d));").replace(
+            "wire held;", "wire held;\n  wire both;\n  wire not_a;\n  wire not_q;"))
+        lines = self.connections(plan)
+        self.assertTrue(any(line.endswith(" A db cell_2 Y") for line in lines), plan)
+        self.assertFalse(any(line.startswith("cell ") and "NOR2" in line for line in plan), plan)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -1,0 +1,69 @@
+Run 44: the feedforward leak and rounding at 4 taps
+=====================================================
+
+Development checkout, on run 43's build of release 1.1 (run 36's content
+sums). The patch changes the feedforward filter's adaptation and its 4-tap
+products, and the ECO stage ran again from synthesis.
+
+The walk
+--------
+
+On a noise-free channel whose pulse is 0.3 half a symbol either side of its
+peak, with an echo of 0.3 half a symbol late, the taps walked at every size.
+The probes below played 1.2 million symbols through the project's model
+(seed 1, default registers, both branches alike); the figures are branch A's
+taps at the end.
+
+==========================================  ===============================================
+Model                                       Taps at 1.2 million symbols
+==========================================  ===============================================
+4 taps, reference on tap 2 (release 1.2     tap 3's I part at 426 and feedback tap 1 at
+before this run), truncated                 330 + 68j, at 1 million
+4 taps, reference moved to the oldest tap,  tap 2 at -455 - 1,498j, the reference at
+truncated, no leak                          1,256 + 782j
+4 taps, oldest-tap reference, rounded,      tap 2 at 847 + 242j, the reference at 555
+no leak
+5 taps, rounded, no leak                    tap 3 at 469 + 138j, the reference at 749
+6 taps, oldest-tap reference, rounded, no   tap 2 at -669 - 538j at 1 million
+leak
+7 taps, rounded, no leak                    the reference at 578 + 212j
+4 taps, tap 2 reference, truncated, leak    every other part within 22 of zero, the
+to zero on the other taps (1 in 256)        reference at 1,003 + 1j
+==========================================  ===============================================
+
+Moving the reference so that no tap holds the sample after it removes the
+pair that design review DR-18 names, but the line still has a direction that
+the error cannot see, and the taps walk along it. A leak of one LSB toward the
+starting value holds every size. With truncated products at 4 taps the leak
+left 13 to 25 wrong decisions in 579,479 (three seeds), against none with
+rounded products (two seeds), so the 4-tap products are rounded as well
+(DR-19).
+
+A leak of 1 in 256 updates let a part stray up to 113 from its start in
+300,000 symbols, and 1 in 64 kept it within 39, so the period is 64. The
+design review of the change then found that a fixed period takes every tap to
+zero at ``MU_FF`` 9 and above, where the increments are all zero, and that the
+two reference taps and feedback tap 1 walk together when the branches differ
+(DR-21 and DR-22). The period now grows with ``MU_FF`` and stops at 9, and the
+reference taps leak toward 1.0. In the two-branch probe (branch B with an echo
+of 0.2 one symbol late, gain 0.9) the references stayed at about 1,250 and
+1,040 over 500,000 symbols, against 1,490 and 775 and still moving without
+their leak.
+
+Function
+--------
+
+======================================================  ==================================
+Check                                                   Result
+======================================================  ==================================
+``signoff run ... --only design,bench,coverage,mutants``  12 of 12 runs; lines 99.4%,
+                                                        branches 99.3%; mutants 27 of 30
+                                                        and 20 of 20 in control
+``--only mutants --seed 2``                             28 of 30 and 18 of 20
+``make eco-model-test``                                 14 of 14 tests pass (326 s)
+``make eco-taps-sim`` at 5, 6 and 7 taps                12 of 12 runs at each size
+The ``taps`` case on the previous RTL                   fails at beat 11 of the run
+The walk test on the previous model                     fails at 4, 5, 6 and 7 taps
+======================================================  ==================================
+
+The walk test's figures are in the verification document (Model tests).
