@@ -365,9 +365,17 @@ stitching later drives those buffers from the chain ends, so a buffer with
 the same name and structure in the final database is no longer constant
 (runs/39 to runs/42 read three bits of ``TAP_EN`` from the end of chain 7
 that way). ``make eco-derive-test`` runs the script on small netlists with
-that case. Every other cell of a new or
-changed cone is copied, named ``eco_`` with its unit's prefix. The plan's
-size is in ``build/sdeq_eco/reports/derive.txt``.
+that case.
+
+Synthesis restructures logic that the patch leaves alone, so structural keys
+alone would copy it whole. Before the plan is written, each net that it would
+copy is simulated with 256 random patterns in both netlists, a leaf having
+the same values in either, and a net of the release with the same values is
+proved equal by z3 (cones of up to 1,500 cells, 60 s each) and reused
+instead. The feedforward leak and rounding copied 19,424 cells by structure
+and 6,463 with this (8,825 nets reused, runs/44). Every other cell of a new
+or changed cone is copied, named ``eco_`` with its unit's prefix. The plan's
+size and each reused net are in ``build/sdeq_eco/reports/derive.txt``.
 
 ``eco/scripts/patch.tcl`` applies the plan to release 1.1's ``final.odb``:
 
@@ -385,10 +393,14 @@ size is in ``build/sdeq_eco/reports/derive.txt``.
    release's input buffer;
 #. place each new cell at the centre of its connections, eight times over,
    then legalize with every other cell locked, so that no cell of the
-   release moves;
+   release moves. The legalizer may search the whole core, since a large
+   plan does not fit beside its connections (702 cells found no site within
+   500 sites and 100 rows in runs/44);
 #. connect each new register's clock pin to the nearest leaf of its clock
    that already clocks registers of its unit, or of its clock gate's net,
-   each register on a leaf counting as one micrometre of distance. The new
+   each register on a leaf counting as one micrometre of distance. A unit
+   whose registers are all gated (the feedforward update counts) takes the
+   nearest leaf of the port's tree of any unit. The new
    clock gate goes where the tree puts the release's gates: on the nearest
    branch of ``clk`` that feeds a clock gate of the output unit, which is the
    delay branch of that unit's averaging gate, placed beside that gate so
