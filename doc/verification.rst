@@ -276,20 +276,21 @@ Release 1.2 checks
 Release 1.2 is checked on the patched copy that ``make eco-sources`` writes to
 ``build/sdeq_eco/src``, under its own configuration
 (``signoff/sdeq_eco.toml``). The release 1.1 runs keep their stimulus with
-four exceptions, but every expected beat is written again by the patched
+five exceptions, but every expected beat is written again by the patched
 model, because the rounded products and the leak change the equalized
 samples. The ``apb`` case's read of 0x034 ended with ``apb_pslverr`` in
 release 1.1 and now reads ``CLIP`` (0). The ``core_reset`` and ``apb_reset``
 cases keep every command of release 1.1 and add the reset sections listed
 under Runs, and their runs take a route delay. The ``taps`` case adds the
-channel with a half-symbol echo after its release 1.1 commands.
+channel with a half-symbol echo after its release 1.1 commands, and the
+``limits`` case three reads of ``ERROR_AVG``.
 
 =================================================  ===========================================
 Check                                              Result
 =================================================  ===========================================
 ``--only design,bench``                            12 of 12 runs pass (2.0 s of simulation,
                                                    about 189,000 ``clk`` cycles)
-``--only coverage,mutants``                        lines 99.4%, branches 99.3%; mutants 27 of
+``--only coverage,mutants``                        lines 99.4%, branches 99.3%; mutants 28 of
                                                    30 over all modules and 20 of 20 in control
 ``--only mutants --seed 2``                        mutants 28 of 30 and 18 of 20 (one set
                                                    aside)
@@ -306,16 +307,16 @@ model at N taps and plays them through a copy of the patched RTL whose
 ``sdeq`` has N as its default. It is not in CI. With the reference left on tap
 2 in the RTL, every run at 7 taps failed on its first beats.
 
-The default draw leaves three survivors. Two are the RAM mutants described
-below, as in release 1.1. The third, ``u_rsse.g_selected[3].metric_reg[25]``
-stuck at 0 where state 2 selects the magnitude of its survivor from
-predecessor 3, is in logic that release 1.1 already had and was drawn because
-the netlist changed. In a copy of the RTL that counts the cycles in which it
-acts, it acted at least 1,051 times in the ``limits`` run, 351 in
-``workload`` and 5,851 in ``taps``. Yet the mutated RTL passed the
-``limits`` and ``workload`` runs, also with reads of ``ERROR_AVG`` added
-right after each noise burst of ``limits``. Why was not found, and no test
-kills it. The second draw
+The two mutants that survive the default draw are the RAM mutants described
+below, as in release 1.1. The draw of the first patched netlist of the leak
+also left ``u_rsse.g_selected[3].metric_reg[25]`` stuck at 0 where state 2
+selects the magnitude of its survivor from predecessor 3, in logic that
+release 1.1 already had. A copy of the mutated RTL that compares each lock
+magnitude with the unmutated one showed it reaching the magnitude 49 times in
+the ``limits`` run, all in its clipped and saturated sections, which read no
+``ERROR_AVG`` before the difference decayed. The ``limits`` case now reads
+``ERROR_AVG`` after each of those sections, and the mutant fails it on two
+of the reads. The second draw
 leaves four survivors: ``pwrite``
 stuck at 0 in the logic of ``apb_prdata`` (a write then returns a register's
 value on ``apb_prdata``, which no run checks), the ``!first`` term of

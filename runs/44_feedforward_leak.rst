@@ -57,8 +57,11 @@ Function
 Check                                                   Result
 ======================================================  ==================================
 ``signoff run ... --only design,bench,coverage,mutants``  12 of 12 runs; lines 99.4%,
-                                                        branches 99.3%; mutants 27 of 30
-                                                        and 20 of 20 in control
+                                                        branches 99.3%; mutants 28 of 30
+                                                        and 20 of 20 in control, after
+                                                        three reads of ``ERROR_AVG``
+                                                        added to ``limits`` killed a
+                                                        survivor of the first draw
 ``--only mutants --seed 2``                             28 of 30 and 18 of 20
 ``make eco-model-test``                                 14 of 14 tests pass (326 s)
 ``make eco-taps-sim`` at 5, 6 and 7 taps                12 of 12 runs at each size

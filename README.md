@@ -220,7 +220,8 @@ the worst-path analysis of runs/25, which took the placed setup slack from
 Release 1.2 adds one status register, `CLIP` at 0x034, which counts the
 output beats whose equalized I or Q is at full scale (-512 or 511), up to
 0xFFFF, and is cleared by a core reset or by writing 1 to bit 1 of `CLEAR`.
-Ports, every other register and every output beat stay as in release 1.1.
+Ports and every other register stay as in release 1.1. The feedforward
+filter's leak and rounding (below) change the equalized samples.
 
 Release 1.2 also repairs the block's behaviour across resets (runs/40). Both
 `tready` and `apb_pready` are now low from the second edge of their clock
@@ -245,11 +246,14 @@ of release 1.2).
 
 The same patch moves the feedforward reference at 5, 6 and 7 taps to the last
 even tap (4, 4 and 6), so that no feedforward tap holds the symbol of a
-feedback tap. With the reference on tap 2 such a pair walked until the
-decisions failed (runs/41, design review DR-17). At those sizes the FIR
-products are also rounded to nearest, which removes a downward bias of Q, and
-`PARAM` bits 7:4 give the reference. The block's 4 taps keep tap 2 and
-truncation, and its synthesized netlist is byte for byte the one before.
+feedback tap (runs/41, design review DR-17), and `PARAM` bits 7:4 give the
+reference. The block's 4 taps keep tap 2. On a channel whose response is
+short against the line, the taps still had directions that the error cannot
+see, and the model showed them walking along these at every size until the
+decisions failed (runs/44, DR-18). Every feedforward tap now leaks one LSB
+toward its starting value in every 64th update (every 128th and 256th at
+`MU_FF` 7 and 8, none from 9), and every product is rounded to nearest at
+every size, which removes a downward bias of Q (DR-19).
 
 ![Routed wiring of the release 1.2 ECO, run 43](runs/layout_eco.png)
 
@@ -306,26 +310,14 @@ What is still open for release 1.2 (runs/43):
   HOME and 4 threads printed 8 passed, 0 failed in about 1,113 s (1,196 s
   on `8d8ab15` beside a sign-off run), under the 20-minute aim with little
   margin.
-- **Decisions on a noise-free channel** (runs/41): the model's test fails at
-  4 taps, 1 of 59,478 decisions wrong (beat 38,317, on Q). It is kept as an
-  expected failure in the patched model's tests, which CI runs. The 4-tap FIR
-  truncates each product, and Q adds two per tap, so Q lies about half an
-  LSB low for each non-zero product. At 5 to 7 taps the products are
-  rounded and no decision is wrong. Rounding at 4 taps changes the laid-out
-  FIR.
-- **Review of the moved reference** (design review DR-18 to DR-20, worked
-  with a scratch model of the specification, not yet run on the project's
-  model or RTL): at 4 and 6 taps the tap after the reference still forms a
-  pair with feedback tap 1 on a channel whose echo lies half a symbol after
-  the main ray, and the pair walked to the coefficient rail in about 1.5
-  million symbols, with 101 wrong decisions by then at 4 taps (medium,
-  open; the block's 4 taps have had it since release 1.0). A probe with
-  the project's model, whose channel includes the pulse shape, did not see
-  the walk in 600,000 symbols at 4 taps with echoes of 0.2 and 0.3, but
-  those noise-free channels gave about 0.2% and 8% wrong decisions. The 4-tap
-  truncation bias is DR-19 (medium, open). Clearing the reference tap's
-  `FF_EN` bit zeroes it until a core reset (low, documented in the
-  interface). The fixes of DR-18 and DR-19 change the laid-out FIR.
+- **The walk and the leak** (runs/44, design review DR-18 to DR-24): the
+  model's test of the walking channel holds every tap within 128 of its
+  start over 300,000 symbols at 4 to 7 taps, but a slower walk or one on
+  another channel would not be seen, and the bench plays only 60,000
+  symbols of it. No test plays a trained channel at `MU_FF` 7 to 15, where
+  the leak period changes or stops (DR-21), and no case holds `FF_EN` at 0
+  with `ADAPT_FF` set (DR-23). Clearing the reference tap's `FF_EN` bit
+  zeroes it, and only the leak or a core reset brings it back (DR-20).
 - Every open item of release 1.1 below stands.
 
 ## Release 1.1
