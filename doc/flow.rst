@@ -396,6 +396,11 @@ size and each reused net are in ``build/sdeq_eco/reports/derive.txt``.
    release moves. The legalizer may search the whole core, since a large
    plan does not fit beside its connections (702 cells found no site within
    500 sites and 100 rows in runs/44);
+#. buffer the nets that are now over the slew, capacitance or fanout limits
+   with ``repair_design``, take back its resizes of release cells, whose
+   larger masters would overlap their locked neighbours, and legalize the
+   buffers. A net of the release reused by the plan hangs its new loads on
+   the root of the release's buffer tree (runs/44);
 #. connect each new register's clock pin to the nearest leaf of its clock
    that already clocks registers of its unit, or of its clock gate's net,
    each register on a leaf counting as one micrometre of distance. A unit

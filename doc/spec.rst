@@ -343,8 +343,11 @@ and step ``MU_FF``, saturating at 12 bits.
 
 **Leak (stage 10).** Each branch counts, modulo 256 and from 0 after a core
 reset, the symbols at stage 10 that carry its enable while ``ADAPT_FF`` is
-set, whatever ``FF_EN`` holds. The leak acts in every ``P``-th of these
-updates, those made while the count modulo ``P`` is ``P - 1``:
+set, whatever ``FF_EN`` holds. In each of these updates the branch also
+decides whether its next update leaks: it does if the count after this
+update, modulo ``P``, is ``P - 1``, with ``P`` given by ``MU_FF`` at this
+update. The first update after a core reset does not leak. With ``MU_FF``
+held, every ``P``-th update leaks:
 
 =========  =====================
 ``MU_FF``  Leak period ``P``

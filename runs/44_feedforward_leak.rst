@@ -70,3 +70,34 @@ The walk test on the previous model                     fails at 4, 5, 6 and 7 t
 ======================================================  ==================================
 
 The walk test's figures are in the verification document (Model tests).
+
+Layout
+------
+
+Derivation by structural keys alone copied 19,424 cells (19,495 created and
+7,165 removed in the patch step). The legalizer found no site for 702 of them
+within its default window, and with the window opened the placed HPWL rose
+57% and the incremental global route had not finished after 30 minutes. The
+cells that synthesis had only restructured were the bulk, so ``derive.py``
+now reuses a release net that z3 proves equal::
+
+    derive: 19424 bits to copy by structure; matching them against the release by function
+    derive: 10063 of them match a release net by random patterns; proving in 8 processes
+    derive: 8825 proved equal by z3 and reused
+    derive: 71 registers and gates added, 6463 cells copied, 391 inputs reconnected, 0 ports driven anew
+
+The patch step then created 6,534 cells and removed 3,296, with 3% more
+HPWL, in 73 s, and the full reroute ended with 0 violations after 4,440 s
+(19,289, 2,376, 1,571, 52, 5, 4, 4 and 0 over the iterations). The timing
+ECO found setup at -1,210.8 ps (flow, extracted). The reused reset nets
+(``u_core_reset_sync.cell_5`` and ``u_ffe_a.cell_13071``) had taken 67 and 48
+new loads on the root of the buffer tree that the release's repair built,
+with slews of 1.1 and 1.4 ns. The patch step now runs ``repair_design`` on
+the placed patch: 25 buffers on 7 nets, with its five resizes of release
+cells taken back, since a larger master would overlap its locked neighbours.
+
+On the global route of that patch the estimate fell to -698.6 ps, on a path
+from ``u_control.cfg_mu_ff[3]`` through the leak's period decode and its
+fanout to every coefficient part, in series before the update adder. The
+leak flag is now registered: each update decides whether the next one leaks
+(specification, Adaptation).

@@ -546,6 +546,36 @@ foreach inst [$block getInsts] {
 set_channels hard
 detailed_placement -max_displacement {2000 400}
 set_channels soft
+
+# Buffer the nets that the new loads overloaded, and legalize the buffers
+# alone. A release net reused by function keeps the synthesized driver's
+# name, so its new loads hang on the root of the tree that the release's
+# repair built: two reset nets took 48 and 67 loads unbuffered, with slews of
+# 1.4 ns and setup 1.2 ns short (runs/44).
+# The repair's resizes of release cells are taken back, since a larger
+# master would overlap its locked neighbours.
+set known [dict create]
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] [$inst getMaster]
+}
+estimate_parasitics -placement
+repair_design
+set buffers 0
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $known $name]} {
+    lappend added $inst
+    incr buffers
+  } elseif {[dict exists $start_status $name] && [$inst getMaster] ne [dict get $known $name]} {
+    $inst swapMaster [dict get $known $name]
+    incr restored
+  }
+}
+puts "eco: $buffers buffers from repair_design, $restored resized release cells restored"
+set_channels hard
+detailed_placement
+set_channels soft
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
