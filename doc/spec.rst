@@ -358,9 +358,10 @@ held, every ``P``-th update leaks:
 9 to 15    none
 =========  =====================
 
-In such an update each enabled tap is first moved one LSB toward its starting
-value in each part (the reference's I part toward 1024, every other part
-toward 0, and a part already there stays), and the increment is then added.
+In such an update each enabled tap moves one LSB toward its starting value in
+each part (the reference's I part toward 1024, every other part toward 0, and
+a part already there stays) instead of adding its increment, so the update
+adder is the same as without the leak, and one increment in ``P`` is lost.
 At the default step the leak is 1/64 LSB a symbol, about ten times the walk's
 rate on the channels above and small against the increments of a tap that the
 error drives. The period grows with ``MU_FF`` above 6 so that the leak stays

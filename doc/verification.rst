@@ -238,10 +238,10 @@ and checks that the walk passes 128. In runs/44:
 FF_TAPS  Wrong decisions      Largest distance    Previous model (wrong,
          (at most 5)          (at most 128)       distance)
 =======  ===================  ==================  ======================
-4        0                    31                  9, 262
-5        0                    32                  0, 206
-6        0                    32                  0, 397
-7        0                    36                  1, 274
+4        0                    41                  9, 262
+5        0                    29                  0, 206
+6        0                    31                  0, 397
+7        0                    28                  1, 274
 =======  ===================  ==================  ======================
 
 Without the leak, 4 taps walked to 400. The previous model is release 1.2's

@@ -53,21 +53,20 @@ their leak.
 Function
 --------
 
-======================================================  ==================================
-Check                                                   Result
-======================================================  ==================================
-``signoff run ... --only design,bench,coverage,mutants``  12 of 12 runs; lines 99.4%,
-                                                        branches 99.3%; mutants 28 of 30
-                                                        and 20 of 20 in control, after
-                                                        three reads of ``ERROR_AVG``
-                                                        added to ``limits`` killed a
-                                                        survivor of the first draw
-``--only mutants --seed 2``                             28 of 30 and 18 of 20
-``make eco-model-test``                                 14 of 14 tests pass (326 s)
-``make eco-taps-sim`` at 5, 6 and 7 taps                12 of 12 runs at each size
-The ``taps`` case on the previous RTL                   fails at beat 11 of the run
-The walk test on the previous model                     fails at 4, 5, 6 and 7 taps
-======================================================  ==================================
+=========================================================  ========================================
+Check                                                      Result
+=========================================================  ========================================
+``signoff run ... --only design,bench,coverage,mutants``   12 of 12 runs; lines 99.4%, branches
+                                                           99.3%; mutants 28 of 30 and 20 of 20 in
+                                                           control, after three reads of
+                                                           ``ERROR_AVG`` added to ``limits`` killed
+                                                           a survivor of the first draw
+``--only mutants --seed 2``                                28 of 30 and 18 of 20
+``make eco-model-test``                                    14 of 14 tests pass (288 s)
+``make eco-taps-sim`` at 5, 6 and 7 taps                   12 of 12 runs at each size
+The ``taps`` case on the previous RTL                      fails at beat 11 of the run
+The walk test on the previous model                        fails at 4, 5, 6 and 7 taps
+=========================================================  ========================================
 
 The walk test's figures are in the verification document (Model tests).
 
@@ -100,4 +99,40 @@ On the global route of that patch the estimate fell to -698.6 ps, on a path
 from ``u_control.cfg_mu_ff[3]`` through the leak's period decode and its
 fanout to every coefficient part, in series before the update adder. The
 leak flag is now registered: each update decides whether the next one leaks
-(specification, Adaptation).
+(specification, Adaptation). The estimate was then -609.4 ps, on the copied
+update adders of the coefficients, whose chains of AOI and OAI cells kept
+synthesis's sizes and the legalizer's places. A probe that resized only the
+plan's cells (``repair_timing -setup`` with every release cell held, 1,501
+resizes, 1,427 of them threshold swaps) took it to -336.1 ps.
+
+So that the release's adder could be reused, a leaking update now moves the
+tap toward its start instead of adding its increment. That took the plan
+from 6,735 to 4,796 copied cells (8,060 nets reused), and the patch step to
+4,869 cells created and 2,111 removed, but the global-route estimate of the
+coefficient registers stayed between -418.6 and -637.2 ps. The worst paths
+run from ``rst_n`` through the release's reset inverter of branch A
+(``u_ffe_a.cell_13071``), which the plan reuses for branch B too, and from
+``MU_FF`` through the release's step decode into copied logic. The release's
+own paths read -45 to -91 ps on the same estimate, which the router and the
+timing ECO brought to +2.9 ps in run 43.
+
+=============================================  ===================  =========  ========================
+Patch                                          Cells created        Removed    WNS (flow, SS)
+=============================================  ===================  =========  ========================
+by structure, leak before the adder            19,495               7,165      not reached
+by function, leak before the adder             6,534                3,296      -1,210.8 ps (routed)
+the same with ``repair_design``                6,534 + 25 buffers   3,296      -698.6 ps (global route)
+leak flag registered                           6,808 + 31 buffers   3,397      -609.4 ps (global route)
+leak in place of the increment                 4,869 + 91 buffers   2,111      -637.2 ps (global route)
+=============================================  ===================  =========  ========================
+
+What was not done
+-----------------
+
+The leak and the rounding are not laid out: after the last patch the stage
+did not route again, and there was no timing ECO, final stage, sign-off,
+power check or hand-off on them. The views, ``runs/signoff.csv`` and the
+integration figures are still run 43's. The patch needs timing-driven
+treatment of the copied cells (sizing, buffering, placement near their
+loads) and no reuse of a net across units, and then one more run of the
+stage from the patch.

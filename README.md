@@ -28,11 +28,11 @@ count with the reset repairs, before the leak and the rounding, and one
 
     SIGNOFF PASS sdeq_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The leak and the rounding have not been laid out to the end: run 44 routed
-them with 0 markers, but the timing ECO found setup 1.2 ns short, and the
-two causes found since (unbuffered reused nets and the leak's select) are
-mended in the scripts and the RTL but not yet run through the stage. The
-committed views and `runs/signoff.csv` are still run 43's. Release 1.1
+The leak and the rounding are not laid out: run 44 routed a first patch of
+them with 0 markers, but its timing ECO found setup 1.2 ns short, and the
+global-route estimate of the present patch is still about 0.64 ns short, on
+the copied logic of the coefficient updates (runs/44). The committed views
+and `runs/signoff.csv` are still run 43's. Release 1.1
 below remains the released block, and `make gds` still builds it: in runs
 37, 39 and 42 its GDS, SPEF and netlist came out with run 36's content sums.
 
@@ -269,7 +269,7 @@ every size, which removes a downward bias of Q (DR-19).
 | Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` with the leak and rounding: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20; `make eco-model-test` 14 of 14 (Verification, Release 1.2 checks; runs/44) |
 | RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 and again, signed off, in runs/43 |
 | Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
-| ECO stage | run 44 (leak and rounding): derivation 71 registers and gates added, 6,463 cells copied, 8,825 restructured nets reused by function; patch 6,534 cells added, 3,296 removed; every net routed again (0 violations, 4,440 s); timing ECO stopped at -1,210.8 ps (runs/44). Run 43: derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 855 cells added, 638 removed, none moved; every net routed again (0 router markers, 3,614 s); timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
+| ECO stage | run 44 (leak and rounding): a first patch (6,534 cells added, 3,296 removed) routed with 0 violations in 4,440 s, and its timing ECO stopped at -1,210.8 ps; the present patch (derivation 73 registers and gates added, 4,796 cells copied, 8,060 restructured nets reused by function; 4,981 cells added, 2,111 removed) reads -637.2 ps on the global route and was not routed (runs/44). Run 43: derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 855 cells added, 638 removed, none moved; every net routed again (0 router markers, 3,614 s); timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
 | Feedforward reference, leak and rounding | runs/41 and runs/44: at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size); the model's walk test holds every tap within 128 of its start over 300,000 symbols at 4 to 7 taps, and fails on the model without the leak |
 | Sign-off of the ECO's layout | the leak and rounding: not run (run 44 stopped in the timing ECO). Before them, run 43 (recorded): SIGNOFF PASS sdeq_eco, 30 passed; setup +2.882 ps at SS, hold +1.486 ps at FF, 0 routing and drc violations, IR drop 1.99%; with `--release` on the same build, SIGNOFF PASS, 31 passed. Runs 39 and 42 failed (runs/39, runs/42) |
 | Hand-off views | `make handoff`, `handoff-check` and `port-figures` on run 43's build: every view matches the netlist and the block's own timing, and the integration notes give its port slack and view arcs |
@@ -277,14 +277,16 @@ every size, which removes a downward bias of Q (DR-19).
 
 What is still open for release 1.2 (runs/43, runs/44):
 
-- **Layout of the leak and rounding**: the ECO stage must run again from
-  synthesis (`make signoff RECORD=1 THREADS=8`, about 1 h 40 min from the
-  synthesis to GDS, then sign-off). Its last attempt (run 44) routed with 0
-  markers and stopped in the timing ECO at -1,210.8 ps; the two causes seen
-  are mended in `eco/scripts/patch.tcl` and the RTL, and the global-route
-  estimate after the mends is given in runs/44. Until then the integration
-  notes, the views and the power figures describe run 43's layout, without
-  the leak and the rounding.
+- **Layout of the leak and rounding** (runs/44): the ECO stage has not
+  closed timing on them. The patch now reuses release logic by function,
+  buffers overloaded nets and registers the leak flag, but on the global
+  route the coefficient updates still miss setup by 419 to 637 ps, through
+  copied cells at synthesis sizes and a reset net of branch A reused for
+  branch B. The copied cells need sizing, buffering and placement near their
+  loads, and then the stage must run again from the patch (about 1 h 40 min
+  to GDS, then sign-off). Until then the integration notes, the views and
+  the power figures describe run 43's layout, without the leak and the
+  rounding.
 - **The clean release run**: `make signoff RECORD=1 RELEASE=1` in a fresh
   clone from an empty build folder has not run on release 1.2, so there is
   no release commit. The recorded run of run 43 renewed the timing views in
