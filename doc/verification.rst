@@ -292,7 +292,7 @@ Check                                              Result
                                                    about 189,000 ``clk`` cycles)
 ``--only coverage,mutants``                        lines 99.4%, branches 99.3%; mutants 28 of
                                                    30 over all modules and 20 of 20 in control
-``--only mutants --seed 2``                        mutants 28 of 30 and 18 of 20 (one set
+``--only mutants --seed 2``                        mutants 28 of 30 and 19 of 20 (one set
                                                    aside)
 ``make eco-model-test``                            14 of 14 tests pass (326 s)
 ``make eco-taps-sim`` with ``FF_TAPS`` 5, 6 and 7  12 of 12 runs pass at each size
@@ -317,12 +317,13 @@ the ``limits`` run, all in its clipped and saturated sections, which read no
 ``ERROR_AVG`` before the difference decayed. The ``limits`` case now reads
 ``ERROR_AVG`` after each of those sections, and the mutant fails it on two
 of the reads. The second draw
-leaves four survivors: ``pwrite``
+leaves three survivors: ``pwrite``
 stuck at 0 in the logic of ``apb_prdata`` (a write then returns a register's
-value on ``apb_prdata``, which no run checks), the ``!first`` term of
-traceback bank 2's write enable stuck at 1 and ``u_control.land_q`` inverted,
-all three in logic that release 1.1 already had, and
-``handle & ~pwrite & core_register`` stuck at 1 in ``read_start``. With that
+value on ``apb_prdata``, which no run checks) and the ``!first`` term of
+traceback bank 2's write enable stuck at 1, both in logic that release 1.1
+already had, and ``handle & ~pwrite & core_register`` stuck at 1 in
+``read_start``. ``u_control.land_q`` inverted, which survived it before the
+leak, is now caught. With that
 last one the status crossing reads whenever its request line is idle, and a
 read from the APB port waits for the read in flight. Written by hand into a
 copy of the RTL, it passed the ``clip``, ``apb``, ``core_reset`` and

@@ -61,7 +61,7 @@ Check                                                      Result
                                                            control, after three reads of
                                                            ``ERROR_AVG`` added to ``limits`` killed
                                                            a survivor of the first draw
-``--only mutants --seed 2``                                28 of 30 and 18 of 20
+``--only mutants --seed 2``                                28 of 30 and 19 of 20
 ``make eco-model-test``                                    14 of 14 tests pass (288 s)
 ``make eco-taps-sim`` at 5, 6 and 7 taps                   12 of 12 runs at each size
 The ``taps`` case on the previous RTL                      fails at beat 11 of the run
@@ -114,7 +114,9 @@ run from ``rst_n`` through the release's reset inverter of branch A
 (``u_ffe_a.cell_13071``), which the plan reuses for branch B too, and from
 ``MU_FF`` through the release's step decode into copied logic. The release's
 own paths read -45 to -91 ps on the same estimate, which the router and the
-timing ECO brought to +2.9 ps in run 43.
+timing ECO brought to +2.9 ps in run 43. Resizing the plan's cells alone, in
+the same probe as before (1,662 resizes), took the present patch only to
+-493.9 ps.
 
 =============================================  ===================  =========  ========================
 Patch                                          Cells created        Removed    WNS (flow, SS)

@@ -379,3 +379,13 @@ what each run decided.
      - 0 router markers; 0 routing and drc violations in sign-off
      - 121,007
      - 13,288.74 (cells)
+   * - 44
+     - ab97ebf to de627f6, development checkout, on run 43's build of release 1.1, 8 threads; the feedforward leak and rounding
+     - first patch routed (0 violations), timing ECO stopped; later patches to global route only
+     - -1,210.8 (first patch, routed, before the ECO); -637.2 (present patch, global route)
+     - -1,056.5 (first patch, routed)
+     - -4.9 (first patch, routed)
+     - not reported
+     - 0 router markers (first patch)
+     - 124,948 (present patch, placed)
+     - not measured

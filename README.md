@@ -266,7 +266,7 @@ every size, which removes a downward bias of Q (DR-19).
 | Item | Value |
 |---|---|
 | Release commit | none yet |
-| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` with the leak and rounding: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 18 of 20; `make eco-model-test` 14 of 14 (Verification, Release 1.2 checks; runs/44) |
+| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` with the leak and rounding: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 19 of 20; `make eco-model-test` 14 of 14 (Verification, Release 1.2 checks; runs/44) |
 | RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 and again, signed off, in runs/43 |
 | Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
 | ECO stage | run 44 (leak and rounding): a first patch (6,534 cells added, 3,296 removed) routed with 0 violations in 4,440 s, and its timing ECO stopped at -1,210.8 ps; the present patch (derivation 73 registers and gates added, 4,796 cells copied, 8,060 restructured nets reused by function; 4,981 cells added, 2,111 removed) reads -637.2 ps on the global route and was not routed (runs/44). Run 43: derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 855 cells added, 638 removed, none moved; every net routed again (0 router markers, 3,614 s); timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
@@ -320,10 +320,11 @@ What is still open for release 1.2 (runs/43, runs/44):
   `test_mode` run fall on other cycles than their cases expect, so those two
   cases pass with zero-delay routes only. The gate-level runs simulate the
   crossings with zero delay.
-- **CI time**: a local `.ci/run` on a clean clone of `fd3b4be` with an empty
-  HOME and 4 threads printed 8 passed, 0 failed in about 1,113 s (1,196 s
-  on `8d8ab15` beside a sign-off run), under the 20-minute aim with little
-  margin.
+- **CI time**: a local `.ci/run` on a clean clone of `de627f6` with an empty
+  HOME and 4 threads printed 8 passed, 0 failed in about 1,101 s (flow step
+  1,037 s, the patched bench and model tests 360 s beside it), under the
+  20-minute aim with little margin. On `5aebb8f` beside a detailed route it
+  took about 1,345 s.
 - **The walk and the leak** (runs/44, design review DR-18 to DR-24): the
   model's test of the walking channel holds every tap within 128 of its
   start over 300,000 symbols at 4 to 7 taps, but a slower walk or one on
