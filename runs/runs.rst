@@ -387,5 +387,5 @@ what each run decided.
      - -4.9 (first patch, routed)
      - not reported
      - 0 router markers (first patch)
-     - 124,948 (present patch, placed)
+     - 126,931 instances after the present patch step (124,061 before it)
      - not measured
