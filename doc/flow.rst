@@ -424,22 +424,32 @@ size and each reused net are in ``build/sdeq_eco/reports/derive.txt``.
    sizes. Load splitting is left out, because it stopped with RSZ-3006 on a
    new net into a held cell. Threshold swaps alone then follow on every
    cell, release cells included, since a twin keeps its cell's outline and
-   place; any other change to a cell stops the step. The timing ECO later
+   place. A swap to a master of another width is taken back (three in
+   runs/46, whose first try stopped on one), and any other change to a cell
+   stops the step. The timing ECO later
    takes back the SLVT cells that have slack to spare;
 #. connect each new register's clock pin to the nearest leaf of its clock
    that already clocks registers of its unit, or of its clock gate's net,
    each register on a leaf counting as one micrometre of distance. A unit
-   whose registers are all gated (the feedforward update counts) takes the
-   nearest leaf of the port's tree of any unit. The new
-   clock gate goes where the tree puts the release's gates: on the nearest
-   branch of ``clk`` that feeds a clock gate of the output unit, which is the
-   delay branch of that unit's averaging gate, placed beside that gate so
-   that its stub adds the least wire to the branch. It drives the count's 16
-   registers through one clock buffer (``ECO_CLOCK_BUFFER``), as the tree
-   drives a release gate's registers. On a leaf of registers the gate's own
-   delay comes on top of the leaf's, and the count's scan links failed hold
-   by 79 ps (runs/39, driving the count directly) and by 29.66 ps (runs/42,
-   through the buffer);
+   whose registers are all gated (the feedforward update counts and leak
+   flags) is chained on the nearest leaf of the port's tree of any unit;
+   once stitched, the group moves behind a clock buffer of its own
+   (``ECO_CLOCK_BUFFER``) at its centre, fed from the level above the nearest
+   branch of ``clk`` that feeds a clock gate of its unit. On a leaf of the
+   register unit, branch B's count slewed at 82.2 ps at TT against 60 ps
+   (runs/45). The new clock gate hangs on the level above the nearest branch
+   of ``clk`` that feeds a clock gate of the output unit, and stands with the
+   clock buffer (``ECO_CLOCK_BUFFER``) that drives the count's 16 registers,
+   at their centre. Beside that branch's sink, 27 um from its registers, the
+   gate drove the wire to its buffer at 160 ps of slew and clocked the count
+   at 381.8 ps at SS (runs/45); on a leaf of registers, the gate's own delay
+   came on top of the leaf's and the count's scan links failed hold by 79 ps
+   (runs/39). Each such branch of the ECO's own is then balanced as the tree
+   builder balances its branches: delay cells (``ECO_DELAY_CELL``) go in
+   front of its first cell until its registers' mean late arrival at SS, on
+   placement parasitics, comes within ``ECO_BALANCE_TOLERANCE`` (10 ps) of
+   the mean over the release registers of its clock, at most
+   ``ECO_BALANCE_MAX`` (8) a branch;
 #. stitch each new register into a chain of its clock, in front of the
    nearest scan register on the same leaf. The count's registers, on a leaf
    of their own, are chained together in front of the nearest scan register
@@ -452,7 +462,8 @@ size and each reused net are in ``build/sdeq_eco/reports/derive.txt``.
    ``ECO_HOLD_LINKS`` names gets a delay cell in front of its scan input: the
    new gate's load on the averaging gate's branch took the release link into
    ``u_output.error_average[1]`` to -0.93 ps of hold in runs/38, which no
-   master swap mended within the setup margin;
+   master swap mended within the setup margin. The gate has since moved a
+   level above that branch, and the delay cell stays;
 #. destroy the wires of every touched net and end incremental global
    routing.
 

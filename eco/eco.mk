@@ -63,6 +63,12 @@ ECO_RTL     = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json;
 ECO_DELAY_CELL = $(BUFFER_CELL)
 # the clock buffer behind each new clock gate, as the tree's leaves
 ECO_CLOCK_BUFFER = $(CTS_LEAF_BUFFER)
+# Branches of the ECO's own (the new clock gate's, and the update counts'
+# clock buffers) get delay cells (ECO_DELAY_CELL) in front until their
+# registers' mean late arrival at SS comes within this many ps of the mean
+# over the release registers, with at most ECO_BALANCE_MAX cells a branch.
+ECO_BALANCE_TOLERANCE = 10
+ECO_BALANCE_MAX = 8
 # the buffer that drives the scan enables of each group of new registers
 ECO_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
 # New loads on a release net with less setup slack than this (ps, on
@@ -89,7 +95,7 @@ OPENROAD_PYTHON = openroad -no_splash -python -threads 1
 # other twins, whose setup cost made it undo them all.
 ECO_HOLD_TWINS = u_ffe_b.g_pipe[7].data[6]
 
-export ECO_HOLD_TWINS ECO_DELAY_CELL ECO_CLOCK_BUFFER ECO_ENABLE_BUFFER ECO_HOLD_LINKS ECO_SPLIT_BUFFER ECO_SPLIT_SLACK \
+export ECO_HOLD_TWINS ECO_DELAY_CELL ECO_BALANCE_TOLERANCE ECO_BALANCE_MAX ECO_CLOCK_BUFFER ECO_ENABLE_BUFFER ECO_HOLD_LINKS ECO_SPLIT_BUFFER ECO_SPLIT_SLACK \
   ECO_REPAIR_MARGIN
 
 # run an ECO step: $(call eco_run,SCRIPT,LOG,INPUT,OUTPUT,ENVIRONMENT)
@@ -116,7 +122,7 @@ $(ECO_STAMPS)/plan.sha: FORCE | $(ECO_SYNTH) $(SYNTH_NETLIST) $(ECO_START)
 
 $(ECO_STAMPS)/patch.sha: FORCE | $(ECO_PLAN) $(ECO_START)
 	@flow/scripts/stamp.sh $@ $(ECO_START) $(ECO_PLAN) eco/scripts/patch.tcl eco/scripts/patch_procs.tcl $(LOAD) $(SDC) \
-	  -- $(ECO_DELAY_CELL) $(ECO_CLOCK_BUFFER) $(ECO_ENABLE_BUFFER) $(ECO_HOLD_LINKS) $(ECO_SPLIT_BUFFER) $(ECO_SPLIT_SLACK) $(ECO_REPAIR_MARGIN) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
+	  -- $(ECO_DELAY_CELL) $(ECO_BALANCE_TOLERANCE) $(ECO_BALANCE_MAX) $(ECO_CLOCK_BUFFER) $(ECO_ENABLE_BUFFER) $(ECO_HOLD_LINKS) $(ECO_SPLIT_BUFFER) $(ECO_SPLIT_SLACK) $(ECO_REPAIR_MARGIN) $(GRT_ADJUSTMENT) $(TIE_HI) $(TIE_LO) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/route.sha: FORCE | $(ECO_PATCHED) $(ECO_FROZEN_CHECKED)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) eco/scripts/reroute.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)

@@ -289,10 +289,18 @@ proc nearest_inst {insts x y} {
 
 # Hang each new register on a clock leaf: a port's ungated tree near its
 # unit's own sinks, or the leaves behind its clock gate.
+set borrowed [dict create]
+set borrowed_port [dict create]
+set borrowed_names [dict create]
+set clock_of [dict create]
+set branches {}
 foreach entry $clocks {
   lassign $entry name kind source
   set inst [$block findInst [odb_name $name]]
   lassign [$inst getLocation] x y
+  if {$kind eq "port"} {
+    dict set clock_of $name $source
+  }
   # A new clock gate goes where the tree puts the release's gates: on the
   # nearest branch of its clock that feeds a clock gate of its unit, so that
   # the gate sees the latency that the tree gives that unit's gates. On a
@@ -309,7 +317,8 @@ foreach entry $clocks {
         set sink [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "CLK" && [string match $sinks [[$sink getMaster] getName]]} {
           lappend any_unit $net
-          if {[unit_of [$sink getName]] eq [unit_of $name]} {
+          # a new register hung on a borrowed leaf makes it no leaf of its unit
+          if {[unit_of [$sink getName]] eq [unit_of $name] && ![dict exists $borrowed_names [$sink getName]]} {
             lappend leaves $net
             break
           }
@@ -317,10 +326,14 @@ foreach entry $clocks {
       }
     }
     # A unit whose registers are all gated has no leaf of its own on the
-    # port's tree: take the nearest leaf of any unit.
+    # port's tree: take the nearest leaf of any unit for the scan chain, and
+    # move the unit's group behind a clock buffer of its own once stitched.
     if {![llength $leaves]} {
       set leaves [lsort -unique $any_unit]
-      puts $report "clock $name: no ungated leaf of [unit_of $name], nearest of any unit"
+      dict lappend borrowed [unit_of $name] $name
+      dict set borrowed_names [$inst getName] 1
+      dict set borrowed_port [unit_of $name] $source
+      puts $report "clock $name: no ungated leaf of [unit_of $name], nearest of any unit for the chain"
     }
   } else {
     set gate [$block findInst [odb_name $source]]
@@ -334,17 +347,14 @@ foreach entry $clocks {
   }
   set leaf [nearest_leaf $leaves $x $y]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    # The gate stands beside the branch's nearest sink, so that its stub adds
-    # the least wire to a branch that the tree balanced for that sink.
-    set others {}
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend others [$iterm getInst]
-      }
-    }
-    lassign [[nearest_inst $others $x $y] getLocation] sx sy
-    $inst setLocation $sx $sy
-    puts $report "clock gate $name placed beside the sink of [$leaf getName] at [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] um"
+    # The gate hangs one level above that branch, on the net that drives the
+    # branch's buffer, stands with its clock buffer at its registers (below),
+    # and is balanced with delay cells in front of it (at the end). Beside
+    # the branch's sink, 27 um from its registers, the gate (ICGx1) drove the
+    # wire to its buffer at 160 ps of slew, and the count was clocked at
+    # 381.8 ps at SS against a mean of 289.2 ps (runs/45). The level above
+    # drives the long wire instead, and the branch's own load is unchanged.
+    set leaf [leaf_parent $leaf]
   }
   [$inst findITerm CLK] connect $leaf
   dict set touched [$leaf getName] $leaf
@@ -536,9 +546,167 @@ foreach name $registers {
   [$buffer findITerm A] connect $gated
   $buffer setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
   $buffer setPlacementStatus PLACED
+  $inst setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+  lappend branches [list [$inst getName] CLK [lmap iterm $loads {[$iterm getInst] getName}] [dict get $clock_of $name]]
   dict set touched [$gated getName] $gated
   dict set touched [$buffered getName] $buffered
-  puts $report "clock buffer [$buffer getName] after $name drives [llength $loads] registers on [$buffered getName]"
+  puts $report "clock buffer [$buffer getName] after $name drives [llength $loads] registers on [$buffered getName], both at the registers' centre"
+}
+
+# The registers of a unit without an ungated leaf of its own, stitched above
+# on another unit's leaf, move behind a clock buffer of their own at their
+# centre, driven from the nearest branch that feeds a clock gate of their
+# unit: the buffer stands where the unit's gates stand in the tree. On a leaf
+# of the register unit, branch B's update count slewed at 82.2 ps at TT
+# against 60 ps (runs/45).
+set borrowed_index 0
+foreach unit [dict keys $borrowed] {
+  set group {}
+  set xs 0
+  set ys 0
+  foreach name [dict get $borrowed $unit] {
+    set inst [$block findInst [odb_name $name]]
+    lappend group $inst
+    lassign [$inst getLocation] lx ly
+    incr xs $lx
+    incr ys $ly
+  }
+  set cx [expr {$xs / [llength $group]}]
+  set cy [expr {$ys / [llength $group]}]
+  set gate_leaves {}
+  foreach net [clock_leaves [[$block findBTerm [dict get $borrowed_port $unit]] getNet] ICG*] {
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$sink getMaster] getName]] &&
+          [unit_of [$sink getName]] eq $unit} {
+        lappend gate_leaves $net
+        break
+      }
+    }
+  }
+  if {![llength $gate_leaves]} {
+    error "eco: no clock branch feeds a clock gate of $unit, for its registers [dict get $borrowed $unit]"
+  }
+  set leaf [leaf_parent [nearest_leaf $gate_leaves $cx $cy]]
+  set buffer [new_inst "$unit.eco_clkbuf$borrowed_index" $::env(ECO_CLOCK_BUFFER)]
+  incr borrowed_index
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach inst $group {
+    set old [[$inst findITerm CLK] getNet]
+    dict set touched [$old getName] $old
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $buffered
+  }
+  [$buffer findITerm A] connect $leaf
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  dict set touched [$leaf getName] $leaf
+  dict set touched [$buffered getName] $buffered
+  lappend branches [list [$buffer getName] A [lmap inst $group {$inst getName}] [dict get $borrowed_port $unit]]
+  puts $report "clock buffer [$buffer getName] on [$leaf getName] drives the [llength $group] registers of $unit at their centre"
+}
+
+# Balance each branch of the ECO's own against the tree, as the tree builder
+# balances its branches: delay cells (ECO_DELAY_CELL) in front of the
+# branch's first cell until its registers' mean late arrival at SS, on
+# placement parasitics, comes within ECO_BALANCE_TOLERANCE of the mean over
+# the release registers of its clock. Hung from the level above the leaves,
+# the count's gate clocked its registers 136 ps earlier than on the leaf, and
+# 51 ps before the mean (estimates on runs/45's patched database).
+proc late_clock_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set best ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      # every path from the clock's rising edge: a clock pin sees no other
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> found]} continue
+      if {$found ne $clock} continue
+      set time [expr {[$path arrival] * 1e12}]
+      if {$best eq "" || $time > $best} {
+        set best $time
+      }
+    }
+    $paths finish
+  }
+  return $best
+}
+proc mean_clock_arrival {names clock} {
+  set sum 0.0
+  foreach name $names {
+    set plain [string map {\\[ [ \\] ]} $name]
+    set pin [get_pins "[string map {[ \\[ ] \\]} $plain]/CLK"]
+    if {[llength $pin] != 1} {
+      error "eco: no single clock pin of $name"
+    }
+    set time [late_clock_arrival $pin $clock]
+    if {$time eq ""} {
+      error "eco: $name/CLK has no arrival of $clock"
+    }
+    set sum [expr {$sum + $time}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+if {[llength $branches]} {
+  estimate_parasitics -placement
+  sta::find_timing 1
+  set new_pins [dict create]
+  foreach name $registers {
+    dict set new_pins "$name/CLK" 1
+  }
+  set targets [dict create]
+  foreach clock [lsort -unique [lmap branch $branches {lindex $branch 3}]] {
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $new_pins $pin_name]} continue
+      set time [late_clock_arrival $pin $clock]
+      if {$time eq ""} continue
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+    if {!$count} {
+      error "eco: no release register clocked by $clock"
+    }
+    dict set targets $clock [expr {$sum / $count}]
+    puts $report [format "clock balance: %s, mean late arrival %.1f ps at SS over %d release registers" $clock [dict get $targets $clock] $count]
+  }
+  set balance_index 0
+  foreach branch $branches {
+    lassign $branch first pin names clock
+    set target [dict get $targets $clock]
+    set cell [$block findInst [odb_name $first]]
+    set start [mean_clock_arrival $names $clock]
+    set mean $start
+    set delays 0
+    while {$mean < $target - $::env(ECO_BALANCE_TOLERANCE)} {
+      if {$delays >= $::env(ECO_BALANCE_MAX)} {
+        error [format "eco: the branch at %s is still %.1f ps early after %d delay cells" $first [expr {$target - $mean}] $delays]
+      }
+      set iterm [$cell findITerm $pin]
+      set net [$iterm getNet]
+      set delay [new_inst "[unit_of $first].eco_clock_delay$balance_index" $::env(ECO_DELAY_CELL)]
+      incr balance_index
+      incr delays
+      [$delay findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect [[$delay findITerm Y] getNet]
+      $delay setLocation {*}[$cell getLocation]
+      $delay setPlacementStatus PLACED
+      dict set touched [$net getName] $net
+      dict set touched [[$delay findITerm Y] getNet] [[$delay findITerm Y] getNet]
+      set cell $delay
+      set pin A
+      estimate_parasitics -placement
+      sta::find_timing 0
+      set mean [mean_clock_arrival $names $clock]
+    }
+    puts $report [format "clock balance: the %d registers at %s from %.1f to %.1f ps with %d delay cells, against %.1f ps" \
+      [llength $names] $first $start $mean $delays $target]
+  }
 }
 
 # A delay cell in front of the scan input of each register that ECO_HOLD_LINKS

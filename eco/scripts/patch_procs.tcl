@@ -203,6 +203,20 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
+# the net that drives a clock leaf's buffer: the level above the leaf
+proc leaf_parent {leaf} {
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "eco: the clock leaf [$leaf getName] has no buffer to hang a branch above"
+  }
+  return [[$driver findITerm A] getNet]
+}
+
 # the centre of an instance's placed neighbours, over its nets
 # A net of n other placed pins weighs 1/n in all, so that a select shared
 # by a bank of registers does not draw its gates to the bank's centre.
@@ -318,6 +332,7 @@ proc swap_vt {} {
   repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -sequence "vt_swap" -repair_tns 100 \
     -max_iterations 3000
   set swaps 0
+  set undone 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $known $name]} {
@@ -325,12 +340,20 @@ proc swap_vt {} {
     }
     set was [dict get $known $name]
     if {[$inst getMaster] ne $was} {
+      # A swap to a master of another width would need the placement again:
+      # it is taken back (one in the first try of runs/46).
       if {[[$inst getMaster] getWidth] != [$was getWidth]} {
-        error "eco: the threshold swaps resized $name"
+        puts "eco: the swap of $name from [$was getName] to [[$inst getMaster] getName] changes its width, taken back"
+        if {![$inst swapMaster $was]} {
+          error "eco: cannot take back the swap of $name"
+        }
+        incr undone
+        continue
       }
       incr swaps
     }
   }
+  puts "eco: $undone swaps taken back"
   if {[dict size $known] != [llength [$block getInsts]]} {
     error "eco: the threshold swaps removed cells"
   }
