@@ -336,7 +336,7 @@ eco-synth           ``synth.tcl``                   ``1_synth.v``               
 eco-plan            ``derive.py``                   ``2_plan.txt``              registers matched, cones to copy
 eco-patch           ``patch.tcl``                   ``3_patch.odb``             cones, placement, clocks, scan, GRT
 eco-route           ``reroute.tcl``                 ``4_route.odb``             every net routed again on its guides
-(eco-timing)        ``hold_twins.tcl``              ``4_twins.odb``             RVT twins for named scan-link launches
+(eco-timing)        ``twins.tcl``                   ``4_twins.odb``             RVT twins, named launches and clock buffers
 eco-timing          ``eco.tcl``, ``slew.tcl``       ``5_eco.odb``               the release's timing ECO, slew drivers
 eco-final           ``final.tcl``, ``links.tcl``    ``final.odb``, ``.v``,      fill, views, extraction, scan links
                                                     ``.def``, ``.spef``
@@ -424,7 +424,7 @@ size and each reused net are in ``build/sdeq_eco/reports/derive.txt``.
    sizes. Load splitting is left out, because it stopped with RSZ-3006 on a
    new net into a held cell. Threshold swaps alone then follow on every
    cell, release cells included, since a twin keeps its cell's outline and
-   place. A swap to a master of another width is taken back (three in
+   place. A swap to a master of another width is taken back (nine in
    runs/46, whose first try stopped on one), and any other change to a cell
    stops the step. The timing ECO later
    takes back the SLVT cells that have slack to spare;
@@ -493,15 +493,25 @@ was tried in runs/38 and changed nearly every wire, including that of a
 release scan link whose hold then failed; here the timing ECO's hold steps
 and ``links.tcl`` follow it.
 
-Before the timing ECO, ``eco/scripts/hold_twins.tcl`` gives each register
-that ``ECO_HOLD_TWINS`` names its RVT twin, which keeps the outline and the
-wires. In run 45 the scan link from ``u_ffe_b.g_pipe[7].data[6]`` into the new
-``u_ffe_b.update_count[2]``, whose leaf in the register unit comes through
-five clock delay cells, read -1.55 ps of hold at FF. The timing ECO tried that
-twin only together with five others and undid them all for their setup cost
-(-1.41 ps). Alone it gives +6.31 ps and leaves 890 ps of setup on the
-register's own paths. A delay cell on the link, routed on the routed
-database, left 829 markers after three router iterations and was given up.
+Before the timing ECO, ``eco/scripts/twins.tcl`` gives each cell that
+``ECO_HOLD_TWINS`` or ``ECO_SKEW_TWINS`` names its RVT twin, which keeps the
+outline and the wires. ``ECO_HOLD_TWINS`` names launch registers of new scan
+links that fail hold. In run 45 the link from ``u_ffe_b.g_pipe[7].data[6]``
+into the new ``u_ffe_b.update_count[2]``, whose leaf in the register unit
+comes through five clock delay cells, read -1.55 ps of hold at FF; the
+timing ECO tried that twin only together with five others and undid them
+all for their setup cost (-1.41 ps), and alone it gave +6.31 ps. A delay
+cell on the link, routed on the routed database, left 829 markers after
+three router iterations and was given up. Since run 46 the count has a
+clock branch of its own, the chain has no such link, and the list is empty.
+
+``ECO_SKEW_TWINS`` names clock buffers whose registers need a later clock
+for setup. In run 46 the timing ECO ended at -2.2 ps on
+``u_ffe_a.coef_q_all[28]`` and ``[29]`` (from ``u_control.cfg_mu_ff``
+through the leak's select), with every cell of the path already SLVT. The
+last clock buffer of their tap's gate, as RVT, gave them +3.37 ps or more on
+the extracted route, and left 137 ps of setup on the paths from its 12
+registers and 13.28 ps of hold at FF on the paths into them.
 
 The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard). Its power recovery and slower twins on hold

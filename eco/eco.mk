@@ -87,15 +87,31 @@ ECO_HOLD_LINKS = u_output.error_average[1]
 OPENROAD_PYTHON = openroad -no_splash -python -threads 1
 
 # Launch registers of new scan links that fail hold at FF after the route,
-# swapped to their RVT twins on the routed database. In run 45 the link from
-# u_ffe_b.g_pipe[7].data[6] into u_ffe_b.update_count[2] read -1.55 ps: the
-# new register hangs on a leaf of the register unit behind its clock delay
-# cells. The twin gives +6.31 ps and leaves 890 ps of setup on the register's
-# own paths; the timing ECO's hold step had tried it only together with five
-# other twins, whose setup cost made it undo them all.
-ECO_HOLD_TWINS = u_ffe_b.g_pipe[7].data[6]
+# swapped to their RVT twins on the routed database. Run 45 needed
+# u_ffe_b.g_pipe[7].data[6]: its link into u_ffe_b.update_count[2] read
+# -1.55 ps with the new register on a leaf of the register unit behind its
+# clock delay cells, and the twin gave +6.31 ps. Since run 46 the count has a
+# clock branch of its own and the chain no longer has that link, so the list
+# is empty; the stage still swaps whatever is named here.
+ECO_HOLD_TWINS =
+# Clock buffers swapped to their RVT twins on the routed database, so that
+# their registers are clocked later for setup. In run 46 the timing ECO ended
+# at -2.2 ps on u_ffe_a.coef_q_all[28] and [29], from u_control.cfg_mu_ff
+# through the leak's select, with every cell of the path SLVT. Their gate's
+# last clock buffer as RVT gives them +3.37 ps or more on the extracted route,
+# leaves 137 ps of setup on the paths from its 12 registers and 13.28 ps of
+# hold at FF on the paths into them (probe on run 46's route).
+ECO_SKEW_TWINS = clkbuf_1_0__f_u_ffe_a.g_tap[2].coef_clk
+# Registers swapped to their RVT twins on the routed database for the RVT
+# clock pin's smaller capacitance (0.477 fF against 0.492 fF as LVT, at TT).
+# In run 46's first sign-off the count's clock buffer, a BUFx4f driving its
+# 16 registers (27.6 fF), reached u_output.clip[10]/CLK at 60.234 ps of slew
+# at TT against at most 60 ps; with the 16 registers as RVT a probe on the
+# same extraction read 59.68 ps (and 60.21 ps with the clock gate as SLVT
+# instead). A larger clock buffer would need the patch step again.
+ECO_CLOCK_LOAD_TWINS = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_output.clip[$(bit)])
 
-export ECO_HOLD_TWINS ECO_DELAY_CELL ECO_BALANCE_TOLERANCE ECO_BALANCE_MAX ECO_CLOCK_BUFFER ECO_ENABLE_BUFFER ECO_HOLD_LINKS ECO_SPLIT_BUFFER ECO_SPLIT_SLACK \
+export ECO_HOLD_TWINS ECO_SKEW_TWINS ECO_CLOCK_LOAD_TWINS ECO_DELAY_CELL ECO_BALANCE_TOLERANCE ECO_BALANCE_MAX ECO_CLOCK_BUFFER ECO_ENABLE_BUFFER ECO_HOLD_LINKS ECO_SPLIT_BUFFER ECO_SPLIT_SLACK \
   ECO_REPAIR_MARGIN
 
 # run an ECO step: $(call eco_run,SCRIPT,LOG,INPUT,OUTPUT,ENVIRONMENT)
@@ -128,7 +144,7 @@ $(ECO_STAMPS)/route.sha: FORCE | $(ECO_PATCHED) $(ECO_FROZEN_CHECKED)
 	@flow/scripts/stamp.sh $@ $(ECO_PATCHED) eco/scripts/reroute.tcl $(LOAD) $(SDC) -- $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/twins.sha: FORCE | $(ECO_ROUTED)
-	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) eco/scripts/hold_twins.tcl $(LOAD) -- $(ECO_HOLD_TWINS) $(COMMON_SETTINGS)
+	@flow/scripts/stamp.sh $@ $(ECO_ROUTED) eco/scripts/twins.tcl $(LOAD) -- $(ECO_HOLD_TWINS) $(ECO_SKEW_TWINS) $(ECO_CLOCK_LOAD_TWINS) $(COMMON_SETTINGS)
 
 $(ECO_STAMPS)/timing.sha: FORCE | $(ECO_LINKED)
 	@flow/scripts/stamp.sh $@ $(ECO_LINKED) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_procs.tcl eco/scripts/slew.tcl $(LOAD) $(SDC) \
@@ -168,7 +184,7 @@ $(ECO_PATCHED): $(ECO_STAMPS)/patch.sha
 
 $(ECO_FROZEN_CHECKED): $(ECO_PATCHED) signoff/sdeq_eco.toml
 	python3 -B eco/scripts/frozen_except.py signoff/sdeq_eco.toml --derive $(ECO_REPORTS)/derive.txt \
-	  --patch $(ECO_REPORTS)/patch.txt --check || { \
+	  --patch $(ECO_REPORTS)/patch.txt --skew $(foreach name,$(ECO_SKEW_TWINS),'$(name)') --check || { \
 	  echo "eco: run make eco-frozen-list, and commit signoff/sdeq_eco.toml if the change is meant"; exit 1; }
 	touch $@
 
@@ -176,7 +192,7 @@ $(ECO_FROZEN_CHECKED): $(ECO_PATCHED) signoff/sdeq_eco.toml
 .PHONY: eco-frozen-list
 eco-frozen-list:
 	python3 -B eco/scripts/frozen_except.py signoff/sdeq_eco.toml --derive $(ECO_REPORTS)/derive.txt \
-	  --patch $(ECO_REPORTS)/patch.txt
+	  --patch $(ECO_REPORTS)/patch.txt --skew $(foreach name,$(ECO_SKEW_TWINS),'$(name)')
 
 # Route the block again from the patched database's guides: every net's
 # wires, as the release's detailed route did (eco/scripts/reroute.tcl says
@@ -184,9 +200,10 @@ eco-frozen-list:
 $(ECO_ROUTED): $(ECO_STAMPS)/route.sha
 	$(call eco_run,eco/scripts/reroute.tcl,4_route,$(ECO_PATCHED),$@)
 
-# RVT twins for the launch registers that ECO_HOLD_TWINS names
+# RVT twins for the cells that ECO_HOLD_TWINS, ECO_SKEW_TWINS and
+# ECO_CLOCK_LOAD_TWINS name
 $(ECO_LINKED): $(ECO_STAMPS)/twins.sha
-	$(call eco_run,eco/scripts/hold_twins.tcl,4_twins,$(ECO_ROUTED),$@)
+	$(call eco_run,eco/scripts/twins.tcl,4_twins,$(ECO_ROUTED),$@)
 
 # the release's timing ECO, with its margins, then the drivers of nets that
 # its later swaps took over the slew limit
