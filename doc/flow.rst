@@ -336,7 +336,7 @@ eco-synth           ``synth.tcl``                   ``1_synth.v``               
 eco-plan            ``derive.py``                   ``2_plan.txt``              registers matched, cones to copy
 eco-patch           ``patch.tcl``                   ``3_patch.odb``             cones, placement, clocks, scan, GRT
 eco-route           ``reroute.tcl``                 ``4_route.odb``             every net routed again on its guides
-(eco-timing)        ``twins.tcl``                   ``4_twins.odb``             RVT twins, named launches and clock buffers
+(eco-timing)        ``twins.tcl``                   ``4_twins.odb``             RVT twins of named cells
 eco-timing          ``eco.tcl``, ``slew.tcl``       ``5_eco.odb``               the release's timing ECO, slew drivers
 eco-final           ``final.tcl``, ``links.tcl``    ``final.odb``, ``.v``,      fill, views, extraction, scan links
                                                     ``.def``, ``.spef``
@@ -512,6 +512,14 @@ through the leak's select), with every cell of the path already SLVT. The
 last clock buffer of their tap's gate, as RVT, gave them +3.37 ps or more on
 the extracted route, and left 137 ps of setup on the paths from its 12
 registers and 13.28 ps of hold at FF on the paths into them.
+
+``ECO_CLOCK_LOAD_TWINS`` names registers whose clock net needs the RVT clock
+pin's smaller capacitance (0.477 fF against 0.492 fF as LVT, at TT). In run
+46's first sign-off the count's clock buffer (a BUFx4f driving its 16
+registers, 27.6 fF) reached ``u_output.clip[10]/CLK`` at 60.234 ps of slew at
+TT against at most 60 ps. With the 16 registers as RVT a probe on the same
+extraction read 59.68 ps; the clock gate as SLVT instead read 60.21 ps. A
+larger clock buffer would need the patch step again.
 
 The release's timing ECO follows with its margins (3 ps of setup, the 1 ps and 3 ps hold
 steps and the 25 ps guard). Its power recovery and slower twins on hold

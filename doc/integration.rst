@@ -119,8 +119,11 @@ rises once the error average falls below ``LOCK.LOCK_ON``.
 Views
 -----
 
-The committed Liberty files were made by run 43 on the layout of release
-1.2's ECO, which is signed off but not yet released. Release 1.1's came from
+The committed Liberty files were made by run 46 on the layout of release
+1.2's ECO with the leak and the rounding, which is signed off in a
+development run but not yet released. The port slack, view arcs and other
+figures that these notes give from run 43 come from the ECO's layout before
+the leak and the rounding, and were not measured again on run 46's. Release 1.1's came from
 run 36 and are in that release's commit. The LEF is byte for byte release
 1.0.1's (run 32), since the pins and the straps did not move. The LEF and the
 four Liberty files are committed in

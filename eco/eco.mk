@@ -82,7 +82,8 @@ ECO_REPAIR_MARGIN = 20
 # input: in runs/38 the new gate's load on the averaging gate's delay branch
 # took the link into u_output.error_average[1] to -0.93 ps of hold at FF
 # (-0.85 ps in runs/37), and no master swap mended it within the 3 ps setup
-# margin.
+# margin. The gate has since moved a level above that branch (runs/46); the
+# delay cell stays.
 ECO_HOLD_LINKS = u_output.error_average[1]
 OPENROAD_PYTHON = openroad -no_splash -python -threads 1
 

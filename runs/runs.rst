@@ -399,3 +399,13 @@ what each run decided.
      - 0 router markers; 0 routing and drc violations in sign-off
      - 124,422
      - 13,637.36 (cells)
+   * - 46
+     - a0cb8b0 to the record's commit, development checkout, on run 43's build of release 1.1 and run 45's plan, 8 threads; clock branches of the ECO's own
+     - ECO to GDS with every net routed again; sign-off of sdeq_eco: SIGNOFF PASS (recorded, not a release run), after a first sign-off that failed frozen and clocks
+     - -32.65 (patch, global route); +3.03 (ECO, flow); +3.032 (sign-off, SS)
+     - 0
+     - +0.32 (ECO, flow); +1.183 (sign-off, FF)
+     - 0
+     - 0 router markers; 0 routing and drc violations in sign-off
+     - 124,431
+     - 13,637.53 (cells)

@@ -21,17 +21,17 @@ sdeq_eco,bench_cycles,4391
 sdeq_eco,bench_measure_end_ns,4617.97
 sdeq_eco,bench_measure_start_ns,173.972
 sdeq_eco,bench_symbols_per_cycle,1
-sdeq_eco,cell_area_um2,13288.7
+sdeq_eco,cell_area_um2,13637.5
 sdeq_eco,core_area_um2,24248
 sdeq_eco,die_area_um2,25923.8
-sdeq_eco,excepted_endpoints,9272
+sdeq_eco,excepted_endpoints,9372
 sdeq_eco,exceptions,24
-sdeq_eco,hold_slack_ns,0.001486
+sdeq_eco,hold_slack_ns,0.001183
 sdeq_eco,max_delays_ns,16.111
 sdeq_eco,period_ns,1.111
-sdeq_eco,power_mw,87.1803
-sdeq_eco,setup_slack_ns,0.002882
-sdeq_eco,synth_cells,101561
+sdeq_eco,power_mw,88.4339
+sdeq_eco,setup_slack_ns,0.003032
+sdeq_eco,synth_cells,98912
 sdeq_eco,throughput_msym_s,900.09
-sdeq_eco,timed_endpoints,19038
-sdeq_eco,wire_length_um,512955
+sdeq_eco,timed_endpoints,19238
+sdeq_eco,wire_length_um,559819

@@ -17,27 +17,22 @@ through four 128x64 SRAM banks. Configuration and readback are on APB3 at
 
 ## Status
 
-**Release 1.2 is not signed off in its present form.** It adds the `CLIP`
-count of full-scale output beats as a functional ECO on release 1.1's routed
-database, repairs how the ports and the clock-domain crossings behave across
-resets, and now makes the feedforward taps leak toward their starting
-values and rounds the 4-tap products (Release 1.2 below). Its RTL passes the
-bench, coverage and mutant checks. In run 43 the ECO stage laid out the
-count with the reset repairs, before the leak and the rounding, and one
-`make signoff RECORD=1 THREADS=8` printed:
+**Release 1.2 is signed off in a development run, not yet in a clean
+release run.** It adds the `CLIP` count of full-scale output beats as a
+functional ECO on release 1.1's routed database, repairs how the ports and
+the clock-domain crossings behave across resets, and makes the feedforward
+taps leak toward their starting values and rounds the 4-tap products
+(Release 1.2 below). Its RTL passes the bench, coverage and mutant checks.
+In run 46 the ECO stage laid out the leak and the rounding with clock
+branches of its own for the new registers, and one
+`make signoff RECORD=1 THREADS=8` on that build printed:
 
     SIGNOFF PASS sdeq_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-Run 45 laid out the leak and the rounding to GDS: every net routed with 0
-markers, setup +2.697 ps at SS and hold +1.554 ps at FF in sign-off. Its
-`make signoff RECORD=1 THREADS=8` printed:
-
-    SIGNOFF FAIL sdeq_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
-
-The clock pins of the new update-count registers slew at 82.2 ps against
-60 ps, the project's own clock-tree check finds `clk` insertion 381.8 ps and
-skew 109.4 ps against 350 and 80 ps (runs/45, open items below). The committed views and
-`runs/signoff.csv` are still run 43's. Release 1.1
+Setup is +3.032 ps at SS and hold +1.183 ps at FF; the partial-load power
+ratio stays open (`signoff/pending`, below). The committed views and the
+`sdeq_eco` rows of `runs/signoff.csv` are run 46's; the integration notes
+still give run 43's port and view figures (open items below). Release 1.1
 below remains the released block, and `make gds` still builds it: in runs
 37, 39 and 42 its GDS, SPEF and netlist came out with run 36's content sums.
 
@@ -264,59 +259,50 @@ toward its starting value in every 64th update (every 128th and 256th at
 `MU_FF` 7 and 8, none from 9), and every product is rounded to nearest at
 every size, which removes a downward bias of Q (DR-19).
 
-![Routed wiring of the release 1.2 ECO, run 45](runs/layout_eco.png)
+![Routed wiring of the release 1.2 ECO, run 46](runs/layout_eco.png)
 
-*Routed wiring of the ECO's final database by layer, with the SRAMs and the upper supply straps (`make routed-picture DB=build/sdeq_eco/final.odb`, run 45, not signed off).*
+*Routed wiring of the ECO's final database by layer, with the SRAMs and the upper supply straps (`make routed-picture DB=build/sdeq_eco/final.odb`, run 46, signed off in a development run).*
 
 | Item | Value |
 |---|---|
 | Release commit | none yet |
-| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` with the leak and rounding: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 19 of 20; `make eco-model-test` 14 of 14 (Verification, Release 1.2 checks; runs/44, runs/45). The same figures came from run 45's full sign-off |
+| Function | `signoff run signoff/sdeq_eco.toml --only design,bench,coverage,mutants` with the leak and rounding: 12 runs pass (the eleven of release 1.1, two of them with the reset sections and a route delay, and `clip`), lines 99.4%, branches 99.3%, mutants 28 of 30 and 20 of 20 in control; `--seed 2` 28 of 30 and 19 of 20; `make eco-model-test` 14 of 14 (Verification, Release 1.2 checks; runs/44, runs/45). Run 46's sign-off gave the same line and branch figures and 28 of 30 mutants |
 | RTL of the reset repairs | `b22c35e` (`eco/clip_count.patch`), with the feedforward repair merged; laid out by the ECO stage in runs/42 and again, signed off, in runs/43 |
 | Release 1.1 rebuilt | runs 37, 39 and 42: GDS, SPEF and netlist with run 36's content sums (run 42: 9,526 s to GDS) |
-| ECO stage | run 45 (leak and rounding): derivation 73 registers and gates added, 4,773 cells copied, 8,040 nets reused by function; patch 5,625 cells added, 1,993 removed, -31.5 ps on the global route; every net routed again (0 router markers, 3,841 s); one RVT twin for a scan-link launch; timing ECO +2.70 ps setup, +0.52 ps hold (flow) (runs/45). Run 44's patches read -637.2 ps on the global route (runs/44). Run 43: derivation 23 registers and gates added, 3 removed, 822 cells copied, 147 inputs reconnected; patch 855 cells added, 638 removed, none moved; every net routed again (0 router markers, 3,614 s); timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
+| ECO stage | run 46 (leak and rounding, from run 45's plan): patch 5,634 cells added, 1,993 removed, the new registers on clock branches of their own balanced with 12 delay cells, -32.65 ps on the global route; every net routed again (0 router markers, 3,626 s); RVT twins for one clock buffer and the count's 16 registers; timing ECO +3.03 ps setup, +0.32 ps hold (flow) (runs/46). Run 45: derivation 73 registers and gates added, 4,773 cells copied, 8,040 nets reused by function; patch 5,625 cells added, -31.5 ps on the global route (runs/45). Run 44's patches read -637.2 ps on the global route (runs/44). Run 43, before the leak and rounding: patch 855 cells added, 638 removed; timing ECO +2.88 ps setup, +0.46 ps hold (flow); 5,083 s from the plan to GDS (runs/43) |
 | Feedforward reference, leak and rounding | runs/41 and runs/44: at 5 to 7 taps the patched RTL equals the model in every beat of the twelve cases (`make eco-taps-sim`, 12 of 12 at each size); the model's walk test holds every tap within 128 of its start over 300,000 symbols at 4 to 7 taps, and fails on the model without the leak |
-| Sign-off of the ECO's layout | the leak and rounding, run 45: SIGNOFF FAIL sdeq_eco, 29 passed, failed clocks (clock slew 82.195 ps at TT against 60 ps, 19 of 4,386 pins); setup +2.697 ps at SS, hold +1.554 ps at FF, 0 routing and drc violations, IR drop 2.00%, frozen and goals passed (runs/45). Before them, run 43 (recorded): SIGNOFF PASS sdeq_eco, 30 passed; setup +2.882 ps at SS, hold +1.486 ps at FF, 0 routing and drc violations, IR drop 1.99%; with `--release` on the same build, SIGNOFF PASS, 31 passed. Runs 39 and 42 failed (runs/39, runs/42) |
+| Sign-off of the ECO's layout | the leak and rounding, run 46 (recorded, development run): SIGNOFF PASS sdeq_eco, 30 passed; setup +3.032 ps at SS, hold +1.183 ps at FF, 0 routing and drc violations, IR drop 2.00%, frozen and goals passed; its first sign-off failed frozen and clocks (60.234 ps of clock slew at TT on one pin), mended by the frozen list and RVT twins (runs/46). Run 45 failed clocks (82.195 ps of clock slew, runs/45). Run 43, before the leak and rounding: SIGNOFF PASS, 30 passed, and with `--release` 31 passed (runs/43) |
 | Hand-off views | `make handoff`, `handoff-check` and `port-figures` on run 43's build: every view matches the netlist and the block's own timing, and the integration notes give its port slack and view arcs |
-| Layout of the ECO | run 45: 124,422 placed cells, 13,637.36 um2 of cells, 7,438 SLVT (5.98%), utilization 63.2%. Before the leak and rounding: 121,007 placed cells, 13,288.74 um2 of cells, 7,044 SLVT (5.82%), clk insertion 329.5 ps, skew 58.9 ps, wire 512,955 um (run 43) |
+| Layout of the ECO | run 46: 124,431 placed cells, 13,637.53 um2 of cells, 7,557 SLVT (6.07%), utilization 63.2%, clk insertion 272.7 to 332.2 ps, skew 59.4 ps, wire 559,819 um. Run 43, before the leak and rounding: 121,007 placed cells, 13,288.74 um2, clk insertion 329.5 ps, skew 58.9 ps, wire 512,955 um |
 
-What is still open for release 1.2 (runs/43 to runs/45):
+What is still open for release 1.2 (runs/43 to runs/46):
 
-- **Clocks of the new registers** (runs/45): sign-off's clock slew fails at
-  82.195 ps against 60 ps on 19 clock pins, at `u_ffe_b.update_count[2]`.
-  The update counts hang on the nearest ungated leaf of any unit, and branch
-  B's took a leaf of the register unit. The project's own clock-tree check
-  finds `clk` insertion 381.8 ps (limit 350) and skew 109.4 ps (limit 80),
-  latest at the `CLIP` count, whose registers the new placement rule put
-  27 um from their gate. The patch step must give these registers a clock
-  buffer of their own beside them, and the stage must run again from the
-  patch (about 2 h 20 min to sign-off). Until then the integration notes
-  and the views describe run 43's layout.
-- **Power check of the ECO** (runs/45): in run 45's sign-off it played
-  release 1.1's bench and cases on the patched netlist, whose outputs the
-  leak and the rounding change, and stopped at beat 12 of the workload.
-  `scripts/signoff.sh` now gives it the patched bench; run on its own on the
-  same build, every power run printed `BENCH PASS`: full load 44.138 mW,
-  idle 3.0%, partial load 84.6% against at most 60%. It has not run inside a
-  sign-off run since.
+- **Margins of run 46's closure**: the count's clock pins slew at 59.68 ps
+  at TT (probe on the flow's extraction) against 60 ps, met only by the
+  registers' RVT clock pins; a larger clock buffer behind the count's gate
+  would need the patch step again. Setup at SS is +3.032 ps, reached with
+  one clock buffer of branch A's tap 2 as RVT (`ECO_SKEW_TWINS`), since the
+  path from `u_control.cfg_mu_ff` through a repair buffer with 38 loads into
+  the leak's select had no cell left to swap.
 - **The clean release run**: `make signoff RECORD=1 RELEASE=1` in a fresh
   clone from an empty build folder has not run on release 1.2, so there is
-  no release commit. The recorded run of run 43 renewed the timing views in
-  `views/` and the `sdeq_eco` rows of `runs/signoff.csv`, and the
-  integration notes give run 43's port and view figures. The hand-off set
-  (`make handoff`) is built from a development run, and its route trial over
-  the abstract (`make handoff-route`) was not run again, since the LEF is
-  unchanged.
-- **Hold margin**: sign-off hold is +1.554 ps at FF in run 45 (+1.486 ps in
-  run 43), on scan links inside `u_rsse` (+0.52 ps in the flow's own
-  timing). A new scan link needed the RVT twin of its launch register
-  (`ECO_HOLD_TWINS`); a delay cell routed on the routed database did not
-  converge.
-- **Power of release 1.2** (own check on the final netlist, every power run
-  with `BENCH PASS`): run 45 full load 44.138 mW, idle 3.0%, partial load
-  84.6%; run 43, before the leak and rounding, 42.805 mW, 3.0% and 85.3%.
-  The partial-load limit is 60%, listed in `signoff/pending` as in release
-  1.1.
+  no release commit. Run 46's recorded run renewed the timing views in
+  `views/` and the `sdeq_eco` rows of `runs/signoff.csv`, but the
+  integration notes give run 43's port and view figures, and the hand-off
+  set (`make handoff`, `handoff-check`, `port-figures`) was not built again
+  from run 46's layout. Its route trial over the abstract
+  (`make handoff-route`) was not run again, since the LEF is unchanged.
+- **Hold margin**: sign-off hold is +1.183 ps at FF in run 46 (+1.554 ps in
+  run 45, +1.486 ps in run 43), on scan links inside `u_rsse` (+0.32 ps in
+  the flow's own timing). Run 45 needed the RVT twin of a new scan link's
+  launch register; in run 46 the chain has no such link and the list
+  (`ECO_HOLD_TWINS`) is empty. A delay cell routed on the routed database
+  did not converge in run 45.
+- **Power of release 1.2** (own check on the final netlist inside run 46's
+  sign-off run, with the patched bench, every power run with `BENCH PASS`):
+  full load 44.175 mW, idle 3.0%, partial load 84.6%; run 43, before the
+  leak and rounding, 42.805 mW, 3.0% and 85.3%. The partial-load limit is
+  60%, listed in `signoff/pending` as in release 1.1.
 - **Scripts no longer in the build**: the held-wire route of runs 38 to 42
   (`eco/scripts/hold.py`, `route.tcl`, `splice.py`, `repair_open.tcl`,
   `repair_route.tcl`, `route_check.tcl`) stays in the tree and runs at
